@@ -1,0 +1,381 @@
+Erzurum-EVD interface
+=====================
+
+This is what you see at the ports and registers of ``evd``. It is enough to
+build a testbench from. Numeric results are defined by the reference model in
+``model/``, and this document says which function of the model gives each
+field.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - 1
+     - in
+     -
+     - south
+     - Main clock, 80 MHz
+   * - ``rst_n``
+     - 1
+     - in
+     - async
+     - south
+     - Main domain reset, active low
+   * - ``ring_clk``
+     - 1
+     - in
+     -
+     - south
+     - Register ring clock, 25 MHz, unrelated to ``clk``
+   * - ``ring_rst_n``
+     - 1
+     - in
+     - async
+     - south
+     - Ring domain reset, active low
+   * - ``cov_valid``
+     - 1
+     - in
+     - clk
+     - west
+     - Covariance beat valid
+   * - ``cov_data``
+     - 64
+     - in
+     - clk
+     - west
+     - Two complex elements
+   * - ``cov_exponent``
+     - 5
+     - in
+     - clk
+     - west
+     - Block exponent of the matrix, signed, read with ``cov_first``
+   * - ``cov_first``
+     - 1
+     - in
+     - clk
+     - west
+     - First beat of a matrix
+   * - ``cov_last``
+     - 1
+     - in
+     - clk
+     - west
+     - Last beat of a matrix
+   * - ``cov_ready``
+     - 1
+     - out
+     - clk
+     - west
+     - The block takes the beat
+   * - ``res_valid``
+     - 1
+     - out
+     - clk
+     - north
+     - Result beat valid
+   * - ``res_data``
+     - 64
+     - out
+     - clk
+     - north
+     - Result beat
+   * - ``res_first``
+     - 1
+     - out
+     - clk
+     - north
+     - Header beat of a result
+   * - ``res_last``
+     - 1
+     - out
+     - clk
+     - north
+     - Last beat of a result
+   * - ``res_ready``
+     - 1
+     - in
+     - clk
+     - north
+     - The consumer takes the beat
+   * - ``feed_in``
+     - 128
+     - in
+     - clk
+     - west
+     - Doppler sample bus from the FFT
+   * - ``feed_out``
+     - 128
+     - out
+     - clk
+     - east
+     - Doppler sample bus to the detector
+   * - ``ring_in_valid``
+     - 1
+     - in
+     - ring_clk
+     - south
+     - Ring word valid
+   * - ``ring_in_data``
+     - 16
+     - in
+     - ring_clk
+     - south
+     - Ring word
+   * - ``ring_out_valid``
+     - 1
+     - out
+     - ring_clk
+     - south
+     - Ring word valid, to the next node
+   * - ``ring_out_data``
+     - 16
+     - out
+     - ring_clk
+     - south
+     - Ring word, to the next node
+   * - ``scan_en``
+     - 1
+     - in
+     -
+     - south
+     - Scan shift enable, 0 in functional mode
+   * - ``test_mode``
+     - 1
+     - in
+     -
+     - south
+     - Test mode, 0 in functional mode
+   * - ``scan_in``
+     - 9
+     - in
+     - both
+     - south
+     - Scan chain inputs, bit 8 on ``ring_clk``
+   * - ``scan_out``
+     - 9
+     - out
+     - both
+     - south
+     - Scan chain outputs, bit 8 on ``ring_clk``
+
+Both valid/ready ports transfer a beat in every cycle in which valid and ready
+are both 1. Valid must not depend on ready.
+
+Covariance stream
+-----------------
+
+A matrix is 128 beats in row-major order, two elements a beat. Beat b carries
+row r = b / 8 and columns c = 2 (b mod 8) and c + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of ``cov_data``
+     - Field
+   * - 63:48
+     - Real part of element (r, c + 1)
+   * - 47:32
+     - Imaginary part of element (r, c + 1)
+   * - 31:16
+     - Real part of element (r, c)
+   * - 15:0
+     - Imaginary part of element (r, c)
+
+Parts are 16-bit two's complement. Beat 0 carries ``cov_first`` = 1 and the
+block exponent on ``cov_exponent``. Beat 127 carries ``cov_last`` = 1. The
+block uses the lower triangle and the real part of the diagonal, and ignores
+the other elements.
+
+The receiver starts a frame on a beat with ``cov_first``. Beats taken while no
+frame is open are discarded. A frame is dropped, and FRAME_ERRORS is
+incremented, when a beat other than the 128th carries ``cov_last``, when the
+128th does not, or when a beat with ``cov_first`` arrives while a frame is
+open, which then starts a new frame. A dropped frame leaves no trace in the
+queue and produces no result.
+
+``cov_ready`` is 0 while ``rst_n`` is asserted and until the configuration
+copy has arrived after it (see Resets). After that it falls
+when the queue has no free slot for a new frame, when CONTROL.ACCEPT is 0 at a
+frame start, and in cycles where the engine's write-back holds the queue's
+write ports. The order in which the receiver and the write-back use a port
+has no effect on results, because they never write the same slot.
+
+Result stream
+-------------
+
+A result is 137 beats. ``res_first`` marks beat 0 and ``res_last`` beat 136.
+Results leave in the order in which their matrices arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0
+     - 15:0
+     - Sequence number: results sent since ``rst_n``, modulo 65536, from 0
+   * - 0
+     - 19:16
+     - Model order, 0 to 15 (``model.order``)
+   * - 0
+     - 29:24
+     - Result exponent, signed: input exponent plus the receiver's shift
+   * - 0
+     - 32
+     - Rotation cap reached
+   * - 0
+     - other
+     - 0
+   * - 1 to 8
+     - 31:0, 63:32
+     - Eigenvalues 2(b - 1) and 2(b - 1) + 1, descending, 32-bit signed with 2
+       fraction bits
+   * - 9 to 136
+     - 31:0, 63:32
+     - Eigenvector elements V(2m, j) and V(2m + 1, j) with j = (b - 9) / 8 and
+       m = (b - 9) mod 8, word format as the input, 14 fraction bits
+
+Eigenvector j belongs to eigenvalue j of the descending list. An eigenvalue
+field times 2 to the power of (exponent - 2) is the eigenvalue in the units
+of the input elements.
+
+The block never lowers ``res_valid`` within a result while ``res_ready`` is 0,
+and keeps ``res_data`` stable until the beat is taken.
+
+Feed-through
+------------
+
+``feed_out`` in cycle t + 2 equals ``feed_in`` in cycle t, in functional mode
+and through either reset. The two stages have no reset and no logic.
+
+Register ring
+-------------
+
+The ring carries 16-bit words. A frame is two words on consecutive cycles of
+``ring_clk`` with ``ring_in_valid`` high, after at least one cycle with it low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 15:14
+     - Operation: 01 write, 10 read, 11 done, 00 none
+   * - 0
+     - 13:8
+     - Node number; this block is node 6'h2A
+   * - 0
+     - 7:0
+     - Register address
+   * - 1
+     - 15:0
+     - Write data, or read data on return
+
+Every word leaves on ``ring_out_valid`` and ``ring_out_data`` exactly one
+``ring_clk`` cycle after it arrived. A write or read addressed to this node
+leaves with operation 11, a read with the register's value as word 1. Reads of
+an unused address return 0, writes to it or to a read-only register change
+nothing, and both are still marked 11. Other frames pass unchanged.
+
+.. list-table:: Registers
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - 0x00
+     - ID
+     - RO
+     - 0xE7D0
+     - Block identity
+   * - 0x01
+     - CONTROL
+     - RW
+     - 0x0001
+     - Bit 0 ACCEPT: the receiver opens new frames
+   * - 0x02
+     - SNAPSHOTS
+     - RW
+     - 256
+     - Snapshots behind each covariance estimate, used by the model order
+       (0 counts as 1)
+   * - 0x03
+     - EIG_FLOOR
+     - RW
+     - 16
+     - Eigenvalue floor for the model order, in eigenvalue LSBs
+   * - 0x10
+     - RESULTS
+     - RO
+     - 0
+     - Results completed, modulo 65536
+   * - 0x11
+     - FRAME_ERRORS
+     - RO
+     - 0
+     - Dropped frames, saturating
+   * - 0x12
+     - CAP_HITS
+     - RO
+     - 0
+     - Matrices that reached the rotation cap, saturating
+   * - 0x13
+     - STATE
+     - RO
+     - 0
+     - Bits 2:0 matrices queued, bit 3 engine busy, bits 5:4 results waiting,
+       bit 8 configuration copy in use
+
+Registers 0x01 to 0x03 live in the ring domain and are copied to the main
+domain by a handshake after every write. The main domain applies a new copy
+at the next matrix start. Status registers are copies of main domain
+counters, refreshed about every 20 ``ring_clk`` cycles, so a read can lag the
+event by that much.
+
+Resets
+------
+
+Each reset asserts and releases on an edge of its own domain's clock, after
+two synchronizer stages. Hold a reset low for at least three cycles of its
+domain's clock.
+
+A reset of ``rst_n`` alone empties the queue, the engine and the finished
+results, and clears the status counters. It leaves the ring registers alone.
+After it ends the main domain asks the ring domain for a copy of the
+configuration and holds ``cov_ready`` and ``res_valid`` low until the copy has
+arrived. The receiver then discards beats until one with ``cov_first``. A
+result that was being sent is lost. The next result starts with ``res_first``,
+so a consumer that sees ``res_first`` drops any unfinished result.
+
+A reset of ``ring_rst_n`` alone returns the ring registers to their reset
+values, drops ring frames and holds ``ring_out_valid`` low while it lasts. A
+configuration transfer under way when it asserts either completes with the
+data it started with or is discarded whole. When it ends the ring domain sends
+its reset values, which the main domain applies at the next matrix start. The
+main domain goes on processing meanwhile.
+
+The feed-through has no reset and keeps passing data through either reset.
+
+Test mode
+---------
+
+In functional mode ``scan_en`` and ``test_mode`` are 0. In scan shift both
+are 1 and both clocks run at 20 MHz. ``test_mode`` makes both resets follow
+their pins directly. There are eight scan chains on ``clk`` (``scan_in[7:0]``
+to ``scan_out[7:0]``) and one on ``ring_clk`` (bit 8).

@@ -1,0 +1,197 @@
+Erzurum-EVD specification
+=========================
+
+Erzurum-EVD computes the eigenvalues, eigenvectors and model order of a 16 x 16
+complex Hermitian covariance matrix for radar angle estimation. It runs on the
+80 MHz main clock ``clk`` in sky130hd, keeps its matrices in eight
+sky130_sram_1kbyte_1rw1r_32x256_8 macros and is configured over the chip's
+25 MHz register ring on ``ring_clk``. The Doppler FFT's 128-bit sample bus
+crosses the block through two register stages that the block owns.
+
+This document is the plan of the block. The ports, the register map and the
+streams that you see from outside are in the interface description
+(Erzurum-EVD interface). Every output bit is defined by the reference model in
+``model/``, and the sections below say which function of the model defines it.
+
+Data flow
+---------
+
+A matrix arrives on the covariance port as 128 beats and is written into a free
+slot of the matrix queue. The engine takes the oldest queued matrix through
+five phases, one matrix at a time:
+
+1. Householder reduction to tridiagonal form, in place in the queue slot, with
+   each reflector accumulated into the building slot of the vector store.
+2. Phase normalization, which makes the off-diagonal real and scales each
+   eigenvector column by the phase accumulated up to it.
+3. Implicit-shift QR on the real tridiagonal matrix. Every rotation is applied
+   to two adjacent eigenvector columns by the rotation pipeline.
+4. Sorting of the eigenvalues and the model order estimate.
+5. Hand-over of the slot to the result sender, which streams it out while the
+   next matrix is being reduced.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - ``cov_receiver``
+     - Covariance port, framing, block shift, queue writes
+     - clk
+   * - ``matrix_queue``
+     - Four banks, four matrix slots, slot state
+     - clk
+   * - ``job_sequencer``
+     - Takes the oldest queued matrix through the phases, allocates vector slots
+     - clk
+   * - ``householder_engine``
+     - Reflector sequence, v and w registers, lane scheduling, accumulation
+     - clk
+   * - ``cmac_lane`` (``LANES`` copies)
+     - One complex multiply-accumulate a cycle
+     - clk
+   * - ``rsqrt_unit``
+     - Shared reciprocal square root, used by one phase at a time
+     - clk
+   * - ``phase_normalizer``
+     - Real off-diagonal, column phase scaling
+     - clk
+   * - ``qr_core``
+     - Implicit-shift QR with Wilkinson shift and deflation, 18-bit
+     - clk
+   * - ``rotation_pipeline``
+     - Applies each rotation to two eigenvector columns
+     - clk
+   * - ``vector_store``
+     - Four banks, building and finished slots, read arbitration
+     - clk
+   * - ``eigen_sorter``, ``mdl_estimator``
+     - Descending order, model order by minimum description length
+     - clk
+   * - ``result_sender``
+     - Result port
+     - clk
+   * - ``feed_through``
+     - Two register stages on the 128-bit bus, no logic
+     - clk
+   * - ``ring_node``
+     - Ring frames, configuration and status registers
+     - ring_clk
+   * - ``config_sync``, ``status_sync``
+     - Handshake crossings between the two domains
+     - both
+   * - ``sram_256x32``, ``clock_gate``, ``synchronizer``, ``reset_synchronizer``
+     - Wrappers around the macro, sky130_fd_sc_hd__sdlclkp and the synchronizer flops
+     -
+
+Memories
+--------
+
+Each bank is one macro behind the ``sram_256x32`` wrapper. Port 1 of the macro
+is the read port of every bank and port 0 its write port, so every bank can be
+read and written in the same cycle. A word holds one complex element, real
+part in bits 31 to 16 and imaginary part in bits 15 to 0, both two's
+complement.
+
+The wrapper registers the read and write requests next to the macro and
+captures the read data in flops at the macro's pins. Seen from a client, a
+request made in cycle t behaves as follows:
+
+* A read request made in cycle t returns its word on ``read_data`` in cycle
+  t + 3 (``SRAM_READ_LATENCY`` in ``evd_pkg``). ``read_data`` holds its value
+  until the next read completes.
+* A write request made in cycle t is seen by every read request made in cycle
+  t + 1 or later.
+* A read request and a write request to the same word in the same cycle are
+  forbidden, because the macro leaves the read data undefined. The testbench
+  asserts that it never happens.
+
+.. list-table:: Address maps
+   :header-rows: 1
+
+   * - Store
+     - Slots
+     - Bank of element (r, c)
+     - Address
+   * - Matrix queue
+     - Four matrices
+     - c mod 4
+     - slot x 64 + r x 4 + c / 4
+   * - Vector store
+     - One building, up to two finished, one free
+     - (r + 2c) mod 4
+     - slot x 64 + (r / 2) x 8 + c / 2
+
+The queue keeps every element as received. The engine reads and updates only
+the lower triangle and the diagonal, and treats the imaginary part of a
+diagonal element as zero. The functions ``queue_bank``, ``queue_address``,
+``vector_bank`` and ``vector_address`` in ``evd_pkg`` give both maps.
+
+Port owners
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Owner, in priority order
+   * - Queue read ports
+     - ``householder_engine``
+   * - Queue write ports
+     - ``householder_engine`` write-back, then ``cov_receiver``
+   * - Vector store read ports
+     - The phase unit that holds the engine (Householder, phase normalizer or
+       rotation pipeline), then ``result_sender``
+   * - Vector store write ports
+     - The phase unit that holds the engine
+
+The engine is held by one phase unit at a time, as ``job_sequencer`` grants
+it. A unit that does not hold the engine drives all its request signals low,
+and the owners' requests are combined with OR. The result sender reads a bank
+only in a cycle in which the engine does not read it, and it buffers its
+reads, so that it never delays a rotation.
+
+Inter-unit contracts
+--------------------
+
+These are the values that pass between the phases. The model functions named
+here define them bit for bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - Values
+     - Model
+   * - Receiver to engine
+     - Queue slot with all 256 elements as received; per slot the 5-bit
+       signed input exponent and a right shift of 0 to 5
+     - ``model.receiver``
+   * - Householder to phase normalizer
+     - d[0..15], 16-bit signed, and e[0..14], complex with 16-bit parts, where
+       e[k] is element (k + 1, k) of the tridiagonal matrix; Q in the building
+       slot, 16-bit parts with 14 fraction bits
+     - ``model.householder``
+   * - Phase normalizer to QR core
+     - d[0..15] and e[0..14], 18-bit signed with 2 fraction bits, e[k] >= 0;
+       V = Q D in the building slot, same format as Q
+     - ``model.phase``
+   * - QR core to sorter
+     - Eigenvalues, 18-bit signed with 2 fraction bits; V rotated in place;
+       the rotation-cap flag
+     - ``model.qr``
+   * - Sorter and MDL to result sender
+     - Permutation in descending eigenvalue order, model order 0 to 15
+     - ``model.order``
+
+Clocks and resets
+-----------------
+
+``clk`` (80 MHz) and ``ring_clk`` (25 MHz) are unrelated. Each reset input
+passes through its own ``reset_synchronizer``, which synchronizes both the
+assertion and the release, so that each domain enters and leaves reset on an
+edge of its own clock. A reset pulse must therefore last at least three
+periods of its domain's clock. In ``test_mode`` the synchronizer is bypassed
+and the pin drives the domain's reset directly. Every flop of a domain is
+reset by the synchronized reset of that domain or by none.
