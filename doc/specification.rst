@@ -195,3 +195,124 @@ edge of its own clock. A reset pulse must therefore last at least three
 periods of its domain's clock. In ``test_mode`` the synchronizer is bypassed
 and the pin drives the domain's reset directly. Every flop of a domain is
 reset by the synchronized reset of that domain or by none.
+
+Unit interfaces
+---------------
+
+Every unit of the main domain has ``clk``, ``rst_n`` (the synchronized reset
+of its domain, used as an asynchronous clear on flops that need a reset) and,
+where it contains clock gates, ``test_enable`` (``scan_en``). A phase unit is
+started by a one-cycle ``start`` pulse, with its slot numbers held stable
+until it answers with a one-cycle ``done`` pulse.
+
+Bank ports
+~~~~~~~~~~
+
+Every client of the matrix queue or the vector store has the same bank port,
+with bank b in bits [b*8 +: 8] of an address bus and [b*32 +: 32] of a data
+bus. Read data comes back ``SRAM_READ_LATENCY`` cycles after the request on
+the shared ``read_data`` bus of the store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Direction, seen from the client
+   * - ``read_enable``
+     - 4
+     - out
+   * - ``read_address``
+     - 32
+     - out
+   * - ``read_data``
+     - 128
+     - in
+   * - ``write_enable``
+     - 4
+     - out
+   * - ``write_address``
+     - 32
+     - out
+   * - ``write_data``
+     - 128
+     - out
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+``rsqrt_unit`` takes a ``start`` pulse with a 40-bit unsigned ``operand`` in
+any cycle and answers exactly three cycles later with ``done``, an 18-bit
+``mantissa``, a 5-bit ``exponent`` and ``zero``, as ``model.rsqrt.rsqrt``
+defines them. The unit holding the engine drives ``start`` and ``operand``;
+the others drive 0 and the requests are combined with OR. All three users see
+the answer.
+
+Tridiagonal stream
+~~~~~~~~~~~~~~~~~~
+
+The Householder engine hands each finished diagonal and off-diagonal element
+to the phase normalizer as it is produced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``tri_valid``
+     - 1
+     - One element pair this cycle
+   * - ``tri_index``
+     - 4
+     - k
+   * - ``tri_d``
+     - 16
+     - d[k], signed
+   * - ``tri_e_re``, ``tri_e_im``
+     - 16 each
+     - e[k] = element (k + 1, k), signed; ignored for k = 15
+
+Every index from 0 to 15 is sent exactly once per matrix, in any order,
+before the Householder engine's ``done``.
+
+QR load port
+~~~~~~~~~~~~
+
+The phase normalizer writes the real tridiagonal matrix into the QR core's
+registers through ``load_enable``, ``load_index`` (4), ``load_d`` (18) and
+``load_e`` (18), before the QR core's ``start``.
+
+Rotations
+~~~~~~~~~
+
+The QR core issues each rotation to the rotation pipeline with
+``rotation_valid``, ``rotation_column`` (4, the rotation acts on columns k
+and k + 1), ``rotation_cosine`` and ``rotation_sine`` (18-bit signed, 16
+fraction bits). The rotation pipeline takes one rotation every 8 cycles and
+reports ``idle`` when it has written back every rotation it was given.
+
+Results
+~~~~~~~
+
+The QR core gives the 16 eigenvalues on ``eigenvalues`` (16 x 18 bits,
+element i in bits [i*18 +: 18]), ``cap_reached``, and per matrix
+``rotation_count`` (11), ``worst_rotation_interval`` (8) and
+``worst_sweep_gap`` (8), all stable from ``done`` until the next ``start``.
+The sorter gives ``permutation`` (16 x 4 bits, entry j is the index of the
+j-th largest eigenvalue, ties in index order) and ``sorted_eigenvalues``. The
+MDL estimator gives ``model_order`` (4). The job sequencer hands a finished
+result to the result sender with ``result_valid``, the vector slot, the
+sorted eigenvalues, the permutation, the model order, the exponent and the
+cap flag; the sender takes it with ``result_ready`` and returns the slot with
+``slot_release`` when the result's last beat has left.
+
+Slots
+~~~~~
+
+``matrix_queue`` keeps each queue slot free, filling, queued or reducing, and
+presents the oldest queued one to the job sequencer with its exponent and
+shift (``job_available``, ``job_slot``, ``job_exponent``, ``job_shift``). The
+sequencer takes it with ``job_take`` and frees it with ``job_release`` once
+the Householder engine is done. The job sequencer owns the vector store's
+slot states.
