@@ -341,6 +341,23 @@ nothing, and both are still marked 11. Other frames pass unchanged.
      - 0
      - Bits 2:0 matrices queued, bit 3 engine busy, bits 5:4 results waiting,
        bit 8 configuration copy in use
+   * - 0x14
+     - ROTATION_INTERVAL
+     - RO
+     - 0
+     - Longest interval in cycles between consecutive rotations of one bulge
+       chase, over all matrices since ``rst_n``
+   * - 0x15
+     - SWEEP_GAP
+     - RO
+     - 0
+     - Longest gap in cycles from the last rotation of a chase to the first
+       of the next chase of the same matrix, since ``rst_n``
+   * - 0x16
+     - ROTATIONS
+     - RO
+     - 0
+     - Rotations of the last matrix completed
 
 Registers 0x01 to 0x03 live in the ring domain and are copied to the main
 domain by a handshake after every write. The main domain applies a new copy
