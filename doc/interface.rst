@@ -318,7 +318,7 @@ nothing, and both are still marked 11. Other frames pass unchanged.
    * - 0x03
      - EIG_FLOOR
      - RW
-     - 16
+     - 20
      - Eigenvalue floor for the model order, in eigenvalue LSBs
    * - 0x10
      - RESULTS
