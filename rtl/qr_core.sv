@@ -52,13 +52,26 @@ module qr_core (
   state_t state;
   logic [3:0] phase;
   logic stepping;
+  logic chasing;
 
   // tridiagonal registers
   logic signed [17:0] d [16];
   logic signed [17:0] e [15];
-  logic signed [17:0] e_read [16];
-  logic file_enable;
-  logic file_clk;
+  logic [15:0]        d_write;
+  logic [14:0]        e_write;
+  logic [15:0]        d_clk;
+  logic [14:0]        e_clk;
+  logic signed [17:0] even_d_data;
+  logic signed [17:0] odd_d_data;
+  logic signed [17:0] e_data;
+
+  // register file read ports
+  logic [3:0]         read_index_a;
+  logic [3:0]         read_index_b;
+  logic [3:0]         read_index_e;
+  logic signed [17:0] read_d_a;
+  logic signed [17:0] read_d_b;
+  logic signed [17:0] read_e;
 
   // active block and counters
   logic [3:0]  block_first;
@@ -74,78 +87,89 @@ module qr_core (
   logic        first_of_chase;
   logic        any_issue;
 
-  // step inputs
+  // step inputs and carried scale
   logic signed [17:0] x;
   logic signed [17:0] z;
   logic [5:0]         sign_bits;
   logic [17:0]        scale_mantissa;
   logic [4:0]         scale_exponent;
+  logic [17:0]        true_scale;
+  logic [5:0]         true_shift_pending;
+  logic [5:0]         true_shift;
   logic signed [18:0] delta;
   logic signed [17:0] current_e;
   logic signed [17:0] next_e;
+  logic signed [17:0] far_d;
 
   // shift operands
   logic signed [18:0] shift_a;
   logic signed [18:0] shift_b;
-  logic signed [17:0] bottom_d;
-  logic signed [17:0] top_d;
-  logic signed [17:0] top_e;
   logic signed [21:0] shift_offset;
   logic signed [20:0] first_x;
 
-  // squares, r^2 and bulge product
-  logic signed [26:0] square_x_low;
-  logic signed [26:0] square_x_high;
-  logic signed [26:0] square_z_low;
-  logic signed [26:0] square_z_high;
-  logic signed [26:0] cross_low;
-  logic signed [26:0] cross_high;
+  // operand selects of the shared multipliers
+  logic wide_use_scaled_diagonal;
+  logic wide_use_cross_delta;
+  logic wide_use_cross_e;
+  logic wide_use_off;
+  logic wide_use_diagonal;
+  logic left_use_square;
+  logic left_use_root;
+  logic left_use_diff;
+  logic left_use_zz;
+  logic left_use_x_rsqrt;
+  logic left_use_radius_rsqrt;
+  logic left_use_radius;
+  logic left_use_cosine;
+  logic left_use_tail;
+  logic right_use_square;
+  logic right_use_zx;
+  logic right_use_z_rsqrt;
+  logic right_use_bulge;
+
+  // gated clocks of the step registers
+  logic pair_clk;
+  logic square_clk;
+  logic cross_clk;
+  logic answer_clk;
+  logic root_clk;
+  logic window_clk;
+  logic rotation_clk;
+  logic coupling_clk;
+  logic delta_clk;
+
+  // shared multipliers
+  logic               product_enable;
+  logic               product_clk;
+  logic signed [25:0] wide_multiplicand;
+  logic signed [18:0] wide_multiplier;
+  logic signed [35:0] wide_low;
+  logic signed [35:0] wide_high;
+  logic signed [44:0] wide_product;
+  logic signed [19:0] left_multiplicand;
+  logic signed [18:0] left_multiplier;
+  logic signed [29:0] left_low;
+  logic signed [29:0] left_high;
+  logic signed [38:0] left_product;
+  logic signed [18:0] right_multiplier;
+  logic signed [27:0] right_low;
+  logic signed [27:0] right_high;
+  logic signed [36:0] right_product;
+
+  // step values
   logic [34:0]        radius_square;
   logic signed [19:0] square_zz;
   logic signed [19:0] square_xz;
   logic signed [19:0] square_diff;
-  logic signed [27:0] bulge_low;
-  logic signed [27:0] bulge_high;
-  logic signed [35:0] bulge;
-
-  // window products
-  logic signed [30:0] off_low;
-  logic signed [31:0] off_high;
-  logic signed [31:0] diagonal_low;
-  logic signed [32:0] diagonal_high;
   logic signed [24:0] off_product;
   logic signed [25:0] diagonal_product;
-
-  // scaling by the reciprocal square root
   logic [17:0]        mantissa;
   logic [4:0]         exponent;
   logic               zero;
-  logic signed [34:0] off_scale_low;
-  logic signed [35:0] off_scale_high;
-  logic signed [35:0] diagonal_scale_low;
-  logic signed [36:0] diagonal_scale_high;
-  logic signed [27:0] x_scale_low;
-  logic signed [28:0] x_scale_high;
-  logic signed [27:0] z_scale_low;
-  logic signed [28:0] z_scale_high;
-  logic [26:0]        root_low;
-  logic [26:0]        root_high;
   logic signed [25:0] scaled_off;
   logic signed [22:0] scaled_diagonal;
   logic [17:0]        root;
-
-  // late products
-  logic signed [32:0] change_low;
-  logic signed [33:0] change_high;
-  logic signed [27:0] next_e_low;
-  logic signed [28:0] next_e_high;
-  logic signed [28:0] true_low;
-  logic signed [29:0] true_high;
-  logic [5:0]         true_shift_early;
   logic signed [19:0] change;
-  logic signed [47:0] true_product;
-  logic [5:0]         true_shift;
-  logic signed [17:0] true_value;
 
   // normalizer
   logic signed [39:0] normal_first;
@@ -163,6 +187,7 @@ module qr_core (
   logic signed [17:0] updated_left;
   logic signed [17:0] updated_right;
   logic signed [17:0] scaled_next_e;
+  logic signed [17:0] true_value;
 
   // saturate to 18 bits
   function automatic logic signed [17:0] saturate18(input logic signed [47:0] value);
@@ -181,31 +206,40 @@ module qr_core (
     return (partial + 48'sd1) >>> 1;
   endfunction
 
-  // split products
-  function automatic logic signed [8:0] high_part(input logic signed [17:0] value);
-    return value[17:9];
-  endfunction
+  assign stepping = state == SHIFT_STEP || state == CHASE;
+  assign chasing = state == CHASE;
 
-  function automatic logic signed [9:0] low_part(input logic signed [17:0] value);
-    return $signed({1'b0, value[8:0]});
-  endfunction
-
-  // gate the register file clock
-  assign file_enable = load_enable | (state != IDLE);
-
-  clock_gate u_file_gate (
-    .clk         (clk),
-    .enable      (file_enable),
-    .test_enable (test_enable),
-    .gated_clk   (file_clk)
-  );
-
-  // read the couplings with a zero entry at the end
+  // select the read rows
   always_comb begin
-    for (int k = 0; k < 15; k++) begin
-      e_read[k] = e[k];
+    read_index_a = block_first;
+    read_index_b = late_step + 4'd1;
+    read_index_e = step + 4'd1;
+    if (finish9) begin
+      read_index_a = late_step + 4'd2;
+    end else if (finish10) begin
+      read_index_a = late_step;
+    end else if (state == WINDOW) begin
+      read_index_a = block_last - 4'd1;
     end
-    e_read[15] = 18'sd0;
+    if (state == WINDOW) begin
+      read_index_b = block_last;
+      read_index_e = block_last - 4'd1;
+    end else if (state == SHIFT_NORMAL) begin
+      read_index_b = block_first + 4'd1;
+      read_index_e = block_first;
+    end else if (state == SHIFT_MU) begin
+      read_index_b = block_last;
+    end
+  end
+
+  // read the rows, with a zero coupling past the block
+  always_comb begin
+    read_d_a = d[read_index_a];
+    read_d_b = d[read_index_b];
+    read_e = 18'sd0;
+    if (read_index_e < block_last) begin
+      read_e = e[read_index_e];
+    end
   end
 
   // find the bottom unreduced block
@@ -239,7 +273,7 @@ module qr_core (
       end
       FIRST_NORMAL: begin
         normal_first = 40'(first_x);
-        normal_second = 40'(top_e);
+        normal_second = 40'(current_e);
       end
       default: begin
         if (zero) begin
@@ -247,10 +281,10 @@ module qr_core (
           normal_second = '0;
         end else if (exponent[0]) begin
           normal_first = 40'(scaled_off) <<< 13;
-          normal_second = 40'(bulge);
+          normal_second = 40'(right_product);
         end else begin
           normal_first = 40'(scaled_off) <<< 12;
-          normal_second = 40'(bulge);
+          normal_second = 40'(right_product);
         end
       end
     endcase
@@ -380,10 +414,10 @@ module qr_core (
       late_step <= 4'd0;
       late_last <= 1'b0;
     end else begin
-      finish8 <= state == CHASE && phase == 4'd7;
+      finish8 <= chasing && phase == 4'd7;
       finish9 <= finish8;
-      finish10 <= finish9 && late_last;
-      if (state == CHASE && phase == 4'd7) begin
+      finish10 <= finish9;
+      if (chasing && phase == 4'd7) begin
         late_step <= step;
         late_last <= step == block_last - 4'd1;
       end
@@ -394,9 +428,6 @@ module qr_core (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotation_valid <= 1'b0;
-      rotation_column <= 4'd0;
-      rotation_cosine <= 18'd0;
-      rotation_sine <= 18'd0;
       rotation_count <= 11'd0;
       worst_rotation_interval <= 8'd0;
       worst_sweep_gap <= 8'd0;
@@ -404,17 +435,7 @@ module qr_core (
       first_of_chase <= 1'b0;
       any_issue <= 1'b0;
     end else begin
-      rotation_valid <= state == CHASE && phase == 4'd6;
-      if (state == CHASE && phase == 4'd6) begin
-        rotation_column <= step;
-        if (zero) begin
-          rotation_cosine <= COSINE_ONE;
-          rotation_sine <= 18'd0;
-        end else begin
-          rotation_cosine <= 18'(round_right((48'(x_scale_high) <<< 9) + 48'(x_scale_low), exponent[0] ? 6'd18 : 6'd19));
-          rotation_sine <= 18'(round_right((48'(z_scale_high) <<< 9) + 48'(z_scale_low), exponent[0] ? 6'd18 : 6'd19));
-        end
-      end
+      rotation_valid <= chasing && phase == 4'd6;
       if (state == IDLE && start) begin
         rotation_count <= 11'd0;
         worst_rotation_interval <= 8'd0;
@@ -442,214 +463,346 @@ module qr_core (
     end
   end
 
+  // capture the rotation in phase 6
+  clock_gate u_rotation_gate (
+    .clk         (clk),
+    .enable      (chasing && phase == 4'd6),
+    .test_enable (test_enable),
+    .gated_clk   (rotation_clk)
+  );
+
+  always_ff @(posedge rotation_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rotation_column <= 4'd0;
+      rotation_cosine <= 18'd0;
+      rotation_sine <= 18'd0;
+    end else begin
+      rotation_column <= step;
+      if (zero) begin
+        rotation_cosine <= COSINE_ONE;
+        rotation_sine <= 18'd0;
+      end else begin
+        rotation_cosine <= 18'(round_right(48'(left_product), exponent[0] ? 6'd18 : 6'd19));
+        rotation_sine <= 18'(round_right(48'(right_product), exponent[0] ? 6'd18 : 6'd19));
+      end
+    end
+  end
+
   // request the reciprocal square root in phase 2
-  assign stepping = state == SHIFT_STEP || state == CHASE;
   assign rsqrt_start = stepping && phase == 4'd2;
   assign rsqrt_operand = rsqrt_start ? {5'd0, radius_square} : 40'd0;
 
-  // shift window and first bulge
-  always_ff @(posedge clk) begin
-    if (state == WINDOW) begin
-      shift_a <= 19'(d[block_last - 4'd1]) - 19'(d[block_last]);
-      shift_b <= {e_read[block_last - 4'd1], 1'b0};
-      bottom_d <= d[block_last];
-      top_d <= d[block_first];
-      top_e <= e_read[block_first];
+  // The shift registers share one gate and load in all three states, because each is read only before its next load.
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (state == WINDOW || state == SHIFT_TWICE || state == SHIFT_MU),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  // shift window, twice the root, then the shift and x
+  always_ff @(posedge window_clk) begin
+    logic signed [21:0] twice_root;
+    logic signed [20:0] shift_value;
+    shift_a <= 19'(read_d_a) - 19'(read_d_b);
+    shift_b <= {read_e, 1'b0};
+
+    if (sign_bits <= 6'd23) begin
+      twice_root = 22'({4'd0, root}) <<< (6'd23 - sign_bits);
+    end else begin
+      twice_root = 22'(round_right(48'({30'd0, root}), sign_bits - 6'd23));
     end
+    if (shift_a >= 0) begin
+      shift_offset <= 22'(shift_a) * 22'sd2 - twice_root;
+    end else begin
+      shift_offset <= 22'(shift_a) * 22'sd2 + twice_root;
+    end
+
+    shift_value = 21'(read_d_b) + 21'(round_right(48'(shift_offset), 6'd2));
+    first_x <= 21'(read_d_a) - shift_value;
   end
 
-  // twice the root, then the shift and x
-  always_ff @(posedge clk) begin
-    if (state == SHIFT_TWICE) begin
-      logic signed [21:0] twice_root;
-      if (sign_bits <= 6'd23) begin
-        twice_root = 22'({4'd0, root}) <<< (6'd23 - sign_bits);
-      end else begin
-        twice_root = 22'(round_right(48'({30'd0, root}), sign_bits - 6'd23));
-      end
-      if (shift_a >= 0) begin
-        shift_offset <= 22'(shift_a) * 22'sd2 - twice_root;
-      end else begin
-        shift_offset <= 22'(shift_a) * 22'sd2 + twice_root;
-      end
-    end
-    if (state == SHIFT_MU) begin
-      logic signed [20:0] shift_value;
-      shift_value = 21'(bottom_d) + 21'(round_right(48'(shift_offset), 6'd2));
-      first_x <= 21'(top_d) - shift_value;
-    end
+  // The carried scale also loads with the shift pair and the first pair, because no step reads it before its own phase 7.
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (state == SHIFT_NORMAL || state == FIRST_NORMAL || (chasing && phase == 4'd7)),
+    .test_enable (test_enable),
+    .gated_clk   (pair_clk)
+  );
+
+  // next pair and carried scale
+  always_ff @(posedge pair_clk) begin
+    x <= normal_x;
+    z <= normal_z;
+    sign_bits <= normal_sign_bits;
+    scale_mantissa <= zero ? UNIT_MANTISSA : mantissa;
+    scale_exponent <= zero ? UNIT_EXPONENT : exponent;
+    true_scale <= scale_mantissa;
+    true_shift_pending <= 6'd15 + sign_bits - 6'(scale_exponent);
   end
 
-  // step inputs
+  // Read e[k + 1] and d[k + 2] every cycle, because neither changes while it is needed.
   always_ff @(posedge clk) begin
-    if (state == SHIFT_NORMAL || state == FIRST_NORMAL || (state == CHASE && phase == 4'd7)) begin
-      x <= normal_x;
-      z <= normal_z;
-      sign_bits <= normal_sign_bits;
-    end
-    if (state == CHASE && phase == 4'd7) begin
-      scale_mantissa <= zero ? UNIT_MANTISSA : mantissa;
-      scale_exponent <= zero ? UNIT_EXPONENT : exponent;
-    end
-    if (state == FIRST_NORMAL) begin
-      delta <= 19'(d[block_first + 4'd1]) - 19'(d[block_first]);
-      current_e <= e_read[block_first];
-    end
-    if (state == CHASE && phase == 4'd0) begin
-      next_e <= (step + 4'd1 < block_last) ? e_read[step + 4'd1] : 18'sd0;
-    end
+    next_e <= read_e;
+    far_d <= read_d_a;
+  end
+
+  // shift of the true-scale coupling
+  always_ff @(posedge clk) begin
     if (finish8) begin
-      current_e <= scaled_next_e;
+      true_shift <= 6'd15 + sign_bits - 6'(scale_exponent);
     end
     if (finish9) begin
-      delta <= 19'(d[late_step + 4'd2]) - 19'(updated_right);
+      true_shift <= true_shift_pending;
     end
   end
 
-  // phases 0 and 1, squares
+  // coupling and difference of the next step
+  clock_gate u_coupling_gate (
+    .clk         (clk),
+    .enable      (state == SHIFT_NORMAL || finish8),
+    .test_enable (test_enable),
+    .gated_clk   (coupling_clk)
+  );
+
+  clock_gate u_delta_gate (
+    .clk         (clk),
+    .enable      (state == SHIFT_NORMAL || finish10),
+    .test_enable (test_enable),
+    .gated_clk   (delta_clk)
+  );
+
+  always_ff @(posedge coupling_clk) begin
+    current_e <= finish8 ? scaled_next_e : read_e;
+  end
+
+  always_ff @(posedge delta_clk) begin
+    delta <= finish10 ? 19'(far_d) - 19'(updated_right) : 19'(read_d_b) - 19'(read_d_a);
+  end
+
+  // Clock the partial products only while steps run, because the QR phase is a small part of a matrix.
+  assign product_enable = stepping || state == TAIL;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (test_enable),
+    .gated_clk   (product_clk)
+  );
+
+  // Decode the operand selects a cycle ahead, so that the multiplier arrays get the whole period.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wide_use_scaled_diagonal <= 1'b0;
+      wide_use_cross_delta <= 1'b0;
+      wide_use_cross_e <= 1'b0;
+      wide_use_off <= 1'b0;
+      wide_use_diagonal <= 1'b1;
+      left_use_square <= 1'b1;
+      left_use_root <= 1'b0;
+      left_use_diff <= 1'b0;
+      left_use_zz <= 1'b0;
+      left_use_x_rsqrt <= 1'b0;
+      left_use_radius_rsqrt <= 1'b0;
+      left_use_radius <= 1'b0;
+      left_use_cosine <= 1'b0;
+      left_use_tail <= 1'b0;
+      right_use_square <= 1'b1;
+      right_use_zx <= 1'b0;
+      right_use_z_rsqrt <= 1'b0;
+      right_use_bulge <= 1'b0;
+    end else begin
+      wide_use_scaled_diagonal <= chasing && phase == 4'd7;
+      wide_use_cross_delta <= stepping && phase == 4'd2;
+      wide_use_cross_e <= stepping && phase == 4'd3;
+      wide_use_off <= stepping && phase == 4'd4;
+      wide_use_diagonal <= !(chasing && phase == 4'd7) && !(stepping && (phase == 4'd2 || phase == 4'd3 || phase == 4'd4));
+      left_use_root <= (chasing && phase == 4'd0) || (state == TAIL && phase == 4'd8);
+      left_use_diff <= stepping && phase == 4'd2;
+      left_use_zz <= stepping && phase == 4'd3;
+      left_use_x_rsqrt <= chasing && phase == 4'd4;
+      left_use_radius_rsqrt <= state == SHIFT_STEP && phase == 4'd4;
+      left_use_radius <= stepping && phase == 4'd5;
+      left_use_cosine <= chasing && phase == 4'd6;
+      left_use_tail <= chasing && phase == 4'd7 && step == block_last - 4'd1;
+      left_use_square <= !((chasing && phase == 4'd0) || (state == TAIL && phase == 4'd8))
+                         && !(stepping && (phase == 4'd2 || phase == 4'd3 || phase == 4'd4 || phase == 4'd5))
+                         && !(chasing && (phase == 4'd6 || (phase == 4'd7 && step == block_last - 4'd1)));
+      right_use_zx <= stepping && phase == 4'd0;
+      right_use_z_rsqrt <= stepping && phase == 4'd4;
+      right_use_bulge <= stepping && phase == 4'd5;
+      right_use_square <= !(stepping && (phase == 4'd0 || phase == 4'd4 || phase == 4'd5));
+    end
+  end
+
+  // wide multiplier operands
+  assign wide_multiplicand = ({26{wide_use_scaled_diagonal}} & 26'(scaled_diagonal))
+                           | ({26{wide_use_cross_delta | wide_use_cross_e}} & 26'(square_xz))
+                           | ({26{wide_use_off}} & 26'(off_product))
+                           | ({26{wide_use_diagonal}} & diagonal_product);
+  assign wide_multiplier = ({19{wide_use_scaled_diagonal | wide_use_diagonal}} & 19'(mantissa))
+                         | ({19{wide_use_cross_delta}} & delta)
+                         | ({19{wide_use_cross_e}} & 19'(current_e))
+                         | ({19{wide_use_off}} & 19'(rsqrt_mantissa));
+
+  // left multiplier operands
+  assign left_multiplicand = ({20{left_use_square | left_use_x_rsqrt | left_use_tail}} & 20'(x))
+                           | ({20{left_use_root}} & 20'(root))
+                           | ({20{left_use_diff}} & square_diff)
+                           | ({20{left_use_zz}} & square_zz)
+                           | ({20{left_use_radius_rsqrt | left_use_radius}} & 20'(radius_square[34:17]))
+                           | ({20{left_use_cosine}} & 20'($signed(rotation_cosine)));
+  assign left_multiplier = ({19{left_use_square}} & 19'(x))
+                         | ({19{left_use_root}} & 19'(true_scale))
+                         | ({19{left_use_diff}} & 19'(current_e))
+                         | ({19{left_use_zz}} & delta)
+                         | ({19{left_use_x_rsqrt | left_use_radius_rsqrt}} & 19'(rsqrt_mantissa))
+                         | ({19{left_use_radius}} & 19'(mantissa))
+                         | ({19{left_use_cosine}} & 19'(next_e))
+                         | ({19{left_use_tail}} & 19'(scale_mantissa));
+
+  // right multiplier operands
+  assign right_multiplier = ({19{right_use_square}} & 19'(z))
+                          | ({19{right_use_zx}} & 19'(x))
+                          | ({19{right_use_z_rsqrt}} & 19'(rsqrt_mantissa))
+                          | ({19{right_use_bulge}} & 19'(next_e));
+
+  // partial products, split at bit 9 of the multiplier
+  always_ff @(posedge product_clk) begin
+    wide_low <= 36'(wide_multiplicand * $signed({1'b0, wide_multiplier[8:0]}));
+    wide_high <= 36'(wide_multiplicand * $signed(wide_multiplier[18:9]));
+    left_low <= 30'(left_multiplicand * $signed({1'b0, left_multiplier[8:0]}));
+    left_high <= 30'(left_multiplicand * $signed(left_multiplier[18:9]));
+    right_low <= 28'(z * $signed({1'b0, right_multiplier[8:0]}));
+    right_high <= 28'(z * $signed(right_multiplier[18:9]));
+  end
+
+  // sum the partial products
+  assign wide_product = (45'(wide_high) <<< 9) + 45'(wide_low);
+  assign left_product = (39'(left_high) <<< 9) + 39'(left_low);
+  assign right_product = (37'(right_high) <<< 9) + 37'(right_low);
+
+  // gate the step registers by phase
+  clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (stepping && phase == 4'd1),
+    .test_enable (test_enable),
+    .gated_clk   (square_clk)
+  );
+
+  clock_gate u_cross_gate (
+    .clk         (clk),
+    .enable      (stepping && phase == 4'd2),
+    .test_enable (test_enable),
+    .gated_clk   (cross_clk)
+  );
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (stepping && phase == 4'd5),
+    .test_enable (test_enable),
+    .gated_clk   (answer_clk)
+  );
+
+  clock_gate u_root_gate (
+    .clk         (clk),
+    .enable      ((state == SHIFT_STEP && phase == 4'd6) || (chasing && phase == 4'd7)),
+    .test_enable (test_enable),
+    .gated_clk   (root_clk)
+  );
+
+  // squares in phase 1
+  always_ff @(posedge square_clk) begin
+    radius_square <= 35'(left_product + right_product);
+    square_zz <= 20'(right_product >>> 15);
+    square_diff <= 20'(left_product >>> 15) - 20'(right_product >>> 15);
+  end
+
+  // cross term in phase 2
+  always_ff @(posedge cross_clk) begin
+    square_xz <= 20'(right_product >>> 15);
+  end
+
+  // reciprocal square root in phase 5
+  always_ff @(posedge answer_clk) begin
+    mantissa <= rsqrt_mantissa;
+    exponent <= rsqrt_exponent;
+    zero <= rsqrt_zero;
+  end
+
+  // root in phase 7, or phase 6 of the shift
+  always_ff @(posedge root_clk) begin
+    root <= 18'(round_right(48'(left_product), exponent[0] ? 6'd17 : 6'd18));
+  end
+
+  // Load these every cycle, because each is read only in the cycle after its own phase.
   always_ff @(posedge clk) begin
-    if (stepping && phase == 4'd0) begin
-      square_x_low <= 27'(x * low_part(x));
-      square_x_high <= 27'(x * high_part(x));
-      square_z_low <= 27'(z * low_part(z));
-      square_z_high <= 27'(z * high_part(z));
-      cross_low <= 27'(x * low_part(z));
-      cross_high <= 27'(x * high_part(z));
-    end
-    if (stepping && phase == 4'd1) begin
-      logic signed [35:0] xx_full;
-      logic signed [35:0] zz_full;
-      logic signed [35:0] xz_full;
-      xx_full = (36'(square_x_high) <<< 9) + 36'(square_x_low);
-      zz_full = (36'(square_z_high) <<< 9) + 36'(square_z_low);
-      xz_full = (36'(cross_high) <<< 9) + 36'(cross_low);
-      radius_square <= 35'(xx_full + zz_full);
-      square_zz <= 20'(zz_full >>> 15);
-      square_xz <= 20'(xz_full >>> 15);
-      square_diff <= 20'(xx_full >>> 15) - 20'(zz_full >>> 15);
-      bulge_low <= 28'(z * low_part(next_e));
-      bulge_high <= 28'(z * high_part(next_e));
-    end
-    if (stepping && phase == 4'd2) begin
-      bulge <= (36'(bulge_high) <<< 9) + 36'(bulge_low);
-    end
+    off_product <= 25'((46'(wide_product) + 46'(left_product)) >>> 14);
+    diagonal_product <= 26'((46'(left_product) + (46'(wide_product) <<< 1)) >>> 14);
+    scaled_off <= 26'(wide_product >>> 18);
+    scaled_diagonal <= 23'(round_right(48'(wide_product), 6'd20));
+    change <= 20'(round_right(48'(wide_product), exponent[0] ? 6'd19 : 6'd21));
   end
 
-  // phases 2 and 3, window products
-  always_ff @(posedge clk) begin
-    if (stepping && phase == 4'd2) begin
-      logic signed [9:0] delta_low;
-      logic signed [9:0] delta_high;
-      delta_low = $signed({1'b0, delta[8:0]});
-      delta_high = delta[18:9];
-      off_low <= 31'(square_xz * delta_low) + 31'(square_diff * low_part(current_e));
-      off_high <= 32'(square_xz * delta_high) + 32'(square_diff * high_part(current_e));
-      diagonal_low <= 32'(square_zz * delta_low) + (32'(square_xz * low_part(current_e)) <<< 1);
-      diagonal_high <= 33'(square_zz * delta_high) + (33'(square_xz * high_part(current_e)) <<< 1);
-    end
-    if (stepping && phase == 4'd3) begin
-      off_product <= 25'(((41'(off_high) <<< 9) + 41'(off_low)) >>> 14);
-      diagonal_product <= 26'(((42'(diagonal_high) <<< 9) + 42'(diagonal_low)) >>> 14);
-    end
-  end
+  assign scaled_next_e = saturate18(round_right(48'(left_product), 6'd16));
+  assign true_value = saturate18(round_right(48'(left_product), true_shift));
+  assign updated_left = saturate18(48'(read_d_a) + 48'(change));
+  assign updated_right = saturate18(48'(read_d_b) - 48'(change));
 
-  // phases 5 and 6, scaling
-  always_ff @(posedge clk) begin
-    if (stepping && phase == 4'd5) begin
-      logic signed [9:0] mantissa_low;
-      logic signed [9:0] mantissa_high;
-      mantissa_low = $signed({1'b0, rsqrt_mantissa[8:0]});
-      mantissa_high = $signed({1'b0, rsqrt_mantissa[17:9]});
-      mantissa <= rsqrt_mantissa;
-      exponent <= rsqrt_exponent;
-      zero <= rsqrt_zero;
-      off_scale_low <= 35'(off_product * mantissa_low);
-      off_scale_high <= 36'(off_product * mantissa_high);
-      diagonal_scale_low <= 36'(diagonal_product * mantissa_low);
-      diagonal_scale_high <= 37'(diagonal_product * mantissa_high);
-      x_scale_low <= 28'(x * mantissa_low);
-      x_scale_high <= 29'(x * mantissa_high);
-      z_scale_low <= 28'(z * mantissa_low);
-      z_scale_high <= 29'(z * mantissa_high);
-      root_low <= 27'(radius_square[34:17] * rsqrt_mantissa[8:0]);
-      root_high <= 27'(radius_square[34:17] * rsqrt_mantissa[17:9]);
-    end
-    if (stepping && phase == 4'd6) begin
-      scaled_off <= 26'(((45'(off_scale_high) <<< 9) + 45'(off_scale_low)) >>> 18);
-      scaled_diagonal <= 23'(round_right((48'(diagonal_scale_high) <<< 9) + 48'(diagonal_scale_low), 6'd20));
-      root <= 18'(round_right(48'({root_high, 9'd0}) + 48'(root_low), exponent[0] ? 6'd17 : 6'd18));
-    end
-  end
-
-  // phases 7 and 8, change of the diagonal, next coupling and true scale
-  always_ff @(posedge clk) begin
-    if (state == CHASE && phase == 4'd7) begin
-      logic signed [9:0] mantissa_low;
-      logic signed [9:0] mantissa_high;
-      logic signed [9:0] scale_low;
-      logic signed [9:0] scale_high;
-      mantissa_low = $signed({1'b0, mantissa[8:0]});
-      mantissa_high = $signed({1'b0, mantissa[17:9]});
-      scale_low = $signed({1'b0, scale_mantissa[8:0]});
-      scale_high = $signed({1'b0, scale_mantissa[17:9]});
-      change_low <= 33'(scaled_diagonal * mantissa_low);
-      change_high <= 34'(scaled_diagonal * mantissa_high);
-      next_e_low <= 28'($signed(rotation_cosine) * low_part(next_e));
-      next_e_high <= 29'($signed(rotation_cosine) * high_part(next_e));
-      true_low <= 29'($signed({1'b0, root}) * scale_low);
-      true_high <= 30'($signed({1'b0, root}) * scale_high);
-      true_shift_early <= 6'd15 + sign_bits - 6'(scale_exponent);
-    end
-    if (state == TAIL && phase == 4'd8) begin
-      logic signed [9:0] scale_low;
-      logic signed [9:0] scale_high;
-      scale_low = $signed({1'b0, scale_mantissa[8:0]});
-      scale_high = $signed({1'b0, scale_mantissa[17:9]});
-      true_low <= 29'(x * scale_low);
-      true_high <= 30'(x * scale_high);
-      true_shift_early <= 6'd15 + sign_bits - 6'(scale_exponent);
-    end
-    if (finish8) begin
-      change <= 20'(round_right((48'(change_high) <<< 9) + 48'(change_low), exponent[0] ? 6'd19 : 6'd21));
-    end
-    if (finish8 || finish9) begin
-      true_product <= (48'(true_high) <<< 9) + 48'(true_low);
-      true_shift <= true_shift_early;
-    end
-  end
-
-  assign scaled_next_e = saturate18(round_right((48'(next_e_high) <<< 9) + 48'(next_e_low), 6'd16));
-  assign updated_left = saturate18(48'(d[late_step]) + 48'(change));
-  assign updated_right = saturate18(48'(d[late_step + 4'd1]) - 48'(change));
-  assign true_value = saturate18(round_right(true_product, true_shift));
-
-  // register file writes
-  always_ff @(posedge file_clk) begin
+  // Write d[k] and d[k + 1] from one bus per row parity, so that a word needs no data select of its own.
+  always_comb begin
+    even_d_data = late_step[0] ? updated_right : updated_left;
+    odd_d_data = late_step[0] ? updated_left : updated_right;
+    e_data = true_value;
     if (load_enable) begin
-      d[load_index] <= load_d;
-      if (load_index != 4'd15) begin
-        e[load_index] <= load_e;
-      end
+      even_d_data = load_d;
+      odd_d_data = load_d;
+      e_data = load_e;
+    end else if (finish8) begin
+      e_data = scaled_next_e;
+    end else if (state == SCAN) begin
+      e_data = 18'sd0;
     end
-    if (state == SCAN) begin
-      for (int k = 0; k < 15; k++) begin
-        if (!coupled[k]) begin
-          e[k] <= 18'sd0;
-        end
-      end
+  end
+
+  // select the words to write
+  always_comb begin
+    for (int k = 0; k < 16; k++) begin
+      d_write[k] = (load_enable && load_index == 4'(k)) || (finish10 && (late_step == 4'(k) || late_step + 4'd1 == 4'(k)));
     end
-    if (finish8 && !late_last) begin
-      e[late_step + 4'd1] <= scaled_next_e;
+    for (int k = 0; k < 15; k++) begin
+      e_write[k] = (load_enable && load_index == 4'(k))
+                   || (state == SCAN && !coupled[k])
+                   || (finish8 && !late_last && late_step + 4'd1 == 4'(k))
+                   || (finish9 && late_last && late_step == 4'(k))
+                   || (finish10 && late_step != block_first && late_step - 4'd1 == 4'(k));
     end
-    if (finish9) begin
-      d[late_step] <= updated_left;
-      d[late_step + 4'd1] <= updated_right;
-      if (late_step != block_first) begin
-        e[late_step - 4'd1] <= true_value;
-      end
+  end
+
+  // gate each word of the register file
+  for (genvar k = 0; k < 16; k++) begin : g_d_word
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (d_write[k]),
+      .test_enable (test_enable),
+      .gated_clk   (d_clk[k])
+    );
+
+    always_ff @(posedge d_clk[k]) begin
+      d[k] <= (k % 2 == 0) ? even_d_data : odd_d_data;
     end
-    if (finish10) begin
-      e[block_last - 4'd1] <= true_value;
+  end
+
+  for (genvar k = 0; k < 15; k++) begin : g_e_word
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (e_write[k]),
+      .test_enable (test_enable),
+      .gated_clk   (e_clk[k])
+    );
+
+    always_ff @(posedge e_clk[k]) begin
+      e[k] <= e_data;
     end
   end
 

@@ -137,37 +137,104 @@ Chase loop stages
 
 A step takes 8 cycles, and consecutive steps of a chase start 8 cycles
 apart. Phases 8 to 10 of a step overlap phases 0 to 2 of the next. Every
-multiplication is split at bit 9 of one operand into two partial products
-in its first cycle, which are summed in the second.
+product is made by one of three shared multipliers, which take their
+operands from registers through one-hot selects decoded a cycle ahead. A
+multiplier splits its 19-bit multiplier operand at bit 9 into two partial
+products, registers them in the issue cycle and sums them in the next, so a
+product issued in phase n is read in phase n + 1. The partial product
+registers are clocked only while a shift step, a chase or the tail runs.
+
+.. list-table:: Multipliers
+   :header-rows: 1
+
+   * - Multiplier
+     - Operands
+     - Products
+   * - wide
+     - 26 x 19 bits
+     - Window products with xz and the scaling by m
+   * - left
+     - 20 x 19 bits
+     - x^2, the other window products, c, the root and the true-scale
+       values
+   * - right
+     - 18 x 19 bits, multiplicand always z
+     - z^2, xz, s and the next bulge
+
+The table gives what each multiplier starts in a phase and what is captured
+from the products of the phase before. dd is d[k+1] - d[k], m the mantissa
+of the step and m_prev the scale that the step received.
 
 .. list-table::
    :header-rows: 1
 
    * - Phase
-     - Work
+     - wide
+     - left
+     - right
+     - Captured
    * - 0
-     - x^2, z^2, xz, first half; read e[k+1]
+     - sdiag m of the step before
+     - x^2, or x m for e[q-1] after the last step
+     - z^2
+     - e[k+1] read
    * - 1
-     - Sum to r^2 and the square terms; z e[k+1], first half
+     -
+     - root m_prev of the step before
+     - xz
+     - r^2 and the square terms
    * - 2
-     - rsqrt request with r^2; window products, first half
+     -
+     -
+     -
+     - xz term; rsqrt request with r^2
    * - 3
-     - Off-diagonal and diagonal products
+     - xz dd
+     - (x^2 - z^2) e[k]
+     -
+     -
    * - 4
-     - Wait for the reciprocal square root
+     - xz e[k]
+     - zz dd
+     -
+     - Off-diagonal product
    * - 5
-     - Capture m and exponent; products with m, first half
+     - off m
+     - x m
+     - z m
+     - Diagonal product; m and exponent
    * - 6
-     - c, s, root, scaled off-diagonal and diagonal terms
+     - diag m
+     - (r^2 >> 17) m
+     - z e[k+1]
+     - Scaled off-diagonal; c and s
    * - 7
-     - Rotation on the port; normalize the next pair; Q, c e[k+1] and the
-       true-scale product, first half
+     -
+     - c e[k+1]
+     -
+     - Rotation on the port; scaled diagonal and root; normalize the next
+       pair from the scaled off-diagonal and the bulge product
    * - 8
-     - Write e[k+1]; Q
+     - sdiag m
+     - x m_prev after the last step
+     -
+     - Write e[k+1]
    * - 9
-     - Write d[k], d[k+1] and e[k-1]; next d[k+1] - d[k]
+     -
+     - root m_prev
+     -
+     - Q; after the last step, write e[q-1]
    * - 10
-     - After the last step only: write e[q-1]
+     -
+     -
+     -
+     - Write d[k], d[k+1] and e[k-1]; next dd
+
+In the shift the left multiplier forms (r^2 >> 17) m in phase 5 from the
+rsqrt answer itself, so the root is ready one phase earlier than in a
+chase. Each word of d and e sits behind its own clock gate and is written
+from a shared bus, one for the even and one for the odd rows of d and one
+for e, so a word needs no data select of its own.
 
 Shift and scan schedule
 -----------------------
