@@ -10,6 +10,11 @@ package evd_pkg;
   localparam logic [5:0] RING_NODE_ID = 6'h2A;
   localparam logic [15:0] BLOCK_ID = 16'hE7D0;
 
+  // configuration reset values
+  localparam logic        ACCEPT_RESET = 1'b1;
+  localparam logic [15:0] SNAPSHOTS_RESET = 16'd256;
+  localparam logic [15:0] EIG_FLOOR_RESET = 16'd20;
+
   // queue map, column interleaved
   function automatic logic [1:0] queue_bank(input logic [3:0] row, input logic [3:0] column);
     return column[1:0];

@@ -22,7 +22,6 @@ module result_sender (
   input  logic [63:0]      result_permutation,
   output logic             slot_release,
   output logic [1:0]       release_slot,
-  output logic             result_done,
 
   output logic [3:0]       sender_read_enable,
   output logic [31:0]      sender_read_address,
@@ -299,10 +298,8 @@ module result_sender (
       send_pointer <= 1'b0;
       slot_release <= 1'b0;
       release_slot <= 2'd0;
-      result_done <= 1'b0;
     end else begin
       slot_release <= pop && res_last;
-      result_done <= pop && res_last;
       if (take) begin
         entry_valid[load_pointer] <= 1'b1;
         load_pointer <= !load_pointer;

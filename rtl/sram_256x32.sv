@@ -52,8 +52,7 @@ module sram_256x32 (
 
   // check one word is never read and written together
   property no_read_write_collision;
-    @(posedge clk) disable iff ($isunknown({read_enable_reg, write_enable_reg}))
-    !(read_enable_reg && write_enable_reg && (read_address_reg == write_address_reg));
+    @(posedge clk) !((read_enable_reg === 1'b1) && (write_enable_reg === 1'b1) && (read_address_reg === write_address_reg));
   endproperty
   assert property (no_read_write_collision);
 
