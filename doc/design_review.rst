@@ -1,0 +1,168 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and saw only the requirements and the plan. Each finding below was worked
+through a concrete case. A second set of cases came later from a reading of
+the plan and the requirements. The table gives each case, its severity, the
+fix and the test or run that covers it. A covering test marked *planned* has
+not run yet.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A matrix with every element equal to a gives d[1] = 15 a after the
+       first reflector, so a 16-bit word overflows once a passes 2,184.
+     - Serious
+     - The receiver tracks the largest abs(re) + abs(im) and picks a right
+       shift of 0 to 5 bits that keeps 16 times it inside the word. The
+       engine applies it with rounding on first read, and the header
+       exponent includes it.
+     - Householder unit test with full-scale rank-one and full-scale
+       diagonal matrices; testbench cases of the same; ``model.accuracy``
+       for the precision left after the shift.
+   * - DR-2
+     - An identity, diagonal or noiseless single-source matrix makes column
+       norms and off-diagonals zero, and the reciprocal square root would be
+       asked for 1/0.
+     - Serious
+     - A zero column norm gives no reflection, and a zero off-diagonal gives
+       a phase of 1.
+     - Householder and phase normalizer unit tests; testbench cases zero,
+       identity, diagonal and single source.
+   * - DR-3
+     - A read-to-write latency of 8 cycles in the rotation pipeline makes
+       consecutive rotations read and write the shared column's words in the
+       same cycle.
+     - Serious
+     - Row pairs are written back 6 cycles after they are read, so the next
+       rotation, issued 8 cycles later, reads them after the write.
+     - The memory wrapper's collision assertion and the rotation pipeline's
+       order assertion in every run; QR unit test case with a 2 x 2 active
+       block.
+   * - DR-4
+     - The shift of the next sweep needs the window as the last rotation
+       leaves it, so the first rotation of a sweep follows the previous
+       sweep's last by more than 10 cycles.
+     - Serious
+     - The 10-cycle limit applies between consecutive rotations of one
+       chase. The gap between chases is measured separately and published in
+       the SWEEP_GAP register.
+     - QR unit test (interval 8, gap 24 on every case); testbench workload
+       run, figures ``rotation_interval`` and ``sweep_gap``.
+   * - DR-5
+     - Reading whole columns reads the upper triangle, which no update
+       touches, so the matrix-vector product is wrong.
+     - Serious
+     - A lane reads each stored element of its column once and makes both
+       products. Lanes on adjacent columns start one row apart.
+     - Householder unit test, bit for bit against the model; assertion that
+       no two lanes use one bank or one sum in a cycle.
+   * - DR-6
+     - rst_n alone in mid-traffic with an idle ring leaves the covariance
+       port waiting for a configuration that never comes, and the tail of the
+       old matrix is taken as a new one.
+     - Serious
+     - After rst_n the main domain asks for a configuration copy and holds
+       both ports until it arrives. The receiver discards beats until
+       ``cov_first``.
+     - Crossing unit test with rst_n and an idle ring; testbench reset runs.
+   * - DR-7
+     - ring_rst_n during a configuration transfer clears the held data while
+       the main domain captures it.
+     - Serious
+     - The held word has no reset and cannot be reloaded while the main side
+       may capture. A transfer completes with its word or is dropped whole,
+       and the ring domain resends its reset values afterwards.
+     - Crossing unit test, ring_rst_n swept over every phase of the
+       handshake; testbench ring reset runs.
+   * - DR-8
+     - Seven of eight read-address pins sit at the macro's outer end, and
+       address and mask pins allow a 40 ps transition that no cell meets at
+       the slow corner.
+     - Serious
+     - Every macro edge faces a channel. Requests are registered next to the
+       macro inside ``sram_256x32``. Pins that no cell can meet are listed
+       with their reason in the sign-off configuration.
+     - Sign-off electrical check at both corners (planned); floorplan check.
+   * - DR-9
+     - Four macros and four 60 um channels take 2,159 um of each row, which
+       leaves a narrow middle column and puts the farthest bank about 1.5 mm
+       from the lanes.
+     - Minor
+     - The middle column is derived from the frozen outline, and the
+       floorplan gives the real distances.
+     - Floorplan check; placed timing of the lane-to-bank paths.
+   * - DR-10
+     - Column k + 1 lies in one bank, so updating it and reading it again for
+       the next norm does not scale with lanes.
+     - Minor
+     - The next norm is accumulated from the update's outputs as the column
+       is written.
+     - Householder unit test cycle counts for LANES 1, 2 and 3 against the
+       model.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - One strong source over weak noise (active block d = 16000, 20, 20 and
+       e = 10, 10) rounds the second bulge to zero, so r squared is zero and
+       the rotation would zero two eigenvector columns.
+     - Serious
+     - The QR core carries the bulge scaled by r and normalized by a power
+       of two, so it does not round to zero in this case. A zero r squared
+       still gives the identity rotation and leaves the window unchanged.
+     - QR unit test, directed case of this block. No test input reaches a
+       zero r squared, so the identity rule itself is unexercised.
+   * - SR-2
+     - After the block shift, rounding moves the noise eigenvalues of a
+       strong single source by a few LSB, to zero or below, and the model
+       order comes out wrong.
+     - Serious
+     - Every eigenvalue is raised to EIG_FLOOR before the MDL sums. The
+       default floor is 20 LSB, which gave the true order on every one of
+       1,500 model matrices with one to three sources or noise only.
+     - ``model.order`` self-check against double precision; testbench case
+       of one source at 20,000 over noise of power 20.
+   * - SR-3
+     - An asynchronous reset assertion clears ``cov_ready``, ``res_valid`` or
+       ``ring_out_valid`` at any point in the cycle, inside the neighbour's
+       setup window.
+     - Serious
+     - Both resets are synchronized on assertion as well as release.
+     - Reset synchronizer unit test; testbench reset runs.
+   * - SR-4
+     - A reset in mid-result leaves the consumer unable to find the start of
+       the next result.
+     - Serious
+     - ``res_first`` marks each header beat, and a consumer drops an
+       unfinished result when it sees it.
+     - Testbench run with rst_n in mid-result.
+   * - SR-5
+     - Result readout delayed into the QR phase competes with the rotation
+       pipeline for the vector store's read ports, with no rule.
+     - Serious
+     - The engine's reads have priority on every bank. The result sender
+       reads only in free cycles and buffers four beats.
+     - Result sender unit test with the engine reading all banks; testbench
+       back-pressure run checking ROTATION_INTERVAL.
