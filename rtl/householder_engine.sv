@@ -768,7 +768,10 @@ module householder_engine
     end
   end
 
+  // Clear the vector-store address and data whenever no write is made, because the top combines the phase units' requests by OR.
   always_ff @(posedge clk) begin
+    vector_write_address <= '0;
+    vector_write_data <= '0;
     if (identity_active) begin
       for (int bank = 0; bank < 4; bank++) begin
         vector_write_address[bank*8 +: 8] <= {vector_slot_reg, identity_count};
