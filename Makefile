@@ -1,0 +1,96 @@
+# Erzurum-EVD build
+
+include tools/tools.mk
+
+LANES ?= 2
+BUILD := build/flow
+KIT_DIR := $(BUILD)/kit
+SYNTH_BUILD := $(BUILD)/synth
+FLOW_BUILD := $(BUILD)
+LAYOUT_HOME := $(BUILD)/layout
+RESULTS := $(LAYOUT_HOME)/results/sky130hd/evd/base
+REPORTS := $(LAYOUT_HOME)/reports/sky130hd/evd/base
+KEYS := $(BUILD)/keys
+SOURCES ?= rtl/files.f
+RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
+
+.PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+all: place
+
+# Content keys
+# Each stage reruns when the contents of its inputs change, whatever their dates. A key file is rewritten only when the sum of its inputs differs.
+define content_key
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo $(2); } | sha256sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+KIT_INPUTS = flow/platform.tcl \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+  $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+SYNTH_INPUTS = $(KEYS)/kit.key $(SOURCES) $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc
+FLOORPLAN_INPUTS = $(KEYS)/synth.key flow/config.mk flow/flow.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+  flow/scan_swap.tcl flow/taps.tcl flow/power_grid.tcl flow/fastroute.tcl
+PLACE_INPUTS = $(KEYS)/floorplan.key flow/scan_stitch.tcl flow/stage_report.tcl flow/place_reports.tcl
+
+$(KEYS)/kit.key: FORCE
+	$(call content_key,$(KIT_INPUTS))
+$(KEYS)/synth.key: $(KEYS)/kit.key FORCE
+	$(call content_key,$(SYNTH_INPUTS),LANES=$(LANES))
+$(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
+	$(call content_key,$(FLOORPLAN_INPUTS))
+$(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
+	$(call content_key,$(PLACE_INPUTS))
+
+# Technology set-up
+kit: $(KIT_DIR)/cells.mk
+$(KIT_DIR)/cells.mk: $(KEYS)/kit.key
+	tclsh flow/platform.tcl $(KIT_DIR)
+
+# Synthesis
+synth: $(SYNTH_BUILD)/evd.v
+$(SYNTH_BUILD)/evd.v: $(KEYS)/synth.key $(KIT_DIR)/cells.mk
+	rm -rf $(SYNTH_BUILD) && mkdir -p $(SYNTH_BUILD)
+	KIT_DIR=$(KIT_DIR) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(SOURCES),$(SYNTH_BUILD),$(LANES))
+
+# Keep scan twins, enable flops, delay cells and plain clock gates out of synthesis
+include $(KIT_DIR)/cells.mk
+SYNTH_DONT_USE = $(KIT_BARRED_CELLS) $(KIT_HOLD_CELLS) $(KIT_SCAN_CELLS) $(KIT_ENABLE_FLOPS) \
+  $(filter-out %sdlclkp_1 %sdlclkp_2 %sdlclkp_4,$(KIT_CLOCK_GATES)) $(KIT_PHYSICAL_CELLS)
+
+# Floorplan
+floorplan: $(RESULTS)/2_floorplan.odb
+$(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key $(SYNTH_BUILD)/evd.v
+	$(call layout,clean_synth clean_floorplan)
+	$(call layout,do-yosys do-1_synth do-floorplan)
+
+# Placement
+place: $(RESULTS)/3_6_place_repair_timing.odb
+$(RESULTS)/3_6_place_repair_timing.odb: $(KEYS)/place.key $(RESULTS)/2_floorplan.odb
+	$(call layout,clean_place)
+	$(call layout,do-place do-3_6_place_repair_timing)
+
+# Check the placed design
+CHECK_FLOORPLAN = CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb CHECK_SYNTH_RESULTS=$(SYNTH_BUILD)/results.txt \
+  CHECK_CONFIG=flow/config.mk $(PNR_TOOL) -no_splash -exit flow/check_floorplan.tcl
+check-floorplan: place
+	$(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan.log 2>&1 || { grep -E 'FAIL|Error' $(BUILD)/check_floorplan.log; exit 1; }
+	grep -c 'pass:' $(BUILD)/check_floorplan.log
+
+# Show that the check refuses a rotated macro
+check-floorplan-case: place
+	! CHECK_CASE=tests/cases/floorplan_rotated_macro.tcl $(CHECK_FLOORPLAN) > $(BUILD)/check_floorplan_case.log 2>&1
+	grep -E 'FAIL' $(BUILD)/check_floorplan_case.log
+
+early-place: place
+	signoff run signoff/evd.toml --early $(RESULTS)/3_6_place.def
+
+prove-place: place
+	$(call layout_netlist,$(RESULTS)/3_6_place_repair_timing.odb,$(BUILD)/equiv_netlist.v)
+	$(call prove,$(BUILD)/equiv,$(SOURCES),$(BUILD)/equiv_netlist.v)
+
+# Continuous integration
+ci-flow: check-floorplan early-place prove-place
+
+# Simulation and tests

@@ -1,0 +1,59 @@
+# Erzurum-EVD layout settings
+
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export DESIGN_NAME = evd
+export PLATFORM = sky130hd
+export NUM_CORES = 8
+
+# Technology set-up made at build time
+export KIT_DIR ?= $(PROJECT_DIR)/build/flow/kit
+include $(KIT_DIR)/cells.mk
+export CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export MACRO_LEF = $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export MACRO_LIB = $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(MACRO_LEF)
+export ADDITIONAL_LIBS = $(MACRO_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_LIB)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_LIB)
+
+# Cells kept out of the logic
+# Reserve the delay cells for hold repair, which frees them for its own step only.
+export DONT_USE_CELLS += $(KIT_BARRED_CELLS) $(KIT_HOLD_CELLS)
+export HOLD_CELLS = $(KIT_HOLD_CELLS)
+export CTS_BUF_LIST = $(filter %clkbuf_1 %clkbuf_2 %clkbuf_4 %clkbuf_8 %clkbuf_16,$(KIT_CLOCK_TREE_CELLS))
+export CLOCK_TREE_CELLS = $(KIT_CLOCK_TREE_CELLS)
+export SCAN_CELLS = $(KIT_SCAN_CELLS)
+
+# Netlist and constraints
+export FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+export SYNTH_NETLIST_FILES = $(FLOW_BUILD)/synth/evd.v
+export SDC_FILE = $(PROJECT_DIR)/flow/flow.sdc
+
+# Floorplan
+export CORE_UTILIZATION_TARGET = 46
+export CORE_ASPECT = 2
+export CORE_MARGIN_X = 10.12
+export CORE_MARGIN_Y = 10.88
+export MACRO_CHANNEL = 60
+export MACRO_HALO = 5
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export PINS_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/taps.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/power_grid.tcl
+
+# Routing layers
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+
+# Placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_reports.tcl
+export SCAN_CHAINS_MAIN = 8
+export SCAN_CHAINS_RING = 1
+export TNS_END_PERCENT = 100
