@@ -2,7 +2,7 @@
 
 include tools/tools.mk
 
-LANES ?= 2
+LANES ?= 1
 BUILD := build/flow
 KIT_DIR := $(BUILD)/kit
 SYNTH_BUILD := $(BUILD)/synth

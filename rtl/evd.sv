@@ -1,7 +1,7 @@
 // Erzurum-EVD top
 
 module evd #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,
