@@ -3,6 +3,7 @@
 include tools/tools.mk
 
 LANES ?= 1
+PYTHON ?= /usr/bin/python3
 BUILD := build/flow
 KIT_DIR := $(BUILD)/kit
 SYNTH_BUILD := $(BUILD)/synth
@@ -14,7 +15,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth floorplan place ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth floorplan place cts route final gds signoff ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -25,7 +26,7 @@ define content_key
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
-KIT_INPUTS = flow/platform.tcl \
+KIT_INPUTS = flow/platform.tcl $(FLOW_HOME)/platforms/sky130hd/fill.json $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
@@ -33,6 +34,8 @@ SYNTH_INPUTS = $(KEYS)/kit.key $(SOURCES) $(RTL_FILES) tools/synth.tcl constrain
 FLOORPLAN_INPUTS = $(KEYS)/synth.key flow/config.mk flow/flow.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/taps.tcl flow/power_grid.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(KEYS)/floorplan.key flow/scan_stitch.tcl flow/stage_report.tcl flow/place_reports.tcl
+CTS_INPUTS = $(KEYS)/place.key flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl
+ROUTE_INPUTS = $(KEYS)/cts.key flow/global_route.tcl flow/global_route_repair.tcl
 
 $(KEYS)/kit.key: FORCE
 	$(call content_key,$(KIT_INPUTS))
@@ -42,6 +45,10 @@ $(KEYS)/floorplan.key: $(KEYS)/synth.key FORCE
 	$(call content_key,$(FLOORPLAN_INPUTS))
 $(KEYS)/place.key: $(KEYS)/floorplan.key FORCE
 	$(call content_key,$(PLACE_INPUTS))
+$(KEYS)/cts.key: $(KEYS)/place.key FORCE
+	$(call content_key,$(CTS_INPUTS))
+$(KEYS)/route.key: $(KEYS)/cts.key FORCE
+	$(call content_key,$(ROUTE_INPUTS))
 
 # Technology set-up
 kit: $(KIT_DIR)/cells.mk
@@ -71,6 +78,30 @@ $(RESULTS)/3_6_place_repair_timing.odb: $(KEYS)/place.key $(RESULTS)/2_floorplan
 	$(call layout,clean_place)
 	$(call layout,do-place do-3_6_place_repair_timing)
 
+# Clock tree, from the repaired placement
+cts: $(RESULTS)/4_cts.odb
+$(RESULTS)/4_cts.odb: $(KEYS)/cts.key $(RESULTS)/3_6_place_repair_timing.odb
+	$(call layout,clean_cts)
+	cp $(RESULTS)/3_6_place_repair_timing.odb $(RESULTS)/3_place.odb
+	$(call layout,do-cts)
+
+# Global and detailed route, antennas and filler cells
+route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(KEYS)/route.key $(RESULTS)/4_cts.odb
+	$(call layout,clean_route)
+	$(call layout,do-route)
+
+# Metal fill, extraction and the DEF for sign-off
+final: $(RESULTS)/6_final.def
+$(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
+	$(call layout,clean_finish)
+	$(call layout,do-finish)
+
+# Stream the layout with the macros' and cells' GDS
+gds: $(RESULTS)/6_final.gds
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+	$(call layout,do-gds)
+
 # Check the placed design
 CHECK_FLOORPLAN = CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb CHECK_SYNTH_RESULTS=$(SYNTH_BUILD)/results.txt \
   CHECK_CONFIG=flow/config.mk $(PNR_TOOL) -no_splash -exit flow/check_floorplan.tcl
@@ -93,4 +124,31 @@ prove-place: place
 # Continuous integration
 ci-flow: check-floorplan early-place prove-place
 
+# Rebuild to GDS and run every check of sign-off
+signoff: gds
+	signoff run signoff/evd.toml
+
 # Simulation and tests
+
+SIGNOFF_CORES ?= 8
+
+# Run the testbench and the checks that need only the sources
+bench:
+	signoff run signoff/evd.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+
+ci-bench:
+	signoff run signoff/evd.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+
+# Run every unit test
+UNIT_TESTS = $(sort $(wildcard tb/unit/run_*.sh))
+unit:
+	@for test in $(UNIT_TESTS); do echo "unit: $$test"; bash $$test || exit 1; done
+
+# Regenerate the testbench's cases from the model
+cases:
+	$(PYTHON) -m model.gen_cases
+
+# Continuous integration entry
+ci: ci-bench ci-flow
+
+.PHONY: bench ci-bench unit cases ci
