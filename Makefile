@@ -4,7 +4,7 @@ include tools/tools.mk
 
 LANES ?= 1
 PYTHON ?= /usr/bin/python3
-BUILD := build/flow
+BUILD ?= build/flow
 KIT_DIR := $(BUILD)/kit
 SYNTH_BUILD := $(BUILD)/synth
 FLOW_BUILD := $(BUILD)
@@ -129,6 +129,62 @@ signoff: gds
 	signoff run signoff/evd.toml
 
 # Simulation and tests
+
+
+# Project checks
+include tools/checks.mk
+CHECKS := build/checks
+CHECK_STAGE ?= place
+CHECK_DATABASE ?= $(RESULTS)/3_6_place_repair_timing.odb
+CHECK_CHAINS ?= $(REPORTS)/scan_chains.txt
+CHECK_DIR := $(CHECKS)/$(CHECK_STAGE)
+CHECK_NETLIST := $(CHECK_DIR)/evd.v
+CHECK_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+.PHONY: checks check-cases check-xstate check-xstate-case check-scan check-scan-case check-feedthrough check-feedthrough-case
+
+# No control output unknown after reset, in four-state simulation of the RTL
+check-xstate:
+	$(call xstate_sim,rtl,$(CHECKS)/xstate)
+
+# Show that it fails on RTL with one counter's reset removed
+check-xstate-case:
+	rm -rf $(CHECKS)/xstate_case && mkdir -p $(CHECKS)/xstate_case && cp -r rtl $(CHECKS)/xstate_case/rtl
+	sed -i -f tests/cases/check_xstate_count_reset.sed $(CHECKS)/xstate_case/rtl/cov_receiver.sv
+	! cmp -s rtl/cov_receiver.sv $(CHECKS)/xstate_case/rtl/cov_receiver.sv
+	if ( $(call xstate_sim,$(CHECKS)/xstate_case/rtl,$(CHECKS)/xstate_case) ); then echo "check-xstate-case: the faulty RTL passed"; exit 1; fi
+
+# Netlist of the chosen layout stage, with its scan ports
+$(CHECK_NETLIST): $(CHECK_DATABASE)
+	$(call scan_netlist,$(CHECK_DATABASE),$@)
+
+# Trace every chain against the stitch report, then shift patterns through them
+check-scan: $(CHECK_NETLIST)
+	$(PYTHON) tests/checks/scan_chains.py $(CHECK_NETLIST) --liberty $(CHECK_LIBERTY) --report $(CHECK_CHAINS) \
+	  --lengths $(CHECK_DIR)/chains.args --summary $(CHECK_DIR)/chains.txt
+	$(call scan_sim,$(CHECK_NETLIST),$(CHECK_DIR)/chains.args,$(CHECK_DIR)/shift)
+
+# Show that both fail on a netlist with one scan connection cut
+check-scan-case: $(CHECK_NETLIST)
+	mkdir -p $(CHECK_DIR)/scan_case
+	$(PYTHON) tests/checks/netlist_fault.py $(CHECK_NETLIST) $(CHECK_DIR)/scan_case/evd.v --report $(CHECK_CHAINS) --cut-scan 3
+	! $(PYTHON) tests/checks/scan_chains.py $(CHECK_DIR)/scan_case/evd.v --liberty $(CHECK_LIBERTY) --report $(CHECK_CHAINS) \
+	  --lengths $(CHECK_DIR)/scan_case/chains.args --summary $(CHECK_DIR)/scan_case/chains.txt
+	if ( $(call scan_sim,$(CHECK_DIR)/scan_case/evd.v,$(CHECK_DIR)/scan_case/chains.args,$(CHECK_DIR)/scan_case/shift) ); then \
+	  echo "check-scan-case: the cut chain passed"; exit 1; fi
+
+# Feed-through as two plain flops on clk a bit
+check-feedthrough: $(CHECK_NETLIST)
+	$(PYTHON) tests/checks/feed_through.py $(CHECK_NETLIST) --liberty $(CHECK_LIBERTY) --summary $(CHECK_DIR)/feed_through.txt
+
+# Show that it fails with a gate between the stages
+check-feedthrough-case: $(CHECK_NETLIST)
+	mkdir -p $(CHECK_DIR)/feed_case
+	$(PYTHON) tests/checks/netlist_fault.py $(CHECK_NETLIST) $(CHECK_DIR)/feed_case/evd.v --liberty $(CHECK_LIBERTY) --gate-feed 5
+	! $(PYTHON) tests/checks/feed_through.py $(CHECK_DIR)/feed_case/evd.v --liberty $(CHECK_LIBERTY) --summary $(CHECK_DIR)/feed_case/feed_through.txt
+
+checks: check-xstate check-scan check-feedthrough
+check-cases: check-xstate-case check-scan-case check-feedthrough-case
 
 SIGNOFF_CORES ?= 8
 

@@ -1,0 +1,245 @@
+Erzurum-EVD project checks
+==========================
+
+The project has three checks that the sign-off command does not make. One
+simulates the RTL from an unknown power-up state. The other two read a
+netlist that the router writes from a layout database. One of them traces and
+shifts the nine scan chains, and the other proves the structure of the
+feed-through. Each check prints its progress, writes its results under
+``build/checks/`` and passes only when it reaches its own PASS line. A missing
+file, an unreadable netlist line, a crash or a time-out (600 s) fails it.
+
+The simulator's command lines are kept in ``tools/checks.mk``.
+
+Running the checks
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it runs
+   * - ``make check-xstate``
+     - Four-state reset simulation of the RTL
+   * - ``make check-scan``
+     - Chain trace and scan shift simulation of a netlist
+   * - ``make check-feedthrough``
+     - Structural check of the feed-through in a netlist
+   * - ``make checks``
+     - All three
+   * - ``make check-cases``
+     - Each check on its faulty input, which must fail
+
+The netlist checks read the placed database by default. For the final
+layout, set the stage and the database:
+
+.. code-block:: sh
+
+   make checks CHECK_STAGE=final CHECK_DATABASE=build/flow/layout/results/sky130hd/evd/base/6_final.odb
+
+Results then go to ``build/checks/final/``. The chain lengths always come from
+the stitch report ``scan_chains.txt`` of the placement step (``CHECK_CHAINS``).
+
+Reset to known outputs
+----------------------
+
+``tests/checks/xstate_tb.sv`` runs ``evd`` in four states, so every flop and
+every SRAM word starts unknown. Both clocks run at their functional periods
+(``clk`` 12.5 ns, ``ring_clk`` 40 ns, started 7 ns apart). Both resets are
+asserted from power-up for four ring cycles and released, and every input is
+held idle at 0. The bench then waits 43 ring cycles: three for the reset
+synchronizers and 40 for the configuration copy. After that it samples the
+control outputs in the middle of every main cycle for 400 cycles, and fails
+on any unknown bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Judged
+     - Reason
+   * - ``cov_ready``, ``res_valid``, ``res_first``, ``res_last``
+     - Yes
+     - Handshake and framing
+   * - ``ring_out_valid``
+     - Yes
+     - Ring framing
+   * - ``scan_out``
+     - Yes
+     - Tied to 0 in the RTL until the chains are stitched
+   * - ``feed_out``
+     - Yes, at the end
+     - ``feed_in`` is driven from power-up, so both stages hold known data
+   * - ``res_data``
+     - No
+     - Comes from SRAM words and data registers without reset, and counts only
+       while ``res_valid`` is 1
+   * - ``ring_out_data``
+     - No
+     - Comes from data registers without reset, and counts only while
+       ``ring_out_valid`` is 1
+
+The check does not cover a reset of one domain alone, a reset in mid-traffic
+or any traffic at all. The top-level testbench covers those.
+
+``make check-xstate-case`` copies the RTL to ``build/checks/xstate_case/`` and
+applies ``tests/cases/check_xstate_count_reset.sed``, which deletes the reset
+of the receiver's beat buffer count. ``cov_ready`` then stays unknown after
+reset, and the check must fail.
+
+Scan chains
+-----------
+
+In shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at
+50 ns. ``test_mode`` makes both resets follow their pins, which the bench
+holds at 1. ``tests/checks/scan_chains.py`` first walks each chain back from
+``scan_out[i]`` to ``scan_in[i]`` through buffers, inverters and lockup
+latches. It fails on any other cell in the way, on an open scan input, on a
+flop whose ``SCE`` is not ``scan_en``, on a flop on the wrong clock or edge,
+on an inverting chain, on any scan flop left off the chains and on any flop
+without scan. It also fails when a chain differs in order or length from the
+stitch report. It writes the report's lengths to ``chains.args`` for the bench.
+
+``tests/checks/scan_shift_tb.sv`` then simulates the netlist in four states
+with the kit's functional cell models, without timing, and the macro model
+``tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv``. It shifts 160 bits through
+all nine chains at once: a walking one, alternating bits, pairs and a
+pseudo-random run. Every chain must give out exactly that pattern after
+exactly its length in shifts, with no unknown bit, and at no other delay.
+
+Results on the placed database (78,122 cells in the netlist, 11,929 scan
+flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Pattern delay
+     - Flops behind clock gates
+     - Changes of clock branch
+   * - 0
+     - ``clk``
+     - 1466
+     - 1466
+     - 1063
+     - 431
+   * - 1
+     - ``clk``
+     - 1467
+     - 1467
+     - 805
+     - 756
+   * - 2
+     - ``clk``
+     - 1467
+     - 1467
+     - 877
+     - 684
+   * - 3
+     - ``clk``
+     - 1467
+     - 1467
+     - 1035
+     - 926
+   * - 4
+     - ``clk``
+     - 1466
+     - 1466
+     - 1034
+     - 493
+   * - 5
+     - ``clk``
+     - 1467
+     - 1467
+     - 1047
+     - 484
+   * - 6
+     - ``clk``
+     - 1467
+     - 1467
+     - 939
+     - 640
+   * - 7
+     - ``clk``
+     - 1467
+     - 1467
+     - 476
+     - 462
+   * - 8
+     - ``ring_clk``
+     - 195
+     - 195
+     - 115
+     - 73
+
+No chain passes through a lockup latch, and none needs one, because each
+chain stays on one clock. About 62% of the flops sit behind one of the 123
+``sdlclkp`` gates, and each chain moves between gated and free branches of
+its clock several hundred times. In shift mode the gates pass the clock
+because their ``SCE`` is ``scan_en``. The simulation has no delays, so it
+does not show hold at those changes of branch. Shift-mode hold is left to
+the sign-off timing of the scan mode after the clock tree is built. Capture
+mode is not simulated.
+
+``make check-scan-case`` writes a netlist copy in which
+``tests/checks/netlist_fault.py`` leaves the scan input of the middle flop of
+chain 3 open. The trace must then fail, and so must the simulation.
+
+Feed-through
+------------
+
+``tests/checks/feed_through.py`` walks each ``feed_out[i]`` back to its
+source. It must meet exactly two flops, then ``feed_in[i]``. Each flop must
+be a plain or scan D flop with no reset, set or enable, clocked on the rising
+edge of ``clk`` with no clock gate on the way. A scan flop must select its
+scan input by ``scan_en``, so that only ``D`` counts in functional mode.
+Only buffers, delay cells and inverters in pairs may stand between the port,
+the two flops and the output. Repair builds buffers from inverter pairs, so
+an odd inverter count on any of the three segments fails. No flop may serve
+two bits.
+
+On the placed database all 128 bits pass through 256 flops. Repair put four
+inverters on every input segment and up to two buffers and two inverters on
+the others.
+
+``make check-feedthrough-case`` writes a netlist copy with an AND gate of
+``rst_n`` ahead of the second stage of bit 5, and the check must fail.
+
+Run record
+----------
+
+These figures come from the placed database and its stitch report, with the
+netlist checks run on a copy of both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Result
+     - Time
+   * - ``check-xstate``
+     - Pass. Control outputs known from 25 ns (reset still asserted),
+       ``cov_ready`` up 4.9 ring cycles after release. At the end 64 bits of
+       ``res_data`` were unknown, ``ring_out_data`` and ``feed_out`` known.
+     - 0.5 s
+   * - ``check-xstate-case``
+     - Fails as it should, with ``cov_ready`` unknown in 399 samples
+     - 0.6 s
+   * - ``check-scan``
+     - Pass, nine chains at their reported lengths
+     - 9 s
+   * - ``check-scan-case``
+     - Fails as it should. The trace stops at the open scan input, 1,467
+       flops are left off the chains, and chain 3 gives 160 unknown bits.
+     - 10 s
+   * - ``check-feedthrough``
+     - Pass, 128 of 128 bits
+     - 5 s
+   * - ``check-feedthrough-case``
+     - Fails as it should, at the AND gate of bit 5
+     - 12 s
+
+The final netlist has not been checked yet, because the layout has not been
+routed.

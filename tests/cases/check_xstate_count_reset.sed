@@ -1,0 +1,1 @@
+/buffer_count <= '0;/d
