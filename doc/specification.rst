@@ -316,3 +316,87 @@ shift (``job_available``, ``job_slot``, ``job_exponent``, ``job_shift``). The
 sequencer takes it with ``job_take`` and frees it with ``job_release`` once
 the Householder engine is done. The job sequencer owns the vector store's
 slot states.
+
+Schedule
+--------
+
+The phases of one matrix run one after another, and the input of later
+matrices and the output of earlier ones overlap them. The table gives the
+cycles from each unit's ``start`` to its ``done``, as the model counts them
+and the unit tests measure them on the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - 1 lane
+     - 2 lanes
+     - 3 lanes
+     - Depends on data
+   * - Householder reduction and accumulation
+     - 6,806
+     - 3,796
+     - 2,645
+     - no
+   * - Phase normalization
+     - 354
+     - 354
+     - 354
+     - no
+   * - QR, random radar matrices
+     - 1,686 to 1,982
+     - same
+     - same
+     - yes
+   * - QR, at the rotation cap
+     - 5,758
+     - 5,758
+     - 5,758
+     - worst case
+   * - Sorting and model order
+     - 278
+     - 278
+     - 278
+     - no
+
+Of the Householder phase, 282 cycles (291 with three lanes) do not scale with
+the lane count: the set-up of each reflector and the drain of the lanes before
+the next column can be read. The QR core stops a matrix after 512 rotations
+or 96 chases and flags it in the result header, so that the worst case stays
+bounded. With two lanes a matrix at the cap takes about 10,200 cycles, within
+the 12,000-cycle requirement. The block is built with one lane (see
+Implementation size), where a matrix at the cap takes about 13,200 cycles.
+Such a matrix is flagged, and random radar matrices take about 8,400 cycles
+a matrix sustained (testbench workload run).
+
+The chase loop issues a rotation every 8 cycles against the limit of 10, and
+the gap between the last rotation of one chase and the first of the next is
+24 cycles, spent on the deflation scan and the Wilkinson shift. Both are
+measured by the design itself and read from the ROTATION_INTERVAL and
+SWEEP_GAP registers.
+
+Implementation size
+-------------------
+
+The lane count is chosen from trial synthesis at the slow corner. No value
+reaches the planned 38,000 placed cells, and one lane comes nearest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Synthesized cells
+     - Sustained cycles a matrix
+   * - 1
+     - 66,781
+     - 8,411
+   * - 2
+     - 81,899
+     - 5,401
+   * - 3
+     - 94,610
+     - not measured
+
+The cell counts come from the synthesis of run place-1, at RTL commit
+707b982. The cycles come from the testbench's workload run with one lane and
+with two.
