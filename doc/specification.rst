@@ -334,14 +334,14 @@ and the unit tests measure them on the RTL.
      - 3 lanes
      - Depends on data
    * - Householder reduction and accumulation
-     - 6,806
-     - 3,796
-     - 2,645
+     - 6,839
+     - 3,829
+     - 2,689
      - no
    * - Phase normalization
-     - 354
-     - 354
-     - 354
+     - 647
+     - 647
+     - 647
      - no
    * - QR, random radar matrices
      - 1,686 to 1,982
@@ -359,13 +359,12 @@ and the unit tests measure them on the RTL.
      - 278
      - no
 
-Of the Householder phase, 282 cycles (291 with three lanes) do not scale with
-the lane count: the set-up of each reflector and the drain of the lanes before
+About 300 cycles of the Householder phase do not scale with the lane count: the set-up of each reflector and the drain of the lanes before
 the next column can be read. The QR core stops a matrix after 512 rotations
 or 96 chases and flags it in the result header, so that the worst case stays
-bounded. With two lanes a matrix at the cap takes about 10,200 cycles, within
+bounded. With two lanes a matrix at the cap takes about 10,500 cycles, within
 the 12,000-cycle requirement. The block is built with one lane (see
-Implementation size), where a matrix at the cap takes about 13,200 cycles.
+Implementation size), where a matrix at the cap takes about 13,500 cycles.
 Such a matrix is flagged, and random radar matrices take about 8,400 cycles
 a matrix sustained (testbench workload run).
 

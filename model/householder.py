@@ -23,11 +23,12 @@ UNITARY_LIMIT = 1e-3
 
 # Schedule constants, in cycles of the engine's sequencer
 COLUMN_READS = 16
-SETUP_LATENCY = 25
+SETUP_LATENCY = 26
+FIRST_SQUARES = 24
 P_DRAIN = 4
 K_DRAIN = 6
 W_DRAIN = 5
-NORM_LATENCY = 11
+NORM_LATENCY = 14
 WRITE_LATENCY = 9
 
 
@@ -171,8 +172,8 @@ def reflect(lower, q, k):
 def cycles(lanes):
     """Cycles from start to done of the engine with the given lane count."""
     last_issue = COLUMN_READS
-    setup_start = COLUMN_READS + 7
-    ready = setup_start + SETUP_LATENCY + 15
+    setup_start = COLUMN_READS + FIRST_SQUARES
+    ready = setup_start + SETUP_LATENCY + 2 * (N - 1)
     q_groups = groups(N - 1, lanes)
     for k in range(REFLECTORS):
         m = N - 1 - k
@@ -184,7 +185,7 @@ def cycles(lanes):
         u_start = w_start + vector_cycles + W_DRAIN
         if k < REFLECTORS - 1:
             setup_start = u_start + 2 * m + NORM_LATENCY
-            ready = setup_start + SETUP_LATENCY + m - 1
+            ready = setup_start + SETUP_LATENCY + 2 * (m - 1)
         qa_start = u_start + triangle
         qb_start = qa_start + q_groups * m
         last_issue = qb_start + q_groups * m - 1

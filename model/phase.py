@@ -16,12 +16,13 @@ VALUE_BITS = 18
 VECTOR_BITS = 16
 ONE = 1 << PHASE_FRACTION
 
-# Schedule of the unit, in cycles after the start pulse
-PERIOD = 7
-PASS_TWO_START = (N - 1) * PERIOD + 2
-ELEMENTS = (N - 1) * N
-WRITE_DELAY = 7
-CYCLES = PASS_TWO_START + ELEMENTS - 1 + WRITE_DELAY + 1
+# Schedule of the unit, in cycles after the start pulse. Period k works out the phase of e[k]
+# and scales column k with the phase of the period before, two products an element.
+FIRST_PERIOD = 15
+PERIOD = 42
+LAST_PRODUCT_SLOT = 39
+MULTIPLY_LATENCY = 3
+CYCLES = 1 + FIRST_PERIOD + (N - 2) * PERIOD + LAST_PRODUCT_SLOT + MULTIPLY_LATENCY + 1
 
 
 def complex_product(x, y, shift, bits):

@@ -29,40 +29,49 @@ module householder_setup (
   localparam logic [5:0] STEP_HEAD = 6'd1;
   localparam logic [5:0] STEP_NORM_ANSWER = 6'd3;
   localparam logic [5:0] STEP_HEAD_ANSWER = 6'd4;
-  localparam logic [5:0] STEP_ROOTS = 6'd5;
-  localparam logic [5:0] STEP_PHASE = 6'd6;
+  localparam logic [5:0] STEP_NORM_ROOT = 6'd4;
+  localparam logic [5:0] STEP_HEAD_ROOT = 6'd5;
+  localparam logic [5:0] STEP_PHASE_RE = 6'd6;
+  localparam logic [5:0] STEP_PHASE_IM = 6'd7;
+  localparam logic [5:0] STEP_NORM_RESULT = 6'd8;
   localparam logic [5:0] STEP_RATIO = 6'd9;
-  localparam logic [5:0] STEP_OFF_DIAGONAL = 6'd10;
+  localparam logic [5:0] STEP_OFF_RE = 6'd11;
+  localparam logic [5:0] STEP_OFF_IM = 6'd12;
   localparam logic [5:0] STEP_SCALE = 6'd13;
-  localparam logic [5:0] STEP_EMIT = 6'd14;
+  localparam logic [5:0] STEP_EMIT = 6'd16;
   localparam logic [5:0] STEP_SCALE_ANSWER = 6'd16;
-  localparam logic [5:0] STEP_FACTORS = 6'd17;
-  localparam logic [5:0] STEP_HEAD_VECTOR = 6'd21;
-  localparam logic [5:0] STEP_COLUMN_VECTOR = 6'd22;
-  localparam logic [5:0] STEP_FIRST_WRITE = 6'd25;
+  localparam logic [5:0] STEP_COLUMN_FACTOR = 6'd17;
+  localparam logic [5:0] STEP_HEAD_FACTOR = 6'd18;
+  localparam logic [5:0] STEP_HEAD_VECTOR = 6'd22;
+  localparam logic [5:0] STEP_COLUMN_VECTOR = 6'd24;
+  localparam logic [5:0] STEP_FIRST_WRITE = 6'd27;
   localparam logic signed [18:0] ONE = 19'sd65536;
 
-  // squares of the captured column
-  logic               square_valid [2];
-  logic               square_head [2];
-  logic               square_last [2];
-  logic signed [23:0] square_re_high;
-  logic signed [24:0] square_re_low;
-  logic signed [23:0] square_im_high;
-  logic signed [24:0] square_im_low;
-  logic [31:0]        magnitude;
-  logic [35:0]        norm_square;
-  logic [31:0]        head_square;
+  // captured column
   logic signed [15:0] head_re;
   logic signed [15:0] head_im;
   logic [3:0]         first_row;
+  logic [3:0]         captured_row;
+  logic               captured_any;
+
+  // squares of the column, two products an element
+  logic               squaring;
+  logic               square_second;
+  logic [3:0]         square_row;
+  logic               square_issue;
+  logic signed [15:0] square_value;
+  logic [35:0]        norm_square;
+  logic [31:0]        head_square;
 
   // step sequence
   logic               active;
   logic [5:0]         step;
   logic [4:0]         column_length;
-  logic [3:0]         write_row;
+  logic [5:0]         last_step;
   logic [3:0]         read_row;
+  logic [3:0]         write_row;
+  logic               vector_step;
+  logic               write_step;
 
   // rsqrt answers and intermediate values
   logic [17:0]        norm_mantissa;
@@ -71,31 +80,37 @@ module householder_setup (
   logic [17:0]        head_mantissa;
   logic [4:0]         head_exponent;
   logic               head_zero;
+  logic [35:0]        answer_square;
+  logic [17:0]        answer_top;
   logic [17:0]        norm_top;
   logic [17:0]        head_top;
   logic [17:0]        norm;
   logic signed [18:0] phase_re;
   logic signed [18:0] phase_im;
+  logic [17:0]        ratio;
   logic [17:0]        sum_ratio;
   logic [17:0]        scale_mantissa;
   logic [4:0]         scale_exponent;
   logic [17:0]        column_scale;
-  logic [17:0]        ratio;
-  logic [71:0]        normalised_norm;
-  logic [71:0]        normalised_head;
+  logic [17:0]        head_scale;
+  logic signed [17:0] vector_first;
 
-  // multiplier pair
-  logic signed [18:0] multiply_a [2];
-  logic signed [18:0] multiply_b [2];
-  logic [5:0]         multiply_shift [2];
-  logic signed [18:0] operand_a [2];
-  logic signed [18:0] operand_b [2];
-  logic [5:0]         shift_pipe [3][2];
-  logic signed [28:0] partial_high [2];
-  logic signed [28:0] partial_low [2];
-  logic signed [37:0] product [2];
-  logic signed [37:0] result [2];
-  logic signed [37:0] rounded [2];
+  // shared multiplier
+  logic signed [18:0] multiply_a;
+  logic signed [18:0] multiply_b;
+  logic [5:0]         multiply_shift;
+  logic               square_tag [3];
+  logic               first_tag [3];
+  logic               head_end_tag [3];
+  logic               last_tag [3];
+  logic signed [18:0] operand_a;
+  logic signed [18:0] operand_b;
+  logic [5:0]         shift_pipe [3];
+  logic signed [28:0] partial_high;
+  logic signed [28:0] partial_low;
+  logic signed [37:0] product;
+  logic signed [37:0] result;
+  logic signed [37:0] rounded;
 
   // vector file
   logic signed [17:0] vector_file_re [15];
@@ -104,69 +119,91 @@ module householder_setup (
   logic signed [17:0] entry_re;
   logic signed [17:0] entry_im;
   logic [14:0]        entry_clk;
+  logic signed [17:0] file_re;
+  logic signed [17:0] file_im;
 
-  // capture head value and row
+  // capture the head value and follow the captured rows
   always_ff @(posedge clk) begin
     if (capture_valid && capture_head) begin
       head_re <= capture_re;
       head_im <= capture_im;
       first_row <= capture_row;
     end
-  end
-
-  // square both parts in two stages
-  always_ff @(posedge clk) begin
-    square_re_high <= capture_re * signed'(capture_re[15:8]);
-    square_re_low <= capture_re * signed'({1'b0, capture_re[7:0]});
-    square_im_high <= capture_im * signed'(capture_im[15:8]);
-    square_im_low <= capture_im * signed'({1'b0, capture_im[7:0]});
-    magnitude <= 32'((34'(square_re_high) <<< 8) + 34'(square_re_low) + (34'(square_im_high) <<< 8) + 34'(square_im_low));
+    if (capture_valid) begin
+      captured_row <= capture_row;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < 2; stage++) begin
-        square_valid[stage] <= 1'b0;
-        square_head[stage] <= 1'b0;
-        square_last[stage] <= 1'b0;
+      captured_any <= 1'b0;
+    end else if (capture_valid && capture_head) begin
+      captured_any <= 1'b1;
+    end else if (square_issue && square_second && square_row == 4'd15) begin
+      captured_any <= 1'b0;
+    end
+  end
+
+  // square each captured element on the shared multiplier as it arrives
+  assign squaring = captured_any && square_row <= captured_row;
+  assign square_issue = squaring && !active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      square_second <= 1'b0;
+      square_row <= 4'd0;
+    end else if (capture_valid && capture_head) begin
+      square_second <= 1'b0;
+      square_row <= capture_row;
+    end else if (square_issue) begin
+      square_second <= !square_second;
+      if (square_second) begin
+        square_row <= square_row + 4'd1;
       end
+    end
+  end
+
+  assign file_re = vector_file_re[(vector_step ? read_row : square_row) - 4'd1];
+  assign file_im = vector_file_im[(vector_step ? read_row : square_row) - 4'd1];
+
+  always_comb begin
+    if (square_row == first_row) begin
+      square_value = square_second ? head_im : head_re;
     end else begin
-      square_valid[0] <= capture_valid;
-      square_head[0] <= capture_valid && capture_head;
-      square_last[0] <= capture_valid && capture_last;
-      for (int stage = 1; stage < 2; stage++) begin
-        square_valid[stage] <= square_valid[stage - 1];
-        square_head[stage] <= square_head[stage - 1];
-        square_last[stage] <= square_last[stage - 1];
-      end
+      square_value = square_second ? 16'(file_im) : 16'(file_re);
     end
   end
 
   // accumulate the norm square and keep |x0|^2
   always_ff @(posedge clk) begin
-    if (square_valid[1]) begin
-      if (square_head[1]) begin
-        norm_square <= 36'(magnitude);
-        head_square <= magnitude;
+    if (square_tag[2]) begin
+      if (first_tag[2]) begin
+        norm_square <= 36'(product);
       end else begin
-        norm_square <= norm_square + 36'(magnitude);
+        norm_square <= norm_square + 36'(product);
+      end
+      if (head_end_tag[2]) begin
+        head_square <= 32'(norm_square + 36'(product));
       end
     end
   end
 
   // step counter, started when the last square is in
+  assign column_length = 5'd16 - 5'(first_row);
+  assign last_step = STEP_FIRST_WRITE + 6'({column_length, 1'b0}) - 6'd2;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       step <= '0;
       ready <= 1'b0;
     end else begin
-      if (square_last[1]) begin
+      if (square_tag[2] && last_tag[2]) begin
         active <= 1'b1;
         step <= '0;
       end else if (active) begin
         step <= step + 6'd1;
-        if (step == STEP_FIRST_WRITE + 6'(column_length) - 6'd1) begin
+        if (step == last_step) begin
           active <= 1'b0;
           ready <= 1'b1;
         end
@@ -176,8 +213,6 @@ module householder_setup (
       end
     end
   end
-
-  assign column_length = 5'd16 - 5'(first_row);
 
   // rsqrt requests
   always_comb begin
@@ -197,12 +232,12 @@ module householder_setup (
     end
   end
 
-  // normalise the operands as the rsqrt unit does
-  assign normalised_norm = 72'(norm_square) << {rsqrt_exponent, 1'b0};
-  assign normalised_head = 72'(head_square) << {rsqrt_exponent, 1'b0};
+  // normalise the operand as the rsqrt unit does, for both answers on one shifter
+  assign answer_square = (step == STEP_NORM_ANSWER) ? norm_square : 36'(head_square);
+  assign answer_top = 18'((72'(answer_square) << {rsqrt_exponent, 1'b0}) >> 22);
 
   // clamp the ratio |x0| / norm to one
-  assign ratio = (result[0] > 38'sd65536) ? 18'd65536 : 18'(result[0]);
+  assign ratio = (result > 38'sd65536) ? 18'd65536 : 18'(result);
 
   // take the rsqrt answers
   always_ff @(posedge clk) begin
@@ -210,13 +245,13 @@ module householder_setup (
       norm_mantissa <= rsqrt_mantissa;
       norm_exponent <= rsqrt_exponent;
       norm_zero <= rsqrt_zero;
-      norm_top <= normalised_norm[39:22];
+      norm_top <= answer_top;
     end
     if (active && step == STEP_HEAD_ANSWER) begin
       head_mantissa <= rsqrt_mantissa;
       head_exponent <= rsqrt_exponent;
       head_zero <= rsqrt_zero;
-      head_top <= normalised_head[39:22];
+      head_top <= answer_top;
     end
     if (active && step == STEP_SCALE_ANSWER) begin
       scale_mantissa <= rsqrt_mantissa;
@@ -226,107 +261,125 @@ module householder_setup (
 
   // keep intermediate results
   always_ff @(posedge clk) begin
-    if (active && step == STEP_RATIO) begin
-      norm <= (result[0] > 38'sd262143) ? 18'h3ffff : 18'(result[0]);
+    if (active && step == STEP_NORM_RESULT) begin
+      norm <= (result > 38'sd262143) ? 18'h3ffff : 18'(result);
     end
-    if (active && step == STEP_OFF_DIAGONAL) begin
-      phase_re <= head_zero ? ONE : 19'(result[0]);
-      phase_im <= head_zero ? 19'sd0 : 19'(result[1]);
+    if (active && step == STEP_PHASE_RE + 6'd4) begin
+      phase_re <= head_zero ? ONE : 19'(result);
+    end
+    if (active && step == STEP_PHASE_IM + 6'd4) begin
+      phase_im <= head_zero ? 19'sd0 : 19'(result);
     end
     if (active && step == STEP_SCALE) begin
       sum_ratio <= ratio + 18'd65536;
     end
-    if (active && step == STEP_HEAD_VECTOR) begin
-      column_scale <= 18'(result[0]);
+    if (active && step == STEP_COLUMN_FACTOR + 6'd4) begin
+      column_scale <= 18'(result);
+    end
+    if (active && step == STEP_HEAD_FACTOR + 6'd4) begin
+      head_scale <= 18'(result);
     end
   end
 
   // select the multiplier operands for each step
-  assign read_row = first_row + 4'd1 + 4'(step - STEP_COLUMN_VECTOR);
+  assign vector_step = active && step >= STEP_COLUMN_VECTOR;
+  assign read_row = first_row + 4'd1 + 4'((step - STEP_COLUMN_VECTOR) >> 1);
 
   always_comb begin
-    for (int index = 0; index < 2; index++) begin
-      multiply_a[index] = '0;
-      multiply_b[index] = '0;
-      multiply_shift[index] = 6'd1;
+    multiply_a = '0;
+    multiply_b = '0;
+    multiply_shift = 6'd1;
+    if (square_issue) begin
+      multiply_a = 19'(square_value);
+      multiply_b = 19'(square_value);
     end
     if (active) begin
       case (step)
-        STEP_ROOTS: begin
-          multiply_a[0] = 19'(norm_top);
-          multiply_b[0] = 19'(norm_mantissa);
-          multiply_shift[0] = 6'(norm_exponent) + 6'd13;
-          multiply_a[1] = 19'(head_top);
-          multiply_b[1] = 19'(head_mantissa);
-          multiply_shift[1] = 6'd18;
+        STEP_NORM_ROOT: begin
+          multiply_a = 19'(norm_top);
+          multiply_b = 19'(norm_mantissa);
+          multiply_shift = 6'(norm_exponent) + 6'd13;
         end
-        STEP_PHASE: begin
-          multiply_a[0] = 19'(head_re);
-          multiply_b[0] = 19'(head_mantissa);
-          multiply_shift[0] = 6'd21 - 6'(head_exponent);
-          multiply_a[1] = 19'(head_im);
-          multiply_b[1] = 19'(head_mantissa);
-          multiply_shift[1] = 6'd21 - 6'(head_exponent);
+        STEP_HEAD_ROOT: begin
+          multiply_a = 19'(head_top);
+          multiply_b = 19'(head_mantissa);
+          multiply_shift = 6'd18;
+        end
+        STEP_PHASE_RE, STEP_PHASE_IM: begin
+          multiply_a = (step == STEP_PHASE_RE) ? 19'(head_re) : 19'(head_im);
+          multiply_b = 19'(head_mantissa);
+          multiply_shift = 6'd21 - 6'(head_exponent);
         end
         STEP_RATIO: begin
-          multiply_a[0] = 19'(result[1]);
-          multiply_b[0] = 19'(norm_mantissa);
-          multiply_shift[0] = 6'd18 + 6'(head_exponent) - 6'(norm_exponent);
+          multiply_a = 19'(result);
+          multiply_b = 19'(norm_mantissa);
+          multiply_shift = 6'd18 + 6'(head_exponent) - 6'(norm_exponent);
         end
-        STEP_OFF_DIAGONAL: begin
-          multiply_a[0] = head_zero ? -ONE : -19'(result[0]);
-          multiply_b[0] = 19'(norm);
-          multiply_shift[0] = 6'd18;
-          multiply_a[1] = head_zero ? 19'sd0 : -19'(result[1]);
-          multiply_b[1] = 19'(norm);
-          multiply_shift[1] = 6'd18;
+        STEP_OFF_RE, STEP_OFF_IM: begin
+          multiply_a = (step == STEP_OFF_RE) ? -phase_re : -phase_im;
+          multiply_b = 19'(norm);
+          multiply_shift = 6'd18;
         end
-        STEP_FACTORS: begin
-          multiply_a[0] = 19'(norm_mantissa);
-          multiply_b[0] = 19'(scale_mantissa);
-          multiply_shift[0] = 6'd19;
-          multiply_a[1] = 19'(sum_ratio);
-          multiply_b[1] = 19'(scale_mantissa);
-          multiply_shift[1] = 6'd29 - 6'(scale_exponent);
+        STEP_COLUMN_FACTOR: begin
+          multiply_a = 19'(norm_mantissa);
+          multiply_b = 19'(scale_mantissa);
+          multiply_shift = 6'd19;
         end
-        STEP_HEAD_VECTOR: begin
-          multiply_a[0] = phase_re;
-          multiply_b[0] = 19'(result[1]);
-          multiply_shift[0] = 6'd16;
-          multiply_a[1] = phase_im;
-          multiply_b[1] = 19'(result[1]);
-          multiply_shift[1] = 6'd16;
+        STEP_HEAD_FACTOR: begin
+          multiply_a = 19'(sum_ratio);
+          multiply_b = 19'(scale_mantissa);
+          multiply_shift = 6'd29 - 6'(scale_exponent);
+        end
+        STEP_HEAD_VECTOR, STEP_HEAD_VECTOR + 6'd1: begin
+          multiply_a = (step == STEP_HEAD_VECTOR) ? phase_re : phase_im;
+          multiply_b = (step == STEP_HEAD_VECTOR) ? 19'(result) : 19'(head_scale);
+          multiply_shift = 6'd16;
         end
         default: begin
-          multiply_a[0] = 19'(vector_file_re[read_row - 4'd1]);
-          multiply_b[0] = 19'(column_scale);
-          multiply_shift[0] = 6'd31 - 6'(norm_exponent) - 6'(scale_exponent);
-          multiply_a[1] = 19'(vector_file_im[read_row - 4'd1]);
-          multiply_b[1] = 19'(column_scale);
-          multiply_shift[1] = 6'd31 - 6'(norm_exponent) - 6'(scale_exponent);
+          if (vector_step) begin
+            multiply_a = step[0] ? 19'(file_im) : 19'(file_re);
+            multiply_b = 19'(column_scale);
+            multiply_shift = 6'd31 - 6'(norm_exponent) - 6'(scale_exponent);
+          end
         end
       endcase
     end
   end
 
   // multiply in two stages, then round
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < 2; index++) begin
-      operand_a[index] <= multiply_a[index];
-      operand_b[index] <= multiply_b[index];
-      shift_pipe[0][index] <= multiply_shift[index];
-      partial_high[index] <= operand_a[index] * signed'(operand_b[index][18:9]);
-      partial_low[index] <= operand_a[index] * signed'({1'b0, operand_b[index][8:0]});
-      product[index] <= (38'(partial_high[index]) <<< 9) + 38'(partial_low[index]);
-      result[index] <= rounded[index];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int stage = 0; stage < 3; stage++) begin
+        square_tag[stage] <= 1'b0;
+      end
+    end else begin
+      square_tag[0] <= square_issue;
+      square_tag[1] <= square_tag[0];
+      square_tag[2] <= square_tag[1];
     end
-    shift_pipe[1] <= shift_pipe[0];
-    shift_pipe[2] <= shift_pipe[1];
   end
 
-  for (genvar index = 0; index < 2; index++) begin : g_round
-    assign rounded[index] = (product[index] + (38'sd1 <<< (shift_pipe[2][index] - 6'd1))) >>> shift_pipe[2][index];
+  always_ff @(posedge clk) begin
+    first_tag[0] <= square_row == first_row && !square_second;
+    head_end_tag[0] <= square_row == first_row && square_second;
+    last_tag[0] <= square_row == 4'd15 && square_second;
+    for (int stage = 1; stage < 3; stage++) begin
+      first_tag[stage] <= first_tag[stage - 1];
+      head_end_tag[stage] <= head_end_tag[stage - 1];
+      last_tag[stage] <= last_tag[stage - 1];
+    end
+    operand_a <= multiply_a;
+    operand_b <= multiply_b;
+    shift_pipe[0] <= multiply_shift;
+    shift_pipe[1] <= shift_pipe[0];
+    shift_pipe[2] <= shift_pipe[1];
+    partial_high <= operand_a * signed'(operand_b[18:9]);
+    partial_low <= operand_a * signed'({1'b0, operand_b[8:0]});
+    product <= (38'(partial_high) <<< 9) + 38'(partial_low);
+    result <= rounded;
   end
+
+  assign rounded = (product + (38'sd1 <<< (shift_pipe[2] - 6'd1))) >>> shift_pipe[2];
 
   // off-diagonal element
   always_ff @(posedge clk or negedge rst_n) begin
@@ -338,9 +391,11 @@ module householder_setup (
   end
 
   always_ff @(posedge clk) begin
+    if (active && step == STEP_OFF_RE + 6'd4) begin
+      off_diagonal_re <= norm_zero ? 16'sd0 : saturate16(result);
+    end
     if (active && step == STEP_EMIT) begin
-      off_diagonal_re <= norm_zero ? 16'sd0 : saturate16(result[0]);
-      off_diagonal_im <= norm_zero ? 16'sd0 : saturate16(result[1]);
+      off_diagonal_im <= norm_zero ? 16'sd0 : saturate16(result);
     end
   end
 
@@ -364,8 +419,14 @@ module householder_setup (
     return 18'(value);
   endfunction
 
+  // hold the real part of each vector element until its imaginary part is out
+  always_ff @(posedge clk) begin
+    vector_first <= saturate18(result);
+  end
+
   // write captured elements and the finished vector
-  assign write_row = first_row + 4'(step - STEP_FIRST_WRITE);
+  assign write_step = active && step >= STEP_FIRST_WRITE && step[0];
+  assign write_row = first_row + 4'((step - STEP_FIRST_WRITE) >> 1);
 
   always_comb begin
     entry_write = '0;
@@ -374,10 +435,10 @@ module householder_setup (
     if (capture_valid && !capture_head) begin
       entry_write[capture_row - 4'd1] = 1'b1;
     end
-    if (active && step >= STEP_FIRST_WRITE) begin
+    if (write_step) begin
       entry_write[write_row - 4'd1] = 1'b1;
-      entry_re = norm_zero ? 18'sd0 : saturate18(result[0]);
-      entry_im = norm_zero ? 18'sd0 : saturate18(result[1]);
+      entry_re = norm_zero ? 18'sd0 : vector_first;
+      entry_im = norm_zero ? 18'sd0 : saturate18(result);
     end
   end
 
@@ -411,5 +472,11 @@ module householder_setup (
       active && (step == STEP_NORM_ANSWER || step == STEP_HEAD_ANSWER || step == STEP_SCALE_ANSWER) |-> rsqrt_done;
   endproperty
   assert property (answer_on_time);
+
+  // check no square is left when the steps start
+  property squares_before_steps;
+    @(posedge clk) disable iff (!rst_n) active |-> !squaring;
+  endproperty
+  assert property (squares_before_steps);
 
 endmodule

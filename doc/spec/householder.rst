@@ -336,13 +336,22 @@ The recurrence
 ~~~~~~~~~~~~~~
 
 Reflector k + 1 needs column k + 1 as reflector k leaves it. U walks that
-column first, in lane 0, and as each element is written back it is also
-squared and summed into s, kept as x and, for the diagonal, as d[k + 1]. The
-column is therefore never read again. The set-up of reflector k + 1 starts 3
-cycles after the last element is written back, and takes 25 + m' cycles
-(m' = 14 - k) until u is complete. It overlaps the rest of U, QA and QB. P of
-reflector k + 1 starts in the cycle after the later of the last QB issue and
-the completed set-up, and the RTL asserts that it never starts before.
+column first, in lane 0, and each element written back is also kept as x
+and, for the diagonal, as d[k + 1]. The column is therefore never read again.
+
+The set-up has one 19 x 19 multiplier, two pipeline stages deep with a
+rounding shift after it, and runs every product of the table above on it in
+turn. It squares each kept element as it arrives, real part then imaginary
+part, and sums the squares into s. Because U writes the column one element
+every second cycle, the squares keep pace with it, and the set-up starts 6
+cycles after the last element is written back. It then takes 26 + 2 m'
+cycles (m' = 14 - k) until u is complete, two products for every element of
+u. It overlaps the rest of U, QA and QB. P of reflector k + 1 starts in the
+cycle after the later of the last QB issue and the completed set-up, and the
+RTL asserts that it never starts before.
+
+For reflector 0 the column is read one element a cycle and the squares fall
+behind, so that set-up starts 20 cycles after the last element arrives.
 
 Cycle counts
 ~~~~~~~~~~~~
@@ -361,21 +370,22 @@ The count runs from the cycle in which ``start`` is 1 to the cycle in which
    * - 1
      - 2,954
      - 3,570
-     - 282
-     - 6,806
+     - 315
+     - 6,839
    * - 2
      - 1,610
      - 1,904
-     - 282
-     - 3,796
+     - 315
+     - 3,829
    * - 3
      - 1,164
      - 1,190
-     - 291
-     - 2,645
+     - 335
+     - 2,689
 
 The fixed part does not scale with lanes. It is made up of the first column
-read and its set-up (the first P starts in cycle 64), 15 cycles of drains and
+read and its set-up (the first P starts in cycle 97), 15 cycles of drains and
 hand-over per reflector, and 9 cycles of write latency at the end. With three
-lanes, the set-up of the last reflector is not hidden and adds 9 cycles. With two lanes, the 15 rows of Q take 8
+lanes, the set-ups of reflectors 12 and 13 are not hidden and add 5 and 15
+cycles. With two lanes, the 15 rows of Q take 8
 row groups, so one lane slot in 16 is idle in QA and QB.

@@ -21,19 +21,27 @@ k of the vector store is replaced by Q(:, k) D[k], which gives V = Q D. A zero
 e[k] gives p[k] = 1, so the reciprocal square root never has to answer 1/0.
 
 The elements arrive on the tridiagonal stream while the Householder engine
-runs, in any order, and are kept in registers until ``start``. The unit then
-works in two passes on one complex multiplier (four 18 x 19 products, two
-pipeline stages, then a rounding shift and saturation):
+runs, in any order, and are kept in registers until ``start``, 16 bits a part.
+The unit has two 18 x 19 multipliers whose products are added or subtracted,
+two pipeline stages, then a rounding shift and saturation. A complex product
+takes two cycles, the real part and then the imaginary part.
 
-1. For each k from 0 to 14 it forms |e[k]|^2, asks ``rsqrt_unit`` for its
-   reciprocal square root, forms p[k], |e[k]| and D[k + 1], and writes d[k] and
-   |e[k]| to the QR core's load port. A new k starts every 7 cycles. Index 15
-   is loaded with e = 0 in the first period.
-2. It reads columns 1 to 15 of the building slot, one element a cycle, scales
-   each by its D[k] and writes it back 7 cycles after the read. Column 0 is
-   left alone because D[0] = 1 exactly.
+The run is split into 16 periods. Period 0 takes 15 cycles and the others 42.
+In period k the unit does the following:
 
-``done`` comes in the cycle of the last write, exactly 354 cycles after
+1. For k up to 14, it forms |e[k]|^2, asks ``rsqrt_unit`` for its reciprocal
+   square root, and forms p[k]. It writes d[k] and |e[k]| to the QR core's
+   load port. Period 15 loads d[15] with e = 0.
+2. For k from 1, it reads column k of the building slot, one element every
+   second cycle, scales each by D[k] and writes it back. Column 0 is left
+   alone because D[0] = 1 exactly.
+3. For k up to 14, it forms D[k + 1] = D[k] p[k] at the end of the period,
+   after the last element of column k has taken D[k].
+
+Only d, e and the current D[k] and p[k] are kept, so no phase is stored for
+later columns.
+
+``done`` comes in the cycle of the last write, exactly 647 cycles after
 ``start``. The unit drives all its request outputs to 0 outside a run, so the
 top can combine it with the other phase units by OR.
 
@@ -448,7 +456,7 @@ Each unit has a runner in ``tb/unit`` that writes vectors from the model into
    * - ``run_phase_normalizer.sh``
      - 40 matrices, reduced, random, with zero and extreme off-diagonal
        elements, with the vector store and ``rsqrt_unit``: loads, V, an
-       untouched neighbour slot, 354 cycles, no request outside a run
+       untouched neighbour slot, 647 cycles, no request outside a run
    * - ``run_eigen_sorter.sh``
      - 400 cases with ties, equal values and full-range values
    * - ``run_mdl_estimator.sh``
