@@ -204,9 +204,13 @@ module cov_receiver (
     end
     for (int bank = 0; bank < 4; bank++) begin
       receive_write_address[bank*8 +: 8] = {buffer_slot[read_pointer], buffer_beat[read_pointer][6:3], buffer_beat[read_pointer][2:1]};
+      if (bank == pop_bank) begin
+        receive_write_data[bank*32 +: 32] = buffer_data[read_pointer][31:0];
+      end
+      if (bank == pop_bank + 2'd1) begin
+        receive_write_data[bank*32 +: 32] = buffer_data[read_pointer][63:32];
+      end
     end
-    receive_write_data[pop_bank*32 +: 32] = buffer_data[read_pointer][31:0];
-    receive_write_data[(pop_bank + 2'd1)*32 +: 32] = buffer_data[read_pointer][63:32];
   end
 
   // track the element bound of the written beats

@@ -419,11 +419,19 @@ module householder_engine
     for (int lane = 0; lane < LANES; lane++) begin
       if (issue_valid[lane] && (state == STATE_COLUMN || ((state == STATE_P || state == STATE_U) && !half))) begin
         read_enable[queue_bank(issue_row[lane], issue_column[lane])] = 1'b1;
-        read_address[queue_bank(issue_row[lane], issue_column[lane])*8 +: 8] = queue_address(queue_slot_reg, issue_row[lane], issue_column[lane]);
+        for (int bank = 0; bank < 4; bank++) begin
+          if (bank == queue_bank(issue_row[lane], issue_column[lane])) begin
+            read_address[bank*8 +: 8] = queue_address(queue_slot_reg, issue_row[lane], issue_column[lane]);
+          end
+        end
       end
       if (issue_valid[lane] && (state == STATE_QA || state == STATE_QB)) begin
         vector_read_enable[vector_bank(issue_row[lane], issue_column[lane])] = 1'b1;
-        vector_read_address[vector_bank(issue_row[lane], issue_column[lane])*8 +: 8] = vector_address(vector_slot_reg, issue_row[lane], issue_column[lane]);
+        for (int bank = 0; bank < 4; bank++) begin
+          if (bank == vector_bank(issue_row[lane], issue_column[lane])) begin
+            vector_read_address[bank*8 +: 8] = vector_address(vector_slot_reg, issue_row[lane], issue_column[lane]);
+          end
+        end
       end
     end
   end
@@ -780,12 +788,20 @@ module householder_engine
     end
     for (int lane = 0; lane < LANES; lane++) begin
       if (op_valid[5][lane] && op_phase[5] == PHASE_U && op_second[5]) begin
-        write_address[queue_bank(op_row[5][lane], op_column[5][lane])*8 +: 8] <= queue_address(queue_slot_reg, op_row[5][lane], op_column[5][lane]);
-        write_data[queue_bank(op_row[5][lane], op_column[5][lane])*32 +: 32] <= {result_re[lane], result_im[lane]};
+        for (int bank = 0; bank < 4; bank++) begin
+          if (bank == queue_bank(op_row[5][lane], op_column[5][lane])) begin
+            write_address[bank*8 +: 8] <= queue_address(queue_slot_reg, op_row[5][lane], op_column[5][lane]);
+            write_data[bank*32 +: 32] <= {result_re[lane], result_im[lane]};
+          end
+        end
       end
       if (op_valid[5][lane] && op_phase[5] == PHASE_QB) begin
-        vector_write_address[vector_bank(op_row[5][lane], op_column[5][lane])*8 +: 8] <= vector_address(vector_slot_reg, op_row[5][lane], op_column[5][lane]);
-        vector_write_data[vector_bank(op_row[5][lane], op_column[5][lane])*32 +: 32] <= {result_re[lane], result_im[lane]};
+        for (int bank = 0; bank < 4; bank++) begin
+          if (bank == vector_bank(op_row[5][lane], op_column[5][lane])) begin
+            vector_write_address[bank*8 +: 8] <= vector_address(vector_slot_reg, op_row[5][lane], op_column[5][lane]);
+            vector_write_data[bank*32 +: 32] <= {result_re[lane], result_im[lane]};
+          end
+        end
       end
     end
   end

@@ -93,10 +93,20 @@ module rotation_pipeline
 
   always_comb begin
     next_address = '0;
-    next_address[vector_bank(even_row, column)*8 +: 8] = vector_address(vector_slot, even_row, column);
-    next_address[vector_bank(odd_row, column)*8 +: 8] = vector_address(vector_slot, odd_row, column);
-    next_address[vector_bank(even_row, right_column)*8 +: 8] = vector_address(vector_slot, even_row, right_column);
-    next_address[vector_bank(odd_row, right_column)*8 +: 8] = vector_address(vector_slot, odd_row, right_column);
+    for (int bank = 0; bank < 4; bank++) begin
+      if (bank == vector_bank(even_row, column)) begin
+        next_address[bank*8 +: 8] = vector_address(vector_slot, even_row, column);
+      end
+      if (bank == vector_bank(odd_row, column)) begin
+        next_address[bank*8 +: 8] = vector_address(vector_slot, odd_row, column);
+      end
+      if (bank == vector_bank(even_row, right_column)) begin
+        next_address[bank*8 +: 8] = vector_address(vector_slot, even_row, right_column);
+      end
+      if (bank == vector_bank(odd_row, right_column)) begin
+        next_address[bank*8 +: 8] = vector_address(vector_slot, odd_row, right_column);
+      end
+    end
   end
 
   // delay line, stage 0 drives the read port
