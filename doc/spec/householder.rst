@@ -95,8 +95,8 @@ leaves the buffer, with its exponent and shift.
 Block shift
 ~~~~~~~~~~~
 
-The receiver tracks the bound B, the largest |re| + |im| of the elements below
-the diagonal and |re| of the diagonal elements, as the beats are written. The
+The receiver tracks the bound B, the largest abs(re) + abs(im) of the elements below
+the diagonal and abs(re) of the diagonal elements, as the beats are written. The
 shift is the smallest s from 0 to 4 with B < 2^(11 + s), and 5 if there is none,
 so that 16 B fits a 16-bit word after the shift. The engine applies the shift
 to every element that it reads during reflector 0, with
@@ -151,13 +151,13 @@ both, because the engine writes only the reducing slot.
 Reduction
 ---------
 
-The engine applies 14 reflectors H = I - 2 u u^H with |u| = 1. Reflector k
+The engine applies 14 reflectors H = I - 2 u u^H with abs(u) = 1. Reflector k
 uses column k below the diagonal, x = A(k+1..15, k), of length m = 15 - k,
 and acts on the trailing matrix A' = A(k+1..15, k+1..15). Only the lower
 triangle and the real diagonal are stored and updated.
 
-1. s = sum |x_i|^2, n = sqrt(s), phase = x0 / |x0| (1 when x0 = 0).
-2. u_0 = phase sqrt((n + |x0|) / (2 n)), u_i = x_i / sqrt(2 n (n + |x0|)),
+1. s = sum abs(x_i)^2, n = sqrt(s), phase = x0 / abs(x0) (1 when x0 = 0).
+2. u_0 = phase sqrt((n + abs(x0)) / (2 n)), u_i = x_i / sqrt(2 n (n + abs(x0))),
    e[k] = -phase n, d[k] = A(k, k). When s = 0, u = 0 and e[k] = 0, so the
    reflector changes nothing.
 3. p = A' u, K = u^H p, w = p - K u.
@@ -175,7 +175,7 @@ Set-up
 Square roots and reciprocals come only from the rsqrt unit, which answers
 rsqrt(v) = M 2^(j - 37) with an 18-bit mantissa M and exponent j. Write
 top(v, j) for bits 39 to 22 of v shifted left by 2j. The set-up asks for
-rsqrt(s) (Ms, js), rsqrt(|x0|^2) (Ma, ja) and then rsqrt(2 R) (Mg, jg), and
+rsqrt(s) (Ms, js), rsqrt(abs(x0)^2) (Ma, ja) and then rsqrt(2 R) (Mg, jg), and
 computes the following, where rs(v, a) is ``round_shift(v, a)``.
 
 .. list-table:: Set-up values
@@ -188,8 +188,8 @@ computes the following, where rs(v, a) is ``round_shift(v, a)``.
      - min(rs(top(s, js) Ms, js + 13), 2^18 - 1)
      - unsigned, 2 fraction bits
    * - h
-     - rs(top(|x0|^2, ja) Ma, 18), 0 when x0 = 0
-     - mantissa of |x0| / 2^(3 - ja)
+     - rs(top(abs(x0)^2, ja) Ma, 18), 0 when x0 = 0
+     - mantissa of abs(x0) / 2^(3 - ja)
    * - phase
      - rs(x0 Ma, 21 - ja) per part, (65536, 0) when x0 = 0
      - 16 fraction bits
@@ -197,14 +197,14 @@ computes the following, where rs(v, a) is ``round_shift(v, a)``.
      - saturate16(rs(-phase n, 18)) per part
      - integer
    * - ratio
-     - min(rs(h Ms, 18 + ja - js), 65536), that is |x0| / n
+     - min(rs(h Ms, 18 + ja - js), 65536), that is abs(x0) / n
      - 16 fraction bits
    * - R
      - 65536 + ratio
      - 16 fraction bits
    * - c
      - rs(Ms Mg, 19)
-     - mantissa of 1 / sqrt(2 n (n + |x0|))
+     - mantissa of 1 / sqrt(2 n (n + abs(x0)))
    * - g
      - rs(R Mg, 29 - jg), that is sqrt((1 + ratio) / 2)
      - 16 fraction bits

@@ -14,9 +14,9 @@ Phase normalization
 
 The Householder engine leaves T = Q^H A Q with a real diagonal d[k] and a
 complex off-diagonal e[k] = T(k + 1, k). The phase normalizer finds a diagonal
-unitary D with D[0] = 1 and D[k + 1] = D[k] p[k], where p[k] = e[k] / |e[k]|.
-Element (k + 1, k) of D^H T D is then conj(D[k + 1]) e[k] D[k] = |e[k]|, which
-is real and not negative, so the QR core receives d and |e|, and every column
+unitary D with D[0] = 1 and D[k + 1] = D[k] p[k], where p[k] = e[k] / abs(e[k]).
+Element (k + 1, k) of D^H T D is then conj(D[k + 1]) e[k] D[k] = abs(e[k]), which
+is real and not negative, so the QR core receives d and abs(e), and every column
 k of the vector store is replaced by Q(:, k) D[k], which gives V = Q D. A zero
 e[k] gives p[k] = 1, so the reciprocal square root never has to answer 1/0.
 
@@ -29,8 +29,8 @@ takes two cycles, the real part and then the imaginary part.
 The run is split into 16 periods. Period 0 takes 15 cycles and the others 42.
 In period k the unit does the following:
 
-1. For k up to 14, it forms |e[k]|^2, asks ``rsqrt_unit`` for its reciprocal
-   square root, and forms p[k]. It writes d[k] and |e[k]| to the QR core's
+1. For k up to 14, it forms abs(e[k])^2, asks ``rsqrt_unit`` for its reciprocal
+   square root, and forms p[k]. It writes d[k] and abs(e[k]) to the QR core's
    load port. Period 15 loads d[15] with e = 0.
 2. For k from 1, it reads column k of the building slot, one element every
    second cycle, scales each by D[k] and writes it back. Column 0 is left
@@ -93,7 +93,7 @@ Precision of the column scaling
 -------------------------------
 
 Every product is rounded half up (``model.fixed.round_shift``) and then
-saturated to its width. The reciprocal square root of s = |e|^2 is
+saturated to its width. The reciprocal square root of s = abs(e)^2 is
 m 2^(j - 37), with m and j as ``model.rsqrt.rsqrt`` gives them.
 
 .. list-table:: Formats
@@ -105,7 +105,7 @@ m 2^(j - 37), with m and j as ``model.rsqrt.rsqrt`` gives them.
    * - p[k], both parts
      - 18, 16
      - e[k] m rounded by 21 - j bits
-   * - |e[k]| (``load_e``)
+   * - abs(e[k]) (``load_e``)
      - 18, 2
      - re(e) re(p) + im(e) im(p) rounded by 14 bits
    * - D[k + 1], both parts
@@ -118,11 +118,11 @@ m 2^(j - 37), with m and j as ``model.rsqrt.rsqrt`` gives them.
      - 18, 2
      - 4 d[k], exact
 
-The reciprocal square root is within 3.1e-5 of the exact value, so |p[k]| and
-|D[k]| stay within 1.0005 of 1 and the saturation of p and D never acts. |e|
+The reciprocal square root is within 3.1e-5 of the exact value, so abs(p[k]) and
+abs(D[k]) stay within 1.0005 of 1 and the saturation of p and D never acts. abs(e)
 saturates at 131071 (32767.75) for an input whose parts are both near full
 scale, which the receiver's shift rules out for real matrices. On 300 random
-reduced matrices (``python3 -m model.phase 300``) |e| is within 0.23 of the
+reduced matrices (``python3 -m model.phase 300``) abs(e) is within 0.23 of the
 exact magnitude, V is within 2.1 LSB of Q times the exact phases, and the
 imaginary part of V^H A V next to the diagonal is no larger than with exact
 phases, apart from 0.62 input units of rounding.
