@@ -111,6 +111,9 @@ These checks run in every run:
   with operation 11 for this node's reads and writes, the register value for
   reads of ID, CONTROL, SNAPSHOTS, EIG_FLOOR and unused addresses, and
   unchanged otherwise.
+* A frame whose first word arrived while ``ring_rst_n`` held the node is
+  dropped whole, so its second word does not leave even when it arrives after
+  the reset has ended.
 * ``ring_out_valid`` is low from the fourth ``ring_clk`` edge after
   ``ring_rst_n`` falls to the third edge after it rises. The node leaves
   reset at the second edge after the pin, so the bench offers a frame in the
@@ -126,7 +129,12 @@ These checks run in every run:
   matrix, and STATE at 0x0100 (idle, copy in use).
 
 A status register can lag by about 25 ``ring_clk`` cycles, so the bench waits
-50 before it reads one. A configuration write is in use about four
+50 before it reads one. Where the bench reads a status register at once after
+an event, it accepts the old value or the new one. While FRAME_ERRORS counts
+one dropped frame a cycle, the bench dates every copy it reads by the drops
+around it. Consecutive copies must then be 15 to 25 ``ring_clk`` cycles apart
+(the stated refresh of about 20), and no value read may be older than 30
+``ring_clk`` cycles. A configuration write is in use about four
 ``ring_clk`` cycles after its second word, and the bench waits 30 before it
 starts a matrix.
 
@@ -177,9 +185,13 @@ raises the number of errors after which a run stops (20).
    * - ``+test=frames``
      - Beats before any ``cov_first``, ``cov_last`` on beat 60, no
        ``cov_last`` on beat 127 followed by stray beats, ``cov_first`` in
-       mid-frame, ``cov_first`` and ``cov_last`` on one beat, and a frame start
-       held by CONTROL.ACCEPT = 0. FRAME_ERRORS must count 4, and only the
-       good frames give results.
+       mid-frame, ``cov_first`` and ``cov_last`` on one beat, the same beat in
+       mid-frame (two drops at once), and a frame start held by
+       CONTROL.ACCEPT = 0. FRAME_ERRORS is read after each of them and must
+       read 0 after the stray beats, then 1, 2, 3, 4 and 6, and still 6 long
+       after the double drop. Then 1,200 one-beat frames arrive back to back
+       while FRAME_ERRORS is read without a pause, which times the status
+       refresh. Only the good frames give results.
      -
    * - ``+test=reset``
      - SNAPSHOTS changed, then ``rst_n`` alone in mid-matrix and mid-result
@@ -191,10 +203,12 @@ raises the number of errors after which a run stops (20).
      - DR-6
    * - ``+test=ring_reset``
      - ``ring_rst_n`` alone in mid-frame while matrices stream, a write during
-       the reset, then a reset 0, 1, 2, 3, 5 and 8 ``ring_clk`` cycles after a
-       write of SNAPSHOTS or EIG_FLOOR, a matrix sent while the reset is held
-       after a write (either configuration is accepted for it), and
-       CONTROL.ACCEPT restored by the reset. After each reset the registers
+       the reset, a write of EIG_FLOOR whose first word falls in the last
+       cycle of the reset and whose second word falls in the first cycle after
+       it (it must not leave or take effect), then a reset 0, 1, 2, 3, 5 and 8
+       ``ring_clk`` cycles after a write of SNAPSHOTS or EIG_FLOOR, a matrix
+       sent while the reset is held after a write (either configuration is
+       accepted for it), and CONTROL.ACCEPT restored by the reset. After each reset the registers
        must read their reset values and the next matrix must use them.
      - DR-7
    * - ``+test=ring``
@@ -203,6 +217,15 @@ raises the number of errors after which a run stops (20).
        node, SNAPSHOTS 0 (taken as 1) and EIG_FLOOR seen through the model
        order
      -
+   * - ``+test=phase_reset``
+     - The time from the last beat to the header of case 15 on an idle
+       engine, then ``rst_n`` at eight points of the same matrix: the first
+       column, mid-reduction, phase normalization, the QR chase, three points
+       of the sort and one of the model order. Each point is aimed back from
+       the header by the 278 cycles of sorting and model order and the case's
+       QR cycles. After each reset the next matrix is offered at once and its
+       result must be exact.
+     - DR-6
 
 Every run starts with both resets, offers a ring frame in the first
 ``ring_clk`` cycle after ``ring_rst_n`` ends, and offers its first covariance
@@ -251,4 +274,13 @@ These are not checked by the bench:
 * Scan shift and ``test_mode``, which are held at 0.
 * The exact cycle in which the engine enters its QR phase. The back-pressure
   run raises ``res_ready`` at a time estimated from the model's phase cycles
-  and the interval measured at the start of the run.
+  and the interval measured at the start of the run. For the same reason the
+  phase reset run only aims at each phase, and a reset may miss a pulse that
+  lasts one cycle.
+* The length of each phase on its own. The specification gives it per lane
+  count, but the bench sees only the sum with the hand-offs, which no
+  document fixes. The unit tests measure each phase exactly.
+* The zero rule of the QR chase, taken when a step's normalized pair is
+  zero. Inside an unreduced block every off-diagonal is above the deflation
+  threshold, and no case or search of extreme tridiagonal matrices reached
+  such a step.
