@@ -365,7 +365,7 @@ or 96 chases and flags it in the result header, so that the worst case stays
 bounded. With two lanes a matrix at the cap takes about 10,500 cycles, within
 the 12,000-cycle requirement. The block is built with one lane (see
 Implementation size), where a matrix at the cap takes about 13,500 cycles.
-Such a matrix is flagged, and random radar matrices take about 8,400 cycles
+Such a matrix is flagged, and random radar matrices take about 8,700 cycles
 a matrix sustained (testbench workload run).
 
 The chase loop issues a rotation every 8 cycles against the limit of 10, and
@@ -388,7 +388,7 @@ reaches the planned 38,000 placed cells, and one lane comes nearest.
      - Sustained cycles a matrix
    * - 1
      - 66,781
-     - 8,411
+     - 8,737
    * - 2
      - 81,899
      - 5,401
@@ -397,5 +397,6 @@ reaches the planned 38,000 placed cells, and one lane comes nearest.
      - not measured
 
 The cell counts come from the synthesis of run place-1, at RTL commit
-707b982. The cycles come from the testbench's workload run with one lane and
-with two.
+707b982. The cycles come from the testbench's workload run: with one lane at RTL
+commit 41dde0c, with two lanes before the reflector set-up and the phase
+normalizer shared their multipliers (commit 7dbd3a5).
