@@ -317,6 +317,14 @@ sequencer takes it with ``job_take`` and frees it with ``job_release`` once
 the Householder engine is done. The job sequencer owns the vector store's
 slot states.
 
+.. include:: spec/householder.rst
+
+.. include:: spec/results.rst
+
+.. include:: spec/qr.rst
+
+.. include:: spec/control.rst
+
 Schedule
 --------
 

@@ -1,5 +1,5 @@
 Control, clocks and crossings
-=============================
+-----------------------------
 
 The control part of Erzurum-EVD takes every matrix in the queue through the
 engine, moves the configuration from the register ring into the main domain
@@ -11,7 +11,7 @@ connects the units. ``model.control`` defines the ring node cycle by cycle, the
 status word and the result exponent.
 
 Clocks and resets
------------------
+~~~~~~~~~~~~~~~~~
 
 ``clk`` and ``ring_clk`` enter the block without buffering or division. Each
 reset pin passes through its own ``reset_synchronizer``, two flops without an
@@ -55,7 +55,7 @@ two banks of 128 flops with no reset and no logic, so a word driven in cycle
 t leaves in cycle t + 2 whatever either reset does.
 
 Register ring node
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The node forwards every ring word one ``ring_clk`` cycle after it arrives. A
 frame starts with a valid word after a cycle with ``ring_in_valid`` low, and its
@@ -105,7 +105,7 @@ status copy that shows the main domain without a configuration.
      - A new status copy arrived in this cycle
 
 Status word
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 ``job_sequencer`` assembles the status word, and ``status_sync`` carries it
 whole, so that the fields read over the ring always come from one cycle of
@@ -153,7 +153,7 @@ of a matrix is done. RESULTS counts a result when the result sender releases
 its slot, that is, after its last beat.
 
 Configuration crossing
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 ``config_sync`` moves the 33-bit configuration by a four-phase request and
 acknowledge handshake. The ring side holds the word in flops without a reset
@@ -185,7 +185,7 @@ EIG_FLOOR from it when it takes a matrix from the queue and holds them for
 that matrix.
 
 Why each reset case is safe
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * ``ring_rst_n`` during a transfer clears the request at once. The held word
   has no reset and is loaded only one cycle after the reset has ended, so it
@@ -212,7 +212,7 @@ Why each reset case is safe
 * Both resets together behave as the ring case followed by the main case.
 
 Status crossing
----------------
+~~~~~~~~~~~~~~~
 
 ``status_sync`` moves the 82-bit status word the other way, but the ring side
 asks for it. Every 20 ``ring_clk`` cycles, when its request and the
@@ -236,7 +236,7 @@ register read over the ring can therefore lag the main domain by up to 25
   request.
 
 Job sequencer
--------------
+~~~~~~~~~~~~~
 
 ``job_sequencer`` takes one matrix at a time through the phases and keeps the
 state of the four vector store slots (free, building or finished). Each phase
@@ -328,7 +328,7 @@ at most one of the Householder engine, the phase normalizer and the QR phase
 drives the engine in any cycle.
 
 Tests
------
+~~~~~
 
 Each runner builds with Verilator, prints its progress and ends with PASS or
 FAIL.

@@ -1,5 +1,5 @@
 Receiver, matrix queue and Householder engine
-=============================================
+---------------------------------------------
 
 The front of the engine takes a covariance matrix from the covariance port,
 keeps it in the matrix queue and reduces it to Hermitian tridiagonal form. The
@@ -9,7 +9,7 @@ unitary matrix Q of the reduction in the building slot of the vector store.
 count given here.
 
 Receiver
---------
+~~~~~~~~
 
 ``cov_receiver`` takes one beat per cycle while ``cov_ready`` is 1.
 ``cov_ready`` comes straight from a flop, because the port leaves 7.5 ns of
@@ -76,7 +76,7 @@ frame is open or a free slot exists with ``accept`` at 1. The port therefore
 stalls, rather than drops, while ACCEPT is 0 or the queue is full.
 
 Framing
-~~~~~~~
+^^^^^^^
 
 A frame opens on a taken beat with ``cov_first`` and ``accept`` at 1, and
 takes the lowest free slot. Beats taken while no frame is open are discarded.
@@ -93,7 +93,7 @@ frame that ends correctly becomes queued three cycles after its last write
 leaves the buffer, with its exponent and shift.
 
 Block shift
-~~~~~~~~~~~
+^^^^^^^^^^^
 
 The receiver tracks the bound B, the largest abs(re) + abs(im) of the elements below
 the diagonal and abs(re) of the diagonal elements, as the beats are written. The
@@ -104,7 +104,7 @@ to every element that it reads during reflector 0, with
 The result exponent is the input exponent plus the shift.
 
 Matrix queue
-------------
+~~~~~~~~~~~~
 
 ``matrix_queue`` holds the four queue banks and the state of each slot: free,
 filling, queued or reducing. Completed slots are handed to the job sequencer in
@@ -149,7 +149,7 @@ both, because the engine writes only the reducing slot.
      - Equal to ``write_enable``, for the receiver
 
 Reduction
----------
+~~~~~~~~~
 
 The engine applies 14 reflectors H = I - 2 u u^H with abs(u) = 1. Reflector k
 uses column k below the diagonal, x = A(k+1..15, k), of length m = 15 - k,
@@ -170,7 +170,7 @@ update. Q starts as the identity, which the engine writes into the building
 slot in its first 64 cycles.
 
 Set-up
-~~~~~~
+^^^^^^
 
 Square roots and reciprocals come only from the rsqrt unit, which answers
 rsqrt(v) = M 2^(j - 37) with an 18-bit mantissa M and exponent j. Write
@@ -216,7 +216,7 @@ computes the following, where rs(v, a) is ``round_shift(v, a)``.
      - 16 fraction bits
 
 Number formats and rounding
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 Every product is exact and every sum is kept in full width, wrapped to the
 width given, so the bits do not depend on the lane count. Rounding happens
@@ -271,7 +271,7 @@ reflector the trailing matrix is rounding noise and any reflector of it is
 valid.
 
 Lanes and schedule
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The engine has ``LANES`` copies (1 to 3) of ``cmac_lane``. A lane registers
 two 18-bit complex operands, multiplies in two stages, combines the four real
@@ -333,7 +333,7 @@ not depend on each other's results. The y file holds p, then w and then z, and
 is cleared two cycles into P, when the last QB operand has read it.
 
 The recurrence
-~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^
 
 Reflector k + 1 needs column k + 1 as reflector k leaves it. U walks that
 column first, in lane 0, and each element written back is also kept as x
@@ -354,7 +354,7 @@ For reflector 0 the column is read one element a cycle and the squares fall
 behind, so that set-up starts 20 cycles after the last element arrives.
 
 Cycle counts
-~~~~~~~~~~~~
+^^^^^^^^^^^^
 
 The count runs from the cycle in which ``start`` is 1 to the cycle in which
 ``done`` is 1, which is also the cycle of the last vector store write request.

@@ -1,5 +1,5 @@
 QR phase
-========
+--------
 
 The QR core diagonalizes the real symmetric tridiagonal matrix that the phase
 normalizer loads, by implicit-shift QR steps with a Wilkinson shift and
@@ -9,7 +9,7 @@ vector store. ``model.qr.diagonalize`` defines every output bit and the cycle
 count, and ``rsqrt_unit`` supplies every reciprocal square root.
 
 Number formats
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +29,7 @@ e[k] couples rows k and k + 1. The inputs have e[k] >= 0, but the core
 stores e as signed because a chase can leave a coupling negative.
 
 Algorithm as built
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The core repeats a deflation scan and a bulge chase until no coupling is
 left or the cap is reached.
@@ -62,7 +62,7 @@ n is the normalizing shift. After the last step the final pair gives
 e[q-1] the same way.
 
 Rounding and widths
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 All right shifts of intermediate values are arithmetic. Rounding is
 ``model.fixed.round_shift`` (half up), and saturation is to 18 bits unless
@@ -108,7 +108,7 @@ the table says otherwise.
        imaginary parts alike
 
 Sign convention
----------------
+~~~~~~~~~~~~~~~
 
 The rotation on rows k and k + 1 is ``G = [[c, s], [-s, c]]``, so that
 ``G (x, z) = (r, 0)`` and the matrix becomes ``G T G^T``. The eigenvector
@@ -121,7 +121,7 @@ matrices and the directed cases: the largest off-diagonal element of
 quantized matrix (4 LSB on average).
 
 Zero rule
----------
+~~~~~~~~~
 
 When r^2 is zero, the rsqrt unit reports zero. The rotation is then the
 identity (c = 65536, s = 0) and is still issued. The window is left as it
@@ -133,7 +133,7 @@ input units therefore runs without reaching the rule, and no test input
 reaches it.
 
 Chase loop stages
------------------
+~~~~~~~~~~~~~~~~~
 
 A step takes 8 cycles, and consecutive steps of a chase start 8 cycles
 apart. Phases 8 to 10 of a step overlap phases 0 to 2 of the next. Every
@@ -237,7 +237,7 @@ from a shared bus, one for the even and one for the odd rows of d and one
 for e, so a word needs no data select of its own.
 
 Shift and scan schedule
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 The scan takes one cycle. The shift then takes 12 cycles: the window read,
 the normalization, phases 0 to 6 of a step on the shift pair, twice the
@@ -247,7 +247,7 @@ the start of the last step. The gap from the last rotation of a chase to the
 first rotation of the next is therefore always 24 cycles.
 
 Rotation cap
-------------
+~~~~~~~~~~~~
 
 The scan ends the phase with ``cap_reached`` when a block is still
 unreduced and either 512 rotations have been issued or 96 chases have
@@ -259,7 +259,7 @@ chases (at most 246 in 26 over 300 matrices), so the cap is reached only by
 inputs that do not converge.
 
 Rotation pipeline
------------------
+~~~~~~~~~~~~~~~~~
 
 The pipeline takes a rotation in the cycle in which ``rotation_valid`` is 1
 and reads row pairs 0 to 7 in the 8 cycles after the next. In each of them it
@@ -274,7 +274,7 @@ rotations come at least 8 cycles apart. ``idle`` rises 16 cycles after the
 last rotation was taken, and all bank requests are 0 while it is 1.
 
 Ports
------
+~~~~~
 
 .. list-table:: qr_core
    :header-rows: 1
@@ -317,7 +317,7 @@ specification's Bank ports table. ``rsqrt_unit`` has ``clk``, ``rst_n``,
 and ``zero``, and answers every request exactly 3 cycles later.
 
 Measured cycles
----------------
+~~~~~~~~~~~~~~~
 
 ``done`` comes ``max(scan + 2, last rotation + 17)`` cycles after
 ``start``, so a matrix with nothing to do takes 3 cycles. The unit test

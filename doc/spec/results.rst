@@ -1,5 +1,5 @@
 Erzurum-EVD results
-===================
+-------------------
 
 The back of the engine turns the complex tridiagonal matrix of the Householder
 engine into a real one, orders the eigenvalues that the QR core leaves, picks
@@ -10,7 +10,7 @@ and ``result_sender``. The functions ``model.phase.normalize``,
 define every bit that they produce.
 
 Phase normalization
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The Householder engine leaves T = Q^H A Q with a real diagonal d[k] and a
 complex off-diagonal e[k] = T(k + 1, k). The phase normalizer finds a diagonal
@@ -90,7 +90,7 @@ top can combine it with the other phase units by OR.
      - Write side of the vector store's engine port
 
 Precision of the column scaling
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every product is rounded half up (``model.fixed.round_shift``) and then
 saturated to its width. The reciprocal square root of s = abs(e)^2 is
@@ -128,7 +128,7 @@ imaginary part of V^H A V next to the diagonal is no larger than with exact
 phases, apart from 0.62 input units of rounding.
 
 Vector store
-------------
+~~~~~~~~~~~~
 
 The vector store holds four banks, each one ``sram_256x32``, with the skewed
 map of the specification's Memories section. The engine port is the OR of the
@@ -172,7 +172,7 @@ and each client takes the data in that cycle alone.
      - Read data of all four banks
 
 Sorting
--------
+~~~~~~~
 
 ``eigen_sorter`` gives each eigenvalue a rank equal to the number of
 eigenvalues that are larger, plus the number of equal ones with a lower index.
@@ -215,7 +215,7 @@ eigenvalue, so ties keep their index order. ``done`` comes 19 cycles after
      - Descending, same layout as ``eigenvalues``
 
 Model order
------------
+~~~~~~~~~~~
 
 ``mdl_estimator`` minimizes the minimum description length over k = 0 to 15,
 with N = 16 and L snapshots:
@@ -271,7 +271,7 @@ round(2^16 log2(1 + i/32)) and the difference to the next entry. The result has
      -
 
 Eigenvalue floor
-~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^
 
 The noise eigenvalues of a matrix with a strong source sit a few LSBs above
 zero after the input shift, and the rounding of the Householder engine and the
@@ -354,7 +354,7 @@ rechecked when their rounding changes.
      - Order 0 to 15, held until the next estimate
 
 Result sender
--------------
+~~~~~~~~~~~~~
 
 The result sender takes a finished result from the job sequencer and sends its
 137 beats, as the interface's Result stream section lists them. It holds at
@@ -443,7 +443,7 @@ beat per gap. In the unit test it used 512 of the 517 gap cycles of such a run.
      - Grants and read data of the vector store
 
 Unit tests
-----------
+~~~~~~~~~~
 
 Each unit has a runner in ``tb/unit`` that writes vectors from the model into
 ``build/unit/<unit>`` and ends with PASS or FAIL.
