@@ -234,6 +234,29 @@ the configuration copy.
 
 DR-8 and DR-9 are layout findings and are not covered here.
 
+The cases of the second review (Erzurum-EVD design review, Second review) are
+covered as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Covered by
+   * - SR-1
+     - The QR unit test's directed case of the block d = 16000, 20, 20 and
+       e = 10, 10 (``tb/unit/run_qr.sh``). No input reaches a zero r squared.
+   * - SR-2
+     - The ``special`` run's case of one source at 20,000 over noise of
+       power 20, which must give model order 1, and ``python3 -m model.order``
+   * - SR-3
+     - The ``reset``, ``ring_reset`` and ``phase_reset`` runs, and the reset
+       synchronizer unit test (``tb/unit/run_reset_sync.sh``)
+   * - SR-4
+     - The ``reset`` run, with ``rst_n`` in mid-result
+   * - SR-5
+     - The ``backpressure`` run, which reads a result out during the QR phase
+       and checks ROTATION_INTERVAL
+
 Accuracy
 --------
 
