@@ -28,8 +28,13 @@ one from the checkout.
      - Simulation and LVS of the top level
    * - SPEF at each corner
      - Flat timing across the block boundary
-   * - SDC of the ``func`` and ``shift`` modes
+   * - SDC of the ``func`` and ``shift`` modes, and ``common.sdc``, which both read
      - The block's own constraints, as signed off
+
+The mode files read the port budgets against the mean clock arrival through
+the sign-off command's ``sdc.tcl``, so reading them as they are needs that
+command's installation. The Liberty views carry the budgets' effect on the
+block side and need nothing else.
 
 Placement at the top level
 --------------------------
