@@ -77,7 +77,7 @@ module phase_normalizer
   logic       datapath_clk;
 
   // tridiagonal store
-  logic signed [15:0] diagonal [16];
+  logic [15:0][15:0]  diagonal;
   logic signed [15:0] off_re [16];
   logic signed [15:0] off_im [16];
   logic signed [15:0] entry_diagonal;

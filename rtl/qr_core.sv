@@ -55,8 +55,8 @@ module qr_core (
   logic chasing;
 
   // tridiagonal registers
-  logic signed [17:0] d [16];
-  logic signed [17:0] e [15];
+  logic [15:0][17:0]  d;
+  logic [14:0][17:0]  e;
   logic [15:0]        d_write;
   logic [14:0]        e_write;
   logic [15:0]        d_clk;
@@ -245,7 +245,7 @@ module qr_core (
   // find the bottom unreduced block
   always_comb begin
     for (int k = 0; k < 15; k++) begin
-      coupled[k] = (e[k] > DEFLATION_THRESHOLD) || (e[k] < -DEFLATION_THRESHOLD);
+      coupled[k] = ($signed(e[k]) > DEFLATION_THRESHOLD) || ($signed(e[k]) < -DEFLATION_THRESHOLD);
     end
     block_found = |coupled;
     found_last = 4'd0;

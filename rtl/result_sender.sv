@@ -35,12 +35,12 @@ module result_sender (
 
   // held results
   logic [1:0]        entry_valid;
-  logic [1:0]        entry_slot [2];
-  logic [3:0]        entry_order [2];
-  logic [5:0]        entry_exponent [2];
-  logic              entry_cap [2];
-  logic [16*18-1:0]  entry_eigenvalues [2];
-  logic [63:0]       entry_permutation [2];
+  logic [1:0][1:0]   entry_slot;
+  logic [1:0][3:0]   entry_order;
+  logic [1:0][5:0]   entry_exponent;
+  logic [1:0]        entry_cap;
+  logic [1:0][16*18-1:0] entry_eigenvalues;
+  logic [1:0][63:0]  entry_permutation;
   logic              load_pointer;
   logic              fetch_pointer;
   logic              send_pointer;
@@ -80,8 +80,8 @@ module result_sender (
   logic [31:0]       high_word;
 
   // beat buffer
-  logic [31:0]       buffer_low [DEPTH];
-  logic [31:0]       buffer_high [DEPTH];
+  logic [DEPTH-1:0][31:0] buffer_low;
+  logic [DEPTH-1:0][31:0] buffer_high;
   logic [DEPTH-1:0]  filled_low;
   logic [DEPTH-1:0]  filled_high;
   logic [DEPTH-1:0]  first_flag;
