@@ -37,8 +37,11 @@ read_rtl -top evd -include rtl -parameter LANES=$lanes -ignore_assertions {*}$so
 # Constrain as in functional mode
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
-# Build and record
+# Build, and keep the inner stages and register hints for the equivalence checker
 synthesize -stages $out_dir/stages -removed $out_dir/removed.txt
+write_hints $out_dir/hints
+
+# Record
 report_results > $out_dir/results.txt
 report_cell_usage -flat > $out_dir/cells.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
