@@ -15,7 +15,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth floorplan place cts route final gds signoff ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth floorplan place cts route final gds signoff picture rc-correlation stage-margins stage-margins-case ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -31,10 +31,10 @@ KIT_INPUTS = flow/platform.tcl $(FLOW_HOME)/platforms/sky130hd/fill.json $(FLOW_
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 SYNTH_INPUTS = $(KEYS)/kit.key $(SOURCES) $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc
-FLOORPLAN_INPUTS = $(KEYS)/synth.key flow/config.mk flow/flow.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+FLOORPLAN_INPUTS = $(KEYS)/synth.key tools/tools.mk flow/config.mk flow/layer_rc.tcl flow/flow.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/taps.tcl flow/power_grid.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(KEYS)/floorplan.key flow/scan_stitch.tcl flow/stage_report.tcl flow/place_reports.tcl
-CTS_INPUTS = $(KEYS)/place.key flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl
+CTS_INPUTS = $(KEYS)/place.key flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl flow/hold_repair.tcl
 ROUTE_INPUTS = $(KEYS)/cts.key flow/global_route.tcl flow/global_route_repair.tcl
 
 $(KEYS)/kit.key: FORCE
@@ -92,15 +92,46 @@ $(RESULTS)/5_route.odb: $(KEYS)/route.key $(RESULTS)/4_cts.odb
 	$(call layout,do-route)
 
 # Metal fill, extraction and the DEF for sign-off
+# The kit's fill rules and layer map go on the command line, because the platform's settings replace the design's own.
 final: $(RESULTS)/6_final.def
 $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
 	$(call layout,clean_finish)
-	$(call layout,do-finish)
+	$(call layout,do-finish FILL_CONFIG=$(abspath $(KIT_DIR))/fill.json)
 
 # Stream the layout with the macros' and cells' GDS
 gds: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
-	$(call layout,do-gds)
+	$(call layout,do-gds KLAYOUT_TECH_FILE=$(abspath $(KIT_DIR))/sky130hd.lyt)
+	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
+
+# Picture of the routed layout
+IMAGE_WIDTH ?= 1200
+picture: $(RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
+	  -rd image=doc/layout.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
+
+# Correlate the pre-route estimates of global route with extraction of the routed block
+RC_DIR := $(BUILD)/rc
+RUN ?= local
+RC_VALUES ?= flow/layer_rc.tcl
+rc-correlation: $(RESULTS)/6_final.def
+	mkdir -p $(RC_DIR)
+	RC_RESULTS=$(RESULTS) RC_OUT=$(RC_DIR) RC_VALUES=$(RC_VALUES) KIT_DIR=$(KIT_DIR) $(PNR_TOOL) -no_splash -exit flow/rc_estimate.tcl > $(RC_DIR)/estimate.log 2>&1
+	RC_RESULTS=$(RESULTS) RC_OUT=$(RC_DIR) KIT_DIR=$(KIT_DIR) openroad -no_splash -exit flow/rc_extract.tcl > $(RC_DIR)/extract.log 2>&1
+	RC_RESULTS=$(RESULTS) RC_OUT=$(RC_DIR) KIT_DIR=$(KIT_DIR) sta -no_splash -exit flow/rc_paths.tcl > $(RC_DIR)/paths.log 2>&1
+	$(PYTHON) flow/rc_correlation.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
+	  --def $(RESULTS)/6_final.def --paths $(RC_DIR)/paths.csv --values $(RC_VALUES) \
+	  --set-rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --table runs/rc.csv --run $(RUN) $(RC_WRITE)
+
+# Record each stage's setup slack against sign-off's
+stage-margins:
+	$(PYTHON) flow/stage_margins.py --reports $(REPORTS) --signoff build/signoff/evd/report.json \
+	  --table runs/stage_margins.csv --run $(RUN) --margins flow/stage_margins.csv
+
+# Show that the margin check fails on margins that no run meets
+stage-margins-case:
+	! $(PYTHON) flow/stage_margins.py --reports $(REPORTS) --signoff build/signoff/evd/report.json \
+	  --table $(BUILD)/stage_margins_case.csv --run case --margins tests/cases/stage_margins_tight.csv
 
 # Check the placed design
 CHECK_FLOORPLAN = CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb CHECK_SYNTH_RESULTS=$(SYNTH_BUILD)/results.txt \
@@ -124,9 +155,14 @@ prove-place: place
 # Continuous integration
 ci-flow: check-floorplan early-place prove-place
 
-# Rebuild to GDS and run every check of sign-off
+# Rebuild to GDS, run the project's checks on the final netlist, every check of sign-off, and the two correlations
 signoff: gds
-	signoff run signoff/evd.toml
+	status=0; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_DATABASE=$(RESULTS)/6_final.odb || status=1; \
+	signoff run signoff/evd.toml || status=1; \
+	$(MAKE) --no-print-directory rc-correlation RUN=$(RUN) || status=1; \
+	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
+	exit $$status
 
 # Simulation and tests
 
@@ -185,6 +221,31 @@ check-feedthrough-case: $(CHECK_NETLIST)
 
 checks: check-xstate check-scan check-feedthrough
 check-cases: check-xstate-case check-scan-case check-feedthrough-case
+
+# Hand-off views
+include tools/views.mk
+VIEWS := build/views
+VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEWS_DATABASE := $(VIEWS)/input/6_final.odb
+.PHONY: views
+
+# The final database is written with the final DEF
+$(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
+
+# Copy the layout, extract each corner with OpenRCX side by side, then write each corner's views in a session of its own
+views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/input $(VIEWS)/out $(VIEWS)/logs
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(VIEWS)/input/
+	cp $(VIEWS)/input/6_final.gds $(VIEWS)/out/evd.gds
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/out/
+	jobs=; for corner in $(VIEWS_CORNERS); do \
+	  VIEWS_STEP=extract VIEWS_CORNER=$$corner VIEWS_DEF=$(VIEWS)/input/6_final.def VIEWS_OUT=$(VIEWS)/out KIT_DIR=$(abspath $(KIT_DIR)) \
+	    openroad -no_splash -threads 1 -exit flow/views.tcl > $(VIEWS)/logs/extract_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+	done; for job in $$jobs; do wait $$job || exit 1; done
+	grep -h '^views:.*wrote' $(VIEWS)/logs/extract_*.log
+	$(call view_model,$(VIEWS_DATABASE),$(VIEWS)/out,ss_100C_1v60,0,$(VIEWS)/logs)
+	$(call view_model,$(VIEWS_DATABASE),$(VIEWS)/out,tt_025C_1v80,1,$(VIEWS)/logs)
+	$(call view_model,$(VIEWS_DATABASE),$(VIEWS)/out,ff_n40C_1v95,0,$(VIEWS)/logs)
 
 SIGNOFF_CORES ?= 8
 

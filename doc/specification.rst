@@ -408,3 +408,7 @@ The cell counts come from the synthesis of run place-1, at RTL commit
 707b982. The cycles come from the testbench's workload run: with one lane at RTL
 commit 41dde0c, with two lanes before the reflector set-up and the phase
 normalizer shared their multipliers (commit 7dbd3a5).
+
+.. include:: spec/implementation.rst
+
+.. include:: spec/views.rst

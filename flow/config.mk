@@ -50,6 +50,9 @@ export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 
+# Per-layer parasitics of the estimates, fitted to extraction (make rc-correlation)
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
@@ -57,3 +60,24 @@ export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_reports.tcl
 export SCAN_CHAINS_MAIN = 8
 export SCAN_CHAINS_RING = 1
 export TNS_END_PERCENT = 100
+
+# Clock tree
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS = -buf_list {$(CTS_BUF_LIST)} $(CLOCK_TREE_OPTIONS)
+export FLOW_SDC = $(SDC_FILE)
+export CLOCK_GATE_CELLS = $(KIT_CLOCK_GATES)
+export MACRO_CLOCK_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export HOLD_SLACK_MARGIN = 0.05
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_repair.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# Detailed route and fill
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+export USE_FILL = 1
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds

@@ -26,17 +26,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the starting utilization, or take the frozen outline
-set utilization [expr {$::env(CORE_UTILIZATION_TARGET) / 100.0}]
-if {[info exists ::env(CORE_SIZE)] && [llength $::env(CORE_SIZE)] == 2} {
-  lassign $::env(CORE_SIZE) width height
-} else {
-  set area [expr {($cell_area + $macro_area) / $utilization}]
-  set width [expr {sqrt($area * $::env(CORE_ASPECT))}]
-  set height [expr {$width / $::env(CORE_ASPECT)}]
-}
-set sites [expr {int(round($width / $site_width))}]
-set rows [expr {int(round($height / $row_height))}]
+# Take the outline frozen at RTL freeze
+# The core holds the frozen netlist's cells and macros at 46% and is 2:1, snapped to whole sites and rows.
+set sites 6614
+set rows 559
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 

@@ -74,3 +74,24 @@ set limits [regexp -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*$} $lib]
 set lib [regsub -all -line {^\s*max_transition\s*:\s*0\.04\s*;\s*\n} $lib ""]
 write_file $out/${macro}_TT_1p8V_25C.lib $lib
 puts "platform: $limits macro pin slew limits removed"
+
+# Take met5 out of the metal fill rules, since met5 carries the power straps and is otherwise left to the chip
+set rules [read_file $::env(FLOW_HOME)/platforms/sky130hd/fill.json]
+set start [string first {"met5"} $rules]
+set comma [string last , $rules $start]
+set depth 0
+for {set index [string first \{ $rules $start]} {$index < [string length $rules]} {incr index} {
+    set char [string index $rules $index]
+    if {$char eq "\{"} { incr depth } elseif {$char eq "\}"} { incr depth -1; if {$depth == 0} break }
+}
+write_file $out/fill.json [string replace $rules $comma $index ""]
+puts "platform: fill rules for met1 to met4"
+
+# Stream each metal's fill to the kit's fill layer (datatype 28 of its mask layer), which the stock layer map leaves out
+set fill_layers {met1 36 met2 41 met3 34 met4 51 met5 59}
+set mapping ""
+foreach {layer number} $fill_layers { append mapping "'$layer.FILL : $number/28';" }
+set tech [read_file $::env(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt]
+set mapped [regsub {layer_map\('areaid} $tech "layer_map($mapping'areaid" tech]
+write_file $out/sky130hd.lyt $tech
+puts "platform: $mapped layer map given the fill layers"

@@ -1,8 +1,8 @@
 # Timing report of a flow stage
 
-proc stage_report {stage} {
+proc stage_report {stage {parasitics -placement}} {
   set prefix $::env(REPORTS_DIR)/${stage}
-  estimate_parasitics -placement
+  estimate_parasitics $parasitics
 
   # Record worst and total slack over both corners
   report_worst_slack -max -digits 3 > ${prefix}_setup_wns.txt

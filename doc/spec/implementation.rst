@@ -1,5 +1,5 @@
-Erzurum-EVD implementation
-==========================
+Implementation
+--------------
 
 Erzurum-EVD is hardened as one flat block in sky130hd. The netlist is
 synthesized at the slow corner, and the layout is built by
@@ -8,7 +8,7 @@ a make target, and each one is rebuilt when the contents of its inputs change.
 ``tools/README.rst`` says which program runs each step.
 
 Flow
-----
+~~~~
 
 .. list-table::
    :header-rows: 1
@@ -28,15 +28,34 @@ Flow
    * - ``make place``
      - Global placement, scan stitching, repair and detailed placement
      - ``layout/results/.../3_6_place_repair_timing.odb`` and ``3_6_place.def``
+   * - ``make cts``
+     - Clock trees, macro clock buffers, repair of setup and hold at both corners
+     - ``layout/results/.../4_cts.odb``
+   * - ``make route``
+     - Global route with antenna repair, detailed route, filler cells
+     - ``layout/results/.../5_route.odb``
+   * - ``make final``
+     - Metal fill, extraction and the final reports
+     - ``layout/results/.../6_final.def``
+   * - ``make gds``
+     - The layout streamed with the cells' and macros' GDS
+     - ``layout/results/.../6_final.gds``
+   * - ``make signoff``
+     - Everything above, the project's checks and a whole sign-off run
+     - ``build/signoff/evd``
    * - ``make ci-flow``
      - The checks of the placed design (see Checks)
      -
+   * - ``make picture``, ``make rc-correlation``, ``make stage-margins``
+     - The layout picture and the two measured results (see Results)
+     - ``doc/layout.png``, ``runs/rc.csv``, ``runs/stage_margins.csv``
 
 A stage keeps a key in ``build/flow/keys``, which is the sum of the contents of
 its inputs and of the key of the stage before it. The key file is rewritten only
 when that sum changes, so you can touch a file without rebuilding anything, and
-you rebuild the whole chain from a clean checkout with ``make place``. Give
-``LANES=1`` or ``LANES=3`` to build another lane count.
+you rebuild the whole chain from a clean checkout with ``make gds``. Give
+``LANES=2`` or ``LANES=3`` to build another lane count, and ``BUILD=build/NAME``
+to build into a folder of your own.
 
 The technology set-up only removes from the kit. ``flow/platform.tcl`` reads
 the slow Liberty and writes these lists and copies:
@@ -58,6 +77,10 @@ the slow Liberty and writes these lists and copies:
      - Adds ``ANTENNAGATEAREA 0.06`` to each of the 57 input pins, which the kit's LEF leaves out
    * - Macro Liberty copy
      - Drops the 0.04 ns slew limit of the address and mask pins
+   * - Fill rules copy
+     - Drops met5 from the platform's metal fill rules
+   * - Layer map copy
+     - Sends each metal's fill to the kit's fill layer when the layout is streamed
 
 Synthesis keeps every register of the RTL under its own name and polarity
 (register policy ``keep``, kept registers and same polarity), because sign-off
@@ -66,16 +89,13 @@ the RTL instantiates stay, and none are inferred. The wire estimate comes from
 the technology and cell LEF.
 
 Floorplan
----------
+~~~~~~~~~
 
-The core is a 2:1 rectangle, long east-west, sized so that the synthesized
-cells and the eight macros fill 46% of it. ``flow/floorplan.tcl`` adds up the
-netlist's cell and macro areas and sets the outline before the rows are made.
-Once the RTL is frozen, you set ``CORE_SIZE`` in ``flow/config.mk`` to the
-outline of record and the script takes it as given.
-
-Each macro is 479.78 um by 397.5 um. The sizes below follow from the plan's
-0.4 mm2 of cells and are replaced by the frozen netlist's figures.
+The core is a 2:1 rectangle, long east-west, frozen at RTL freeze so that the
+synthesized cells and the eight macros fill 46% of it. ``flow/floorplan.tcl``
+holds it as 6,614 sites by 559 rows. The frozen netlist is the one-lane
+synthesis of RTL commit d23bf99, with 60,279 cells and 11,660 registers. Each
+macro is 479.78 um by 397.5 um.
 
 .. list-table::
    :header-rows: 1
@@ -83,34 +103,40 @@ Each macro is 479.78 um by 397.5 um. The sizes below follow from the plan's
    * - Quantity
      - Derivation
      - Value
+   * - Cell area
+     - Sum over the synthesized netlist
+     - 603,302 um2
    * - Macro area
      - 8 x 190,713 um2
-     - 1.526 mm2
-   * - Core area
-     - (0.40 + 1.526) mm2 / 0.46
-     - 4.19 mm2
+     - 1,525,700 um2
+   * - Core area at 46%
+     - (603,302 + 1,525,700) um2 / 0.46
+     - 4,628,265 um2
    * - Core width and height
-     - sqrt(2 x 4.19 mm2), and half of it
-     - 2,894 um by 1,447 um
-   * - Macro rows and their outer channels
-     - 2 x (397.5 + 60) um
-     - 915 um
+     - sqrt(2 x 4,628,265 um2), and half of it
+     - 3,042.5 um by 1,521.2 um
+   * - Frozen core
+     - 6,614 sites of 0.46 um by 559 rows of 2.72 um
+     - 3,042.44 um by 1,520.48 um, 46.02% full
+   * - Macro rows
+     - Queue row at y 72.50 um and vector row at y 1,073.00 um, each 60 um or more from the core edge
+     - 603.0 um between the rows
    * - Central band
-     - 1,447 um less 915 um less the two inner channels of 60 um
-     - 412 um of cells, 532 um between the rows
+     - 603.0 um less the two inner channels of 60 um
+     - 483.0 um of cells
    * - Macro columns and side channels
      - 4 x (479.78 + 60) um
-     - 2,159 um
+     - 2,159.1 um
    * - Middle column
-     - 2,894 um less 2,159 um
-     - 735 um
+     - 3,042.44 um less 2,159.1 um
+     - 883.3 um
    * - Die margin
      - 22 sites across, 4 rows up and down
      - 10.12 um and 10.88 um
 
-The first synthesis of the full design (two lanes) has 0.77 mm2 of cells, so
-its outline is 3,161.12 um by 1,580.32 um (581 rows of 6,872 sites), with a
-central band of 545 um between the macro rows and a middle column of 1,002 um.
+The floorplan check holds the synthesized area to the frozen outline, so a later
+RTL change that moves the area by more than about 1% of the core fails CI until
+the outline is derived again.
 
 The matrix queue is the south row and the vector store the north row, two banks
 on each side of the middle column. Queue banks stand in R0 and vector banks in
@@ -128,7 +154,7 @@ at two thirds. Each stage then has about a third of the width to cross in its
 cycle.
 
 Pins
-----
+~~~~
 
 ``flow/pins.tcl`` places every port on the edge of its interface and refuses a
 port that no interface claims. Horizontal pins are on met3 and vertical pins on
@@ -159,7 +185,7 @@ met2, two tracks apart.
      - Under the middle column
 
 Power grid
-----------
+~~~~~~~~~~
 
 ``flow/power_grid.tcl`` builds the grid of the block:
 
@@ -186,18 +212,75 @@ rest stays for the chip, whose drop adds to it. Sign-off measures the drop with
 its sources at the west and east ends of the met5 straps.
 
 Clock tree
-----------
+~~~~~~~~~~
 
-The tree is built after placement with ``clkbuf`` and ``clkinv`` cells alone.
-The macros' ``clk0`` and ``clk1`` are leaves of the ``clk`` tree like the
-registers, because the read capture flops sit next to them and take the macro's
-data half a period after the falling edge. The tree is bounded in skew, since
-the builder otherwise spends skew on timing. Port budgets follow the tree (see
-Constraints), so the constraints are read again once the tree is built, before
-timing is repaired.
+``make cts`` builds one tree for ``clk`` and one for ``ring_clk`` from the
+placement after its repair, with ``clkbuf`` cells alone and a skew bound of
+0.2 ns. The tree passes through the ``sdlclkp`` clock gates, and each gated
+branch gets a subtree of its own.
+
+The tree builder would give the sixteen macro clock pins a tree of their own,
+clocked far from the registers at their ports. ``flow/clock_tree.tcl``
+therefore takes the pins off the clock net before the tree is built.
+``flow/clock_tree_repair.tcl`` then gives each pin a ``clkbuf_16`` of its own.
+The buffer stands beside the leaf buffer of the ``clk`` tree nearest the pin,
+with no clock gate above it, shares that leaf buffer's input and drives the
+macro pin alone. The macro is then clocked with the registers of the tree, and
+no clock net gains more than one pin. Two earlier forms failed. A leaf net hung
+straight onto a macro pin ran up to 1.5 mm and gave the pin a 1.2 ns slew
+(``runs/cts-1.rst``). A copy of the leaf buffer placed at the pin stretched the
+net above it, which then broke the 0.75 ns slew limit at 19 pins
+(``runs/signoff-1.rst``).
+
+Port budgets count from the mean clock arrival, so the hook sets
+``::clock_tree_built`` and reads ``flow/flow.sdc`` again before any repair. The
+repair then works at the slow and fast corners together. Setup is repaired
+first. Hold is repaired next with the delay cells alone, which the cell lists
+keep for this step, and a hold margin of 0.05 ns. The plain buffers are kept
+out of that step, because the repair otherwise chose them over the delay
+cells. ``scan_en`` keeps the buffer
+tree that the repair after placement built for it, and the floorplan check
+holds its widest net to 64 pins.
+
+The project gives the tree builder its options in ``CTS_ARGS``, which replaces
+the stock ones. ``flow/clock_tree.tcl`` therefore adds the sink clustering and
+the buffering of long clock wires back, because without them signoff-1 found
+19 clock pins over the 0.75 ns slew limit. ``repair_clock_nets`` runs again
+once the macro clock buffers stand.
+
+``flow/clock_report.tcl`` measures the trees with the timer. For each clock and
+corner it gives the least, mean and most latency at the register clock pins,
+the registers on port paths that lie furthest from the mean, and each macro
+clock pin against the registers at its port, which it finds through the
+timer's graph up to twelve cells deep. It writes
+``reports/.../4_cts_clock.txt`` after the tree and again after the repair.
+
+Routing
+~~~~~~~
+
+Signals route on met1 to met4 and clocks on met3 and met4.
+``flow/global_route.tcl`` holds back 45% of met1, 35% of met2 and 10% of met3
+and met4 from global routing, where the pins and rails crowd the lower layers.
+The placer keeps the lighter setting of ``flow/fastroute.tcl``, because it
+spreads the cells by the same figures. ``flow/global_route_repair.tcl``
+replaces the stock repair after global route. It repairs design rules and setup
+at both corners on the global routes, then hold with the delay cells alone
+(``flow/hold_repair.tcl``, as after the tree), routes the changed nets again
+and repairs antennas with a 30% margin on the ratio. The macro LEF's antenna gate
+areas make the router protect the nets into the macros. Detailed routing
+repairs any antenna left, at most twice, and filler cells close the rows.
+
+``make final`` adds metal fill on met1 to met4 from a copy of the platform's
+fill rules without met5, which carries the power straps and is otherwise left
+to the chip. ``make gds`` streams the layout with a copy of the platform's
+layer map that sends each metal's fill to the kit's fill layer (datatype 28 of
+its mask layer), and ``flow/flatten_fill.py`` moves the fill into the top cell.
+Both copies are made by ``flow/platform.tcl``. The platform's own settings
+replace the design's for these two files, so the Makefile passes them on the
+command line.
 
 Scan
-----
+~~~~
 
 The design is fully scanned. After the floorplan, ``flow/scan_swap.tcl``
 replaces each flop by its scan twin of the same drive, on the same nets and
@@ -229,7 +312,7 @@ placement reports. ``scan_en`` is buffered as a tree by the repair after
 placement, and every clock gate's test enable comes from it.
 
 Constraints
------------
+~~~~~~~~~~~
 
 ``constraints/func.sdc`` and ``constraints/shift.sdc`` set the mode's periods
 and case analysis, then read ``constraints/common.sdc``, which is arranged by
@@ -318,7 +401,7 @@ Each exception has its reason in the file, next to it.
        the memory wrapper, which placement draws next to its pin.
 
 Placement
----------
+~~~~~~~~~
 
 Global placement is timing driven at a target density of 0.60, with the pins
 fixed. Ports get buffers, and the repair after placement works at the slow and
@@ -328,7 +411,7 @@ timing reports (``3_6_place_*``): worst and total slack, the 100 worst
 endpoints, the 20 worst setup and hold paths, and the electrical misses.
 
 Checks
-------
+~~~~~~
 
 ``make ci-flow`` places the design and then runs three checks. Each fails the
 target.
@@ -347,4 +430,80 @@ target.
   reason.
 * ``make prove-place`` proves the placed netlist equal to the RTL, with the
   chains stitched, ``scan_en`` held at 0 and the scan outputs taken off both
-  designs.
+  designs. The proof reads the inner stages and register hints of synthesis
+  and takes under a minute. It fails CI on any answer but a proof, and on
+  running past 600 s.
+
+From a clean checkout ``make ci-flow`` took 5 min 48 s on 8 threads, with the
+early check (3 min 20 s) the longest step and the proof under a minute.
+
+Sign-off
+~~~~~~~~
+
+``make signoff`` builds the design to GDS, runs the project's own checks and
+then ``signoff run signoff/evd.toml``, which took 78 minutes on this block,
+57 of them in DRC. ``[files]`` in ``signoff/evd.toml`` names the synthesized netlist, the
+final DEF (``6_final.def``, written before extraction) and the merged GDS.
+The IR drop is fed at the west and east ends of every met5 strap, 37 of
+``VDD`` and 37 of ``VSS``, where the chip's grid joins the block. The items that
+still fail stand in ``signoff/pending`` with their figures.
+``runs/signoff-1.rst`` has the report's main lines for the first whole run, and
+``runs/signoff-2.rst`` those of the timing checks on the layout of record.
+
+Stage margins and RC values
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A stage's loss is its setup slack at the slow corner less sign-off's setup
+slack in ``func`` at ss_100C_1v60. ``make stage-margins RUN=NAME`` reads both
+after a whole sign-off run, adds a row a stage to ``runs/stage_margins.csv``
+and fails when a stage loses more than its margin in
+``flow/stage_margins.csv``. The stages are placement (ideal clocks), the clock
+tree and global route (estimated wires) and detailed route (the flow's own
+extraction, recorded without a margin). Each margin is the worst loss of the
+runs signoff-1, signoff-2 and route-2 plus 0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Losses seen (ns)
+     - Margin (ns)
+   * - Placement
+     - -0.474, +0.099, -0.293
+     - 0.25
+   * - Clock tree
+     - -0.580, +0.116, -0.423
+     - 0.30
+   * - Global route
+     - -0.135, -0.216, -0.136
+     - 0.05
+
+A next block can keep these margins at each stage. A negative loss means that
+sign-off read more slack than the stage.
+
+The per-layer values of the estimates are in ``flow/layer_rc.tcl``, which
+``LAYER_PARASITICS_FILE`` gives to every stage of the layout. The file is
+generated by ``make rc-correlation RUN=NAME RC_WRITE="--write-values
+flow/layer_rc.tcl"``, which works as follows:
+
+1. The router estimates every net from its global route at the slow corner
+   with the values in use (``estimate.spef``). It then estimates four more
+   times with 1 fF/um on one metal and none on the others, which gives each
+   net's global-route length on each layer.
+2. OpenROAD extracts the final DEF with the kit's slow-corner rules
+   (``rules.openrcx.sky130A.max.calibre``), as sign-off does for setup
+   (``extracted.spef``).
+3. OpenSTA times the 100 worst setup paths with the extracted wires, then the
+   same paths with the estimates, and gives each path's data delay from its
+   launching clock pin.
+4. ``flow/rc_correlation.py`` compares the wire capacitance of every net with
+   over 100 um of routed wire, compares the path delays, and fits each metal's
+   capacitance to the extraction against the global-route lengths by least
+   squares. It fails unless 90% of the nets lie within 10% and all 100 paths
+   within 5%.
+
+The capacitance in ``flow/layer_rc.tcl`` was fitted on run route-2, so run
+route-3 was the first to use it, on nets it had not seen. The resistances and
+vias stay the platform's, since the path delays already agree within 5%.
+``runs/rc.csv`` has each run's values and shares, and
+the README gives the figures of the layout of record.

@@ -1,5 +1,5 @@
-Erzurum-EVD hand-off views
-==========================
+Hand-off views
+--------------
 
 The routed ``evd`` block goes to chip integration as a layout, an abstract,
 timing models, parasitics, netlists and constraints. You build them with
@@ -37,7 +37,7 @@ constraints of the timing models. The logs are in ``build/views/logs/``.
      - Copies of ``constraints/``, one file for each mode and the part they share
 
 Parasitics
-----------
+~~~~~~~~~~
 
 Each corner is extracted with the OpenRCX rules of the kit for that corner: the maximum
 rules at ss_100C_1v60, the nominal rules at tt_025C_1v80 and the minimum rules
@@ -50,7 +50,7 @@ The extraction of the router is not used. With the same maximum rules it gave
 came within 10% of OpenRCX.
 
 Timing models
--------------
+~~~~~~~~~~~~~
 
 A model contains the block as one cell (``evd``) with these arcs:
 
@@ -76,7 +76,7 @@ count each of these into its arcs. You apply them at the top.
 as well as the functional ones.
 
 Abstract
---------
+~~~~~~~~
 
 The abstract is 3,062.68 um by 1,542.24 um. Its 455 signal pins are the
 pin shapes of the layout at the die edge, on met2 and met3, on the edges given
@@ -88,7 +88,7 @@ the database before the abstract is written, because they would otherwise
 obstruct the whole of met5.
 
 Netlists
---------
+~~~~~~~~
 
 The logic netlist keeps the antenna diodes and the tie cells, because the
 diodes load their nets and the SPEF names their pins. It has 77,067 instances.
@@ -96,7 +96,7 @@ The physical netlist adds the fill and tap cells and the supply connections
 (425,028 instances and the ports ``VDD`` and ``VSS``).
 
 What the views leave out
-------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 * The SRAMs have a typical view only, so each corner times them at 25 C and
   1.80 V. Timing model figures that rest on an SRAM path are estimates.
@@ -111,7 +111,7 @@ What the views leave out
   of the same name, to read the constraints.
 
 Checks
-------
+~~~~~~
 
 These checks are run by hand on each new set of views.
 
