@@ -15,7 +15,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth floorplan place cts route final gds signoff picture rc-correlation stage-margins stage-margins-case ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth floorplan place cts route final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -132,6 +132,14 @@ stage-margins:
 stage-margins-case:
 	! $(PYTHON) flow/stage_margins.py --reports $(REPORTS) --signoff build/signoff/evd/report.json \
 	  --table $(BUILD)/stage_margins_case.csv --run case --margins tests/cases/stage_margins_tight.csv
+
+# Time the placed design in each mode
+place-modes: place
+	for mode in func shift; do \
+	  MODE_NAME=$$mode MODE_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb KIT_DIR=$(KIT_DIR) PROJECT_DIR=$(CURDIR) \
+	    LAYER_PARASITICS_FILE=flow/layer_rc.tcl $(PNR_TOOL) -no_splash -threads 1 -exit flow/mode_report.tcl > $(BUILD)/mode_$$mode.log 2>&1 || exit 1; \
+	  grep -A4 '^mode_report:' $(BUILD)/mode_$$mode.log; \
+	done
 
 # Check the placed design
 CHECK_FLOORPLAN = CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb CHECK_SYNTH_RESULTS=$(SYNTH_BUILD)/results.txt \

@@ -21,7 +21,7 @@ while not layer.at_end():
     layer.next()
 
 # Draw the die at a fixed width
-view.max_hier_levels = 1
+view.max_hier_levels = 10
 view.zoom_fit()
 box = view.active_cellview().layout().top_cell().bbox()
 height = int(int(width) * box.height() / box.width())
