@@ -107,7 +107,7 @@ all nine chains at once: a walking one, alternating bits, pairs and a
 pseudo-random run. Every chain must give out exactly that pattern after
 exactly its length in shifts, with no unknown bit, and at no other delay.
 
-Results on the placed database (78,122 cells in the netlist, 11,929 scan
+Results on the final netlist of route-3 (75,934 instances, 11,660 scan
 flops):
 
 .. list-table::
@@ -121,61 +121,61 @@ flops):
      - Changes of clock branch
    * - 0
      - ``clk``
-     - 1466
-     - 1466
-     - 1063
-     - 431
+     - 1,433
+     - 1,433
+     - 792
+     - 490
    * - 1
      - ``clk``
-     - 1467
-     - 1467
-     - 805
-     - 756
+     - 1,433
+     - 1,433
+     - 671
+     - 400
    * - 2
      - ``clk``
-     - 1467
-     - 1467
-     - 877
-     - 684
+     - 1,433
+     - 1,433
+     - 1,004
+     - 483
    * - 3
      - ``clk``
-     - 1467
-     - 1467
-     - 1035
-     - 926
+     - 1,433
+     - 1,433
+     - 1,023
+     - 762
    * - 4
      - ``clk``
-     - 1466
-     - 1466
-     - 1034
-     - 493
+     - 1,433
+     - 1,433
+     - 824
+     - 662
    * - 5
      - ``clk``
-     - 1467
-     - 1467
-     - 1047
-     - 484
+     - 1,433
+     - 1,433
+     - 942
+     - 770
    * - 6
      - ``clk``
-     - 1467
-     - 1467
-     - 939
-     - 640
+     - 1,433
+     - 1,433
+     - 1,063
+     - 650
    * - 7
      - ``clk``
-     - 1467
-     - 1467
-     - 476
-     - 462
+     - 1,434
+     - 1,434
+     - 957
+     - 508
    * - 8
      - ``ring_clk``
      - 195
      - 195
      - 115
-     - 73
+     - 37
 
 No chain passes through a lockup latch, and none needs one, because each
-chain stays on one clock. About 62% of the flops sit behind one of the 123
+chain stays on one clock. About 63% of the flops sit behind one of the
 ``sdlclkp`` gates, and each chain moves between gated and free branches of
 its clock several hundred times. In shift mode the gates pass the clock
 because their ``SCE`` is ``scan_en``. The simulation has no delays, so it
@@ -200,9 +200,10 @@ the two flops and the output. Repair builds buffers from inverter pairs, so
 an odd inverter count on any of the three segments fails. No flop may serve
 two bits.
 
-On the placed database all 128 bits pass through 256 flops. Repair put four
-inverters on every input segment and up to two buffers and two inverters on
-the others.
+On the final netlist all 128 bits pass through 256 flops. Repair and hold
+repair put two to four inverters and up to two buffers on each input segment,
+two to four inverters on each output segment and at most one buffer between
+the stages.
 
 ``make check-feedthrough-case`` writes a netlist copy with an AND gate of
 ``rst_n`` ahead of the second stage of bit 5, and the check must fail.
@@ -210,36 +211,56 @@ the others.
 Run record
 ----------
 
-These figures come from the placed database and its stitch report, with the
-netlist checks run on a copy of both.
+These figures come from the final database of route-3 (commit e5ef19c) and
+the stitch report of its placement, with the netlist checks run on a copy of
+both (``make checks`` and ``make check-cases`` with ``CHECK_STAGE=final``).
 
 .. list-table::
    :header-rows: 1
 
    * - Target
      - Result
-     - Time
    * - ``check-xstate``
      - Pass. Control outputs known from 25 ns (reset still asserted),
        ``cov_ready`` up 4.9 ring cycles after release. At the end 64 bits of
        ``res_data`` were unknown, ``ring_out_data`` and ``feed_out`` known.
-     - 0.5 s
    * - ``check-xstate-case``
      - Fails as it should, with ``cov_ready`` unknown in 399 samples
-     - 0.6 s
    * - ``check-scan``
-     - Pass, nine chains at their reported lengths
-     - 9 s
+     - Pass, nine chains at their reported lengths, 1,594 shifts on ``clk``
+       and 355 on ``ring_clk``
    * - ``check-scan-case``
-     - Fails as it should. The trace stops at the open scan input, 1,467
-       flops are left off the chains, and chain 3 gives 160 unknown bits.
-     - 10 s
+     - Fails as it should. The trace stops at the open scan input 717 cells
+       from ``scan_out[3]``, 1,433 flops are left off the chains, and the
+       simulation fails on chain 3.
    * - ``check-feedthrough``
      - Pass, 128 of 128 bits
-     - 5 s
    * - ``check-feedthrough-case``
-     - Fails as it should, at the AND gate of bit 5
-     - 12 s
+     - Fails as it should, at the AND gate ahead of stage 1 of bit 5
 
-The final netlist has not been checked yet, because the layout has not been
-routed.
+All six targets together took 22 s.
+
+Flow targets
+------------
+
+Three more targets hold the layout to figures that the sign-off command does
+not give. ``doc/specification.rst`` (Implementation) describes them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Seen to fail
+   * - ``make place-modes``
+     - Placed setup and hold slack in ``func`` and ``shift``, each mode in a
+       session of its own. It reports and judges nothing.
+     -
+   * - ``make rc-correlation``
+     - 90% of the nets over 100 um within 10% of extraction in wire
+       capacitance, and the 100 worst setup paths within 5% in delay
+     - On route-3 itself (60.4% of the nets)
+   * - ``make stage-margins``
+     - Each stage's setup loss to sign-off within its margin in
+       ``flow/stage_margins.csv``
+     - ``make stage-margins-case``, with margins that no run meets

@@ -5,8 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and saw only the requirements and the plan. Each finding below was worked
 through a concrete case. A second set of cases came later from a reading of
 the plan and the requirements. The table gives each case, its severity, the
-fix and the test or run that covers it. A covering test marked *planned* has
-not run yet.
+fix and the test or run that covers it.
 
 First review
 ------------
@@ -94,7 +93,8 @@ First review
      - Every macro edge faces a channel. Requests are registered next to the
        macro inside ``sram_256x32``. Pins that no cell can meet are listed
        with their reason in the sign-off configuration.
-     - Sign-off electrical check at both corners (planned); floorplan check.
+     - Sign-off electrical check at all three corners in both modes
+       (signoff-3, no pin over its limit); floorplan check.
    * - DR-9
      - Four macros and four 60 um channels take 2,159 um of each row, which
        leaves a narrow middle column and puts the farthest bank about 1.5 mm
@@ -102,7 +102,8 @@ First review
      - Minor
      - The middle column is derived from the frozen outline, and the
        floorplan gives the real distances.
-     - Floorplan check; placed timing of the lane-to-bank paths.
+     - Floorplan check; sign-off timing of signoff-3, whose worst setup path
+       (+0.971 ns) lies in the rotation pipeline.
    * - DR-10
      - Column k + 1 lies in one bank, so updating it and reading it again for
        the next norm does not scale with lanes.

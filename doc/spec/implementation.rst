@@ -434,21 +434,24 @@ target.
   and takes under a minute. It fails CI on any answer but a proof, and on
   running past 600 s.
 
-From a clean checkout ``make ci-flow`` took 5 min 48 s on 8 threads, with the
-early check (3 min 20 s) the longest step and the proof under a minute.
+From a clean checkout with an empty home, ``.ci/run`` (``make ci``) took
+7 min 22 s at commit e5ef19c, with the mutants (4 min 35 s) the longest step
+and the proof under a minute.
 
 Sign-off
 ~~~~~~~~
 
-``make signoff`` builds the design to GDS, runs the project's own checks and
-then ``signoff run signoff/evd.toml``, which took 78 minutes on this block,
-57 of them in DRC. ``[files]`` in ``signoff/evd.toml`` names the synthesized netlist, the
-final DEF (``6_final.def``, written before extraction) and the merged GDS.
-The IR drop is fed at the west and east ends of every met5 strap, 37 of
-``VDD`` and 37 of ``VSS``, where the chip's grid joins the block. The items that
-still fail stand in ``signoff/pending`` with their figures.
-``runs/signoff-1.rst`` has the report's main lines for the first whole run, and
-``runs/signoff-2.rst`` those of the timing checks on the layout of record.
+``make signoff`` builds the design to GDS, runs the project's own checks on
+the final netlist, then ``signoff run signoff/evd.toml``, the RC correlation
+and the stage-margin check. It fails if any of them fails, after running all
+of them. The whole sign-off run took 36 minutes on 12 cores for signoff-3,
+with DRC the longest check. ``[files]`` in ``signoff/evd.toml`` names the
+synthesized netlist, the final DEF (``6_final.def``, written before
+extraction) and the merged GDS. The IR drop is fed at the west and east ends
+of every met5 strap, 37 of ``VDD`` and 37 of ``VSS``, where the chip's grid
+joins the block. An item that still fails stands in ``signoff/pending`` with
+its figure. ``runs/signoff-3.rst`` has the report's main lines for the layout
+of record.
 
 Stage margins and RC values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

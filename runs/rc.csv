@@ -1,0 +1,17 @@
+run,layer,length_m,flow_c_ff_per_um,used_c_ff_per_um,fitted_c_ff_per_um,flow_r_ohm_per_um,fitted_r_ohm_per_um,nets_within_10_pct,paths_within_5_pct
+signoff-1,met1,1.114,0.1724,,0.1688,0.8929,1.7662,48.9,100.0
+signoff-1,met2,0.698,0.1362,,0.1938,0.8929,3.0350,48.9,100.0
+signoff-1,met3,0.902,0.2150,,0.2079,0.1567,0.2379,48.9,100.0
+signoff-1,met4,0.463,0.1481,,0.1975,0.1567,0.3195,48.9,100.0
+signoff-2,met1,1.025,0.1724,,0.1767,0.8929,1.7354,50.2,100.0
+signoff-2,met2,0.646,0.1362,,0.1930,0.8929,3.2839,50.2,100.0
+signoff-2,met3,0.993,0.2150,,0.2069,0.1567,0.2208,50.2,100.0
+signoff-2,met4,0.568,0.1481,,0.2034,0.1567,0.2974,50.2,100.0
+route-2,met1,1.104,0.1724,0.1724,0.1659,0.8929,1.7407,48.5,100.0
+route-2,met2,0.636,0.1362,0.1362,0.1501,0.8929,3.0898,48.5,100.0
+route-2,met3,0.864,0.2150,0.2150,0.1712,0.1567,0.2434,48.5,100.0
+route-2,met4,0.428,0.1481,0.1481,0.1728,0.1567,0.2948,48.5,100.0
+route-3,met1,0.997,0.1724,0.1659,0.1676,0.8929,1.7588,60.4,100.0
+route-3,met2,0.578,0.1362,0.1501,0.1579,0.8929,3.3815,60.4,100.0
+route-3,met3,1.006,0.2150,0.1712,0.1736,0.1567,0.2610,60.4,100.0
+route-3,met4,0.486,0.1481,0.1728,0.1763,0.1567,0.2863,60.4,100.0

@@ -1,0 +1,13 @@
+run,stage,setup_wns_ns,setup_tns_ns,signoff_wns_ns,signoff_tns_ns,loss_ns
+signoff-2,placement,0.693,0.000,0.594,0.000,0.099
+signoff-2,clock tree,0.710,0.000,0.594,0.000,0.116
+signoff-2,global route,0.378,0.000,0.594,0.000,-0.216
+signoff-2,detailed route,0.470,0.000,0.594,0.000,-0.124
+signoff-1,placement,0.628,0.000,1.102,0.000,-0.474
+signoff-1,clock tree,0.522,0.000,1.102,0.000,-0.580
+signoff-1,global route,0.967,0.000,1.102,0.000,-0.135
+signoff-1,detailed route,0.990,0.000,1.102,0.000,-0.112
+signoff-3,placement,0.746,0.000,0.971,0.000,-0.225
+signoff-3,clock tree,0.605,0.000,0.971,0.000,-0.366
+signoff-3,global route,0.970,0.000,0.971,0.000,-0.001
+signoff-3,detailed route,0.950,0.000,0.971,0.000,-0.021

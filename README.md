@@ -12,22 +12,67 @@ the die through two register stages.
 
 ![Layout](doc/layout.png)
 
-STATUS_TABLE
+## Status
+
+The block signs off: a whole run of the sign-off command on the layout of
+record ended in `SIGNOFF PASS` (run signoff-3, `runs/signoff-3.rst`). The
+layout was built from commit e5ef19c, and every figure below comes from that
+layout unless its row names another run. The RTL is frozen at commit 69f7bd2,
+so an RTL change now needs a reason from a report, a review or a failing test.
+
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Setup, `func`, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 0 ns or more | +0.971 ns, TNS 0 | signoff-3 |
+| Hold, ff_n40C_1v95 and ss_100C_1v60 | 0 ns or more | +0.101 ns and +0.473 ns | signoff-3 |
+| Setup and hold, `shift` at 20 MHz | 0 ns or more | +5.413 ns, +0.101 ns | signoff-3 |
+| Sustained cycles a matrix (12,000 planned for two lanes) | at most 12,000 | 8,737 with one lane | signoff-3, bench |
+| Interval between rotations of one chase | at most 10 cycles | 8 (sweep gap 24) | signoff-3, bench |
+| Placed cells | about 38,000, at most 76,000 | 75,968 (one lane, the fewest) | signoff-3 |
+| Outline, 2:1, 46% starting utilization | frozen at RTL freeze | 3,042.44 um by 1,520.48 um core, 46.02%; 51.2% placed | signoff-3, floorplan check |
+| Pin edges, macro rows and orientation, routing layers | as specified | as specified | floorplan check in CI |
+| Static IR drop, 10 mW an SRAM | at most 3% | 0.38% (6.85 mV) | signoff-3 |
+| DRC, LVS, antennas, routing | clean | 0, 0, 0, 0 | signoff-3 |
+| Feed-through | exactly two flops on `clk`, no logic | 128 of 128 bits | `make checks`, final netlist |
+| Scan | full scan, eight chains on `clk`, one on `ring_clk` | 11,660 flops on nine chains, shift simulated | `make checks`, final netlist |
+| Coverage | 90% of lines and branches | 98.9% and 98.1% | signoff-3 |
+| Pre-route wire capacitance of nets over 100 um | 90% within 10% | **60.4%, open** | route-3 |
+| Delay of the 100 worst setup paths, pre-route | all within 5% | 100 of 100 | route-3 |
+| Setup loss from placement, tree, global route to sign-off | within each stage's margin | -0.225, -0.366, -0.001 ns against 0.25, 0.30, 0.05 ns | signoff-3 |
+
+Open items:
+
+* The per-layer capacitance fitted to extraction brings 60.4% of the nets
+  within 10%, not 90%. A fit to the layout itself reaches only 60.8%, so the
+  spread lies in each net's coupling to its neighbours. It stands in
+  `signoff/pending`.
+* Global route leaves 561 gcell edges over their adjusted capacity, none
+  short of tracks. Detailed route is clean.
+* No lane count reaches the planned 38,000 cells: synthesis gave 66,781,
+  81,899 and 94,610 cells for one, two and three lanes at commit 707b982, so
+  the block has one lane.
+* A rotation-capped matrix takes about 13,500 cycles with one lane, which is
+  more than 12,000. The workload itself averages 8,737.
+* Paths and figures that touch the SRAMs rest on their typical-only timing
+  view and are estimates.
 
 ## Using the repository
 
-You need the installed sign-off command `signoff`, which judges every build,
+You need the installed sign-off command `signoff`, which judges every build
+and whose `SIGNOFF PASS` alone signs the block off,
 and the tools that `tools/README.rst` lists with their versions and the step
 each one runs. The PDK is sky130A in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: testbench, mutants and the lock through the sign-off command, then the flow through global placement with its checks |
-| `make bench` | The top-level testbench, eight runs |
+| `make bench` | The top-level testbench, nine runs |
 | `make unit` | Every unit testbench under `tb/unit/` |
 | `make checks` | The project's own checks: four-state reset, scan shift, feed-through |
 | `make place`, `make cts`, `make route`, `make final`, `make gds` | The layout stages, each rebuilt when the contents of its inputs change |
-| `make signoff` | Everything from a clean checkout to GDS, then the whole sign-off run and the own checks |
+| `make signoff` | Everything from a clean checkout to GDS, the own checks on the final netlist, the whole sign-off run, the RC correlation and the stage margins |
+| `make place-modes` | Placed slack in both modes |
+| `make rc-correlation RUN=NAME`, `make stage-margins RUN=NAME` | The RC correlation and the stage-margin check of a routed layout |
+| `make views` | The hand-off views: GDS, abstract LEF, Liberty a corner, SPEF, netlists and SDC |
 
 `build/` holds every result and is never committed.
 
@@ -40,4 +85,5 @@ each one runs. The PDK is sky130A in `$PDK_ROOT`.
 | `doc/design_review.rst` | Review findings with their fixes and covering tests |
 | `doc/verification.rst` | Test plan of the testbench and the model's accuracy |
 | `doc/checks.rst` | The project's own checks |
-| `runs/` | The run table and a record of each run that decided something |
+| `runs/` | The run table, a record of each run that decided something, the RC and stage-margin tables and `signoff.csv` |
+| `tools/README.rst` | The tools, their versions and the step each one runs |
