@@ -167,7 +167,7 @@ ci-flow: check-floorplan early-place prove-place
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_DATABASE=$(RESULTS)/6_final.odb || status=1; \
-	signoff run signoff/evd.toml || status=1; \
+	signoff run signoff/evd.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
 	exit $$status
