@@ -134,3 +134,13 @@ The RC correlation of route-3 misses its first target (60.4% of the nets
 within 10%, against 90%), and stays in ``signoff/pending`` as a project row.
 Global route leaves 561 gcell edges over the adjusted capacity, none short of
 tracks (``runs/route-3.rst``).
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make signoff SIGNOFF_CORES=6`` on a fresh clone of commit d7d45dc, with an
+empty home, rebuilt the layout from synthesis and gave the same stage slacks
+(+0.746, +0.605 and +0.970 ns). Its sign-off run ended in SIGNOFF PASS with
+the record check passing 18 of 18 figures against ``runs/signoff.csv``. The
+target then failed as it should on the RC correlation of nets (60.4%), after
+the stage-margin check had passed. The whole target took 44 minutes.
