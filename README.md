@@ -44,7 +44,8 @@ Open items:
 * The per-layer capacitance fitted to extraction brings 60.4% of the nets
   within 10%, not 90%. A fit to the layout itself reaches only 60.8%, so the
   spread lies in each net's coupling to its neighbours. It stands in
-  `signoff/pending`.
+  `signoff/pending`, and `make signoff` ends with an error on it after the
+  sign-off run has passed.
 * Global route leaves 561 gcell edges over their adjusted capacity, none
   short of tracks. Detailed route is clean.
 * No lane count reaches the planned 38,000 cells: synthesis gave 66,781,
