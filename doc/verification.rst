@@ -166,7 +166,8 @@ raises the number of errors after which a run stops (20).
        ``FIGURE cycles_per_matrix``, the mean interval between result headers
        from the first to the last, which must be below 12,000, and
        ``FIGURE rotation_interval`` and ``FIGURE sweep_gap`` read over the
-       ring. Its activity is the one for power.
+       ring. Times the phases of matrices 1 to 5 (see Phase timing). Its
+       activity is the one for power.
      - DR-4, DR-5, DR-10
    * - ``+test=special``
      - Cases 16 to 25 back to back
@@ -257,6 +258,33 @@ covered as follows.
      - The ``backpressure`` run, which reads a result out during the QR phase
        and checks ROTATION_INTERVAL
 
+Phase timing
+~~~~~~~~~~~~
+
+In the workload run the queue is full from the fifth matrix on, so each frame
+start waits until a reduction ends and its queue slot is freed. Matrix i + 4
+then starts when the reduction of matrix i ends, and that reduction started
+when matrix i - 1 finished, which is when its header leaves. For matrices 1
+to 5 the bench checks two intervals against the phase lengths of the
+Erzurum-EVD specification (Schedule) for one lane, as the block is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interval
+     - Expected cycles
+   * - Header of matrix i - 1 to the first beat of matrix i + 4
+     - 6,839 (Householder reduction)
+   * - First beat of matrix i + 4 to the header of matrix i
+     - 647 + QR cycles of the case + 278
+
+Each interval may differ from its figure by up to 8 cycles, which covers the
+hand-overs of the job sequencer, the queue slot and the result sender. The
+allowance is kept below the 14 reflectors, so that one lost cycle in every
+reflector fails. The QR cycles come from the case summary, and the other two
+figures from the specification. On the RTL the two intervals come out 2 and 3 cycles above
+their figures for every matrix.
+
 Accuracy
 --------
 
@@ -286,6 +314,125 @@ matrices. Weak sources close to the noise lose their direction, which is why
 the worst subspace angle is large. The model order agrees with a
 double-precision MDL on the same floor in 296 of 300 matrices.
 
+Mutants
+-------
+
+The sign-off command draws 30 mutants over all modules and 20 in control
+logic, and a mutant is caught when some run fails or hangs. In the last draw
+the bench caught 29 of the 30 (96.7%) and 16 of the 20 (80%, with one more
+proved equivalent), against bars of 26 and 14. The draw before it had the
+same mutants and caught 15 of the 20, because mutant 101 survived until the
+workload run timed the reduction.
+
+.. list-table:: Survivors
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Outcome
+   * - 7
+     - ``qr_core``, bit 31 set in the second normalizer operand of the zero
+       rule
+     - Survives, because no input reaches the zero rule
+   * - 91
+     - ``householder_engine``, ``capture_valid`` without reset
+     - Survives, no output changes
+   * - 93
+     - ``qr_core``, ``finish10`` without reset
+     - Survives, no output changes
+   * - 94
+     - ``eigen_sorter``, ``rank_valid`` without reset
+     - Survives, no output changes
+   * - 96
+     - ``phase_normalizer``, the ``tag[0]`` term of ``pipeline_busy`` stuck
+       at 0
+     - Survives, because the term is redundant
+   * - 101
+     - ``householder_engine``, ``base`` set to 1 instead of the first column
+       at the end of P
+     - Caught by the workload run
+
+Mutant 101 starts every K phase at row 1 instead of the first column of the
+reflector. The results stay exact, because K clears its accumulator at the
+first column, but reflector k takes k cycles longer and the reduction 91
+cycles longer in all. The workload run reports ``reduction took 6932 cycles,
+expected 6839 and up to 8 of hand-over`` for matrices 1 to 5.
+
+A lost reset in the sign-off command's mutant leaves the flop loading its
+input during reset. In mutants 91, 93 and 94 that input comes from flops that
+are reset (``tag_active`` and ``op_valid`` for 91, ``finish9`` for 93 and
+``compare_valid`` for 94), so the flop clears at the first ``clk`` edge of the reset. It differs from
+the RTL only in that first cycle, and only if it was 1 when the reset came.
+In that cycle it can load flops that have no reset, and each of them is
+written again after the reset before anything reads it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Flops loaded in the first cycle of reset
+     - Written again by
+   * - 91
+     - ``captured_row`` and one entry of the set-up's vector file
+     - The first column of the next matrix, before the set-up squares it
+   * - 93
+     - d[0], d[1] and ``delta`` of the QR core
+     - The phase normalizer's loads of d and e before the QR start, and the
+       shift of each chase
+   * - 94
+     - One entry of ``sorted_eigenvalues`` and ``permutation``
+     - The next sort, which writes all 16 entries before its ``done``. The
+       result sender holds no result after ``rst_n``.
+
+In mutant 96, ``tag[0]`` holds the operation issued in the cycle before.
+Squares, phases, magnitudes and rotations are issued only in slots that do
+not end the run, so ``running`` is still 1 a cycle later. The first product
+of a vector pair sets ``vector_second``, and when the second product is in
+``tag[0]`` the first is in ``tag[1]``. The term therefore never keeps the
+datapath clock on by itself.
+
+Mutant 7 changes the normalized pair only in a chase step whose r^2 is zero,
+which needs both x and z to be zero. After the block shift every element is
+below 2^11, so the eigenvalues span less than 2^18 in the units of the QR
+core, and d[p] - mu stays below that. The first pair of a chase is then
+shifted right by at most one bit, and z = e[p], which is at least 3, stays
+nonzero. A later z is the product of a nonzero z and a coupling of at least
+3, and it would be truncated to zero only if x were 2^16 times larger. This
+is a bound argument for the first step only. For the later steps it rests on
+the searches below and is not proven. The zero rule is also listed under
+Limits.
+
+The verdicts rest on these simulations, which ran on copies of the RTL with
+each mutant written into the source and are not kept in the repository. The
+side-by-side comparison finds mutant 101 in all nine runs, so it does see a
+change of timing alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutants
+     - Simulation
+     - Result
+   * - 7, 91, 93, 94, 96
+     - The RTL and the mutant side by side under the bench, every output
+       compared in every cycle of the nine runs, with flops started at 0, at
+       1 and at random
+     - No output differs
+   * - 91, 93, 94
+     - The same comparison through 179 resets of ``rst_n``, one cycle apart
+       over the first column, the QR chase and the sort, and spread over the
+       reduction
+     - The mutant's flop was 1 at 16, 4 and 16 resets, and no output differs
+   * - 96
+     - Cycles of the nine runs in which ``tag[0]`` holds an operation and no
+       other term of ``pipeline_busy`` is 1
+     - None, out of 2,284 to 8,287 cycles a run with ``tag[0]`` busy
+   * - 7
+     - Zero-rule steps in the nine runs, and in ``model.qr.diagonalize`` on
+       40,000 tridiagonal matrices with d at the rails and couplings from 3
+       to 2^17
+     - None
+
 Limits
 ------
 
@@ -300,9 +447,10 @@ These are not checked by the bench:
   and the interval measured at the start of the run. For the same reason the
   phase reset run only aims at each phase, and a reset may miss a pulse that
   lasts one cycle.
-* The length of each phase on its own. The specification gives it per lane
-  count, but the bench sees only the sum with the hand-offs, which no
-  document fixes. The unit tests measure each phase exactly.
+* The exact length of each phase. The workload run times the reduction and
+  the rest of each matrix only to within the 8 cycles that it allows for the
+  hand-overs, which no document fixes. The unit tests measure each phase
+  exactly.
 * The zero rule of the QR chase, taken when a step's normalized pair is
   zero. Inside an unreduced block every off-diagonal is above the deflation
   threshold, and no case or search of extreme tridiagonal matrices reached
