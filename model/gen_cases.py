@@ -203,6 +203,7 @@ def write_lines(path, lines):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--lanes", type=int, default=1, help="lane count of the build, for the cycle counts")
     arguments = parser.parse_args()
     rng = np.random.default_rng(SEED)
 
@@ -215,7 +216,7 @@ def main():
     # run the model
     outcomes = []
     for index, (kind, name, matrix, exponent) in enumerate(cases):
-        outcome = run_matrix(matrix, exponent)
+        outcome = run_matrix(matrix, exponent, lanes=arguments.lanes)
         outcomes.append((kind, outcome))
         repeats = sum(1 for first, second in zip(outcome["rotations"], outcome["rotations"][1:])
                       if first[0] == second[0])

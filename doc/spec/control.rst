@@ -319,7 +319,7 @@ Top
 ---
 
 ``evd`` has exactly the ports of the interface and the parameter ``LANES``
-(default 2), which it passes to the Householder engine. It combines the
+(default 1), which it passes to the Householder engine. It combines the
 reciprocal square root requests of the three phase units, and their requests
 on the vector store's engine port, by OR. Every clock gate's test enable is
 ``scan_en``. ``scan_out`` is 0 and ``scan_in`` is unused in the RTL, because
