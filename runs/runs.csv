@@ -8,3 +8,4 @@ signoff-2,d23bf99,signoff (timing checks),0.594,0.000,0.088,"1062 tracks on 971 
 route-2,69f7bd2 (RTL),route,0.740 (global route),0.000,0.108,"445 tracks on 430 edges over the adjusted capacity, none short",0,n/a,n/a
 route-3,e5ef19c,route,0.950 (detailed route),0.000,0.100,"631 tracks on 561 edges over the adjusted capacity, none short",0,794590,75968
 signoff-3,e5ef19c,signoff,0.971,0.000,0.101,"631 tracks on 561 edges over the adjusted capacity, none short",0,794590,75968
+signoff-4,edf65a1 (layout of e5ef19c),signoff,0.971,0.000,0.101,"631 tracks on 561 edges over the adjusted capacity, none short",0,794590,75968

@@ -11,3 +11,7 @@ signoff-3,placement,0.746,0.000,0.971,0.000,-0.225
 signoff-3,clock tree,0.605,0.000,0.971,0.000,-0.366
 signoff-3,global route,0.970,0.000,0.971,0.000,-0.001
 signoff-3,detailed route,0.950,0.000,0.971,0.000,-0.021
+signoff-4,placement,0.746,0.000,0.971,0.000,-0.225
+signoff-4,clock tree,0.605,0.000,0.971,0.000,-0.366
+signoff-4,global route,0.970,0.000,0.971,0.000,-0.001
+signoff-4,detailed route,0.950,0.000,0.971,0.000,-0.021

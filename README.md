@@ -14,30 +14,32 @@ the die through two register stages.
 
 ## Status
 
-The block signs off: a whole run of the sign-off command on the layout of
-record ended in `SIGNOFF PASS` (run signoff-3, `runs/signoff-3.rst`). The
-layout was built from commit e5ef19c, and every figure below comes from that
-layout unless its row names another run. The RTL is frozen at commit 69f7bd2,
-so an RTL change now needs a reason from a report, a review or a failing test.
+The block signs off: a whole run of the sign-off command at commit edf65a1
+ended in `SIGNOFF PASS` (run signoff-4, `runs/signoff-4.rst`). Its layout of
+record was built from commit e5ef19c (runs route-3 and signoff-3), and a
+clean `make signoff` rebuilt it with the same figures. Every figure below
+comes from that layout unless its row names another run. The RTL is frozen
+at commit 69f7bd2, so an RTL change now needs a reason from a report, a
+review or a failing test.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Setup, `func`, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 0 ns or more | +0.971 ns, TNS 0 | signoff-3 |
-| Hold, ff_n40C_1v95 and ss_100C_1v60 | 0 ns or more | +0.101 ns and +0.473 ns | signoff-3 |
-| Setup and hold, `shift` at 20 MHz | 0 ns or more | +5.413 ns, +0.101 ns | signoff-3 |
-| Sustained cycles a matrix (12,000 planned for two lanes) | at most 12,000 | 8,737 with one lane | signoff-3, bench |
-| Interval between rotations of one chase | at most 10 cycles | 8 (sweep gap 24) | signoff-3, bench |
-| Placed cells | about 38,000, at most 76,000 | 75,968 (one lane, the fewest) | signoff-3 |
-| Outline, 2:1, 46% starting utilization | frozen at RTL freeze | 3,042.44 um by 1,520.48 um core, 46.02%; 51.2% placed | signoff-3, floorplan check |
+| Setup, `func`, ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | 0 ns or more | +0.971 ns, TNS 0 | signoff-4 |
+| Hold, ff_n40C_1v95 and ss_100C_1v60 | 0 ns or more | +0.101 ns and +0.473 ns | signoff-4 |
+| Setup and hold, `shift` at 20 MHz | 0 ns or more | +5.413 ns, +0.101 ns | signoff-4 |
+| Sustained cycles a matrix (12,000 planned for two lanes) | at most 12,000 | 8,737 with one lane | signoff-4, bench |
+| Interval between rotations of one chase | at most 10 cycles | 8 (sweep gap 24) | signoff-4, bench |
+| Placed cells | about 38,000, at most 76,000 | 75,968 (one lane, the fewest) | signoff-4 |
+| Outline, 2:1, 46% starting utilization | frozen at RTL freeze | 3,042.44 um by 1,520.48 um core, 46.02% at the start, 51.2% in the final layout | signoff-4, floorplan check |
 | Pin edges, macro rows and orientation, routing layers | as specified | as specified | floorplan check in CI |
-| Static IR drop, 10 mW an SRAM | at most 3% | 0.38% (6.85 mV) | signoff-3 |
-| DRC, LVS, antennas, routing | clean | 0, 0, 0, 0 | signoff-3 |
+| Static IR drop, 10 mW an SRAM | at most 3% | 0.38% (6.85 mV) | signoff-4 |
+| DRC, LVS, antennas, routing | clean | 0, 0, 0, 0 | signoff-4 |
 | Feed-through | exactly two flops on `clk`, no logic | 128 of 128 bits | `make checks`, final netlist |
 | Scan | full scan, eight chains on `clk`, one on `ring_clk` | 11,660 flops on nine chains, shift simulated | `make checks`, final netlist |
-| Coverage | 90% of lines and branches | 98.9% and 98.1% | signoff-3 |
+| Coverage and mutants | 90% of lines and branches; mutant bars | 98.9% and 98.1%; mutants 29 of 30, control 16 of 20 | signoff-4 |
 | Pre-route wire capacitance of nets over 100 um | 90% within 10% | **60.4%, open** | route-3 |
 | Delay of the 100 worst setup paths, pre-route | all within 5% | 100 of 100 | route-3 |
-| Setup loss from placement, tree, global route to sign-off | within each stage's margin | -0.225, -0.366, -0.001 ns against 0.25, 0.30, 0.05 ns | signoff-3 |
+| Setup loss from placement, tree, global route to sign-off | within each stage's margin | -0.225, -0.366, -0.001 ns against 0.25, 0.30, 0.05 ns | signoff-4 |
 
 Open items:
 
