@@ -63,7 +63,9 @@ against 1,230 and 5,217 in the netlist).
 .. code-block:: text
 
    [INFO FLW-0950] 3_6_place: setup_wns 0.494 setup_tns 0.000 hold_wns 0.136 hold_tns 0.000
-   [INFO GPL-0047] Routing estimate: top 1% at 1.152 of the target, top 5% 1.079 horizontal, 1.079 vertical
+
+The placer's routing estimate put its top 1% of gcells at 1.152 of the
+target and its top 5% at 1.079 both ways (``tools/logs/place-1.txt``).
 
 Timing is with ideal clocks, the 0.4 ns uncertainty and 5% derates, at both
 corners. The worst ``clk`` endpoints by unit:
