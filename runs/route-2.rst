@@ -10,6 +10,15 @@ wires and 19 clock pins over the 0.75 ns slew limit. ``flow/clock_tree.tcl``
 now adds both flags back, and ``repair_clock_nets`` runs again after the
 macro clock buffers are placed.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 69f7bd2, and every later run builds from it. The
+outline was derived from the synthesis of d23bf99, and 69f7bd2, which only
+declares the word-gated register files as packed arrays, synthesizes to the
+same 60,279 cells. From here on an RTL change needs a reason from a report, a
+review or a failing test.
+
 Stages
 ------
 
