@@ -505,10 +505,34 @@ module householder_engine
     // read the register files
     assign y_select = (tag_phase[3] == PHASE_U && !tag_second[3]) ? tag_column[3][lane] : tag_row[3][lane];
     assign u_select = ((tag_phase[3] == PHASE_P || tag_phase[3] == PHASE_U) && tag_second[3]) || tag_phase[3] == PHASE_QA || tag_phase[3] == PHASE_QB ? tag_column[3][lane] : tag_row[3][lane];
-    assign y_operand_re[lane] = y_re[y_select - 4'd1];
-    assign y_operand_im[lane] = y_im[y_select - 4'd1];
-    assign u_operand_re[lane] = u_re[u_select - 4'd1];
-    assign u_operand_im[lane] = u_im[u_select - 4'd1];
+    // Rows 1 to 15 sit in entries 0 to 14. Each entry is picked by comparing its row, so that no index
+    // leaves a file; row 0 has no entry and reads zero.
+    logic signed [35:0] y_pick_re;
+    logic signed [35:0] y_pick_im;
+    logic signed [17:0] u_pick_re;
+    logic signed [17:0] u_pick_im;
+
+    always_comb begin
+      y_pick_re = 36'sd0;
+      y_pick_im = 36'sd0;
+      u_pick_re = 18'sd0;
+      u_pick_im = 18'sd0;
+      for (int entry = 0; entry < 15; entry++) begin
+        if (y_select == 4'(entry + 1)) begin
+          y_pick_re = y_re[entry];
+          y_pick_im = y_im[entry];
+        end
+        if (u_select == 4'(entry + 1)) begin
+          u_pick_re = u_re[entry];
+          u_pick_im = u_im[entry];
+        end
+      end
+    end
+
+    assign y_operand_re[lane] = y_pick_re;
+    assign y_operand_im[lane] = y_pick_im;
+    assign u_operand_re[lane] = u_pick_re;
+    assign u_operand_im[lane] = u_pick_im;
     assign p_re[lane] = round18(40'(y_operand_re[lane]), 14);
     assign p_im[lane] = round18(40'(y_operand_im[lane]), 14);
 
@@ -590,8 +614,22 @@ module householder_engine
 
     // read y for the read-modify-write of P
     assign rmw_index[lane] = op_second[4] ? op_row[4][lane] : op_column[4][lane];
-    assign lane_external_re[lane] = 40'(y_re[rmw_index[lane] - 4'd1]);
-    assign lane_external_im[lane] = 40'(y_im[rmw_index[lane] - 4'd1]);
+    logic signed [35:0] rmw_pick_re;
+    logic signed [35:0] rmw_pick_im;
+
+    always_comb begin
+      rmw_pick_re = 36'sd0;
+      rmw_pick_im = 36'sd0;
+      for (int entry = 0; entry < 15; entry++) begin
+        if (rmw_index[lane] == 4'(entry + 1)) begin
+          rmw_pick_re = y_re[entry];
+          rmw_pick_im = y_im[entry];
+        end
+      end
+    end
+
+    assign lane_external_re[lane] = 40'(rmw_pick_re);
+    assign lane_external_im[lane] = 40'(rmw_pick_im);
 
     cmac_lane u_lane (
       .clk            (clk),
@@ -684,20 +722,23 @@ module householder_engine
       y_write_im[entry] = '0;
     end
     for (int lane = 0; lane < LANES; lane++) begin
-      if (op_valid[4][lane] && op_phase[4] == PHASE_P) begin
-        y_write[rmw_index[lane] - 4'd1] = 1'b1;
-        y_write_re[rmw_index[lane] - 4'd1] = 36'(lane_sum_re[lane]);
-        y_write_im[rmw_index[lane] - 4'd1] = 36'(lane_sum_im[lane]);
-      end
-      if (op_valid[5][lane] && op_phase[5] == PHASE_W) begin
-        y_write[op_row[5][lane] - 4'd1] = 1'b1;
-        y_write_re[op_row[5][lane] - 4'd1] = 36'(round18(lane_accumulator_re[lane], 16));
-        y_write_im[op_row[5][lane] - 4'd1] = 36'(round18(lane_accumulator_im[lane], 16));
-      end
-      if (op_valid[5][lane] && op_phase[5] == PHASE_QA && op_last[5]) begin
-        y_write[op_row[5][lane] - 4'd1] = 1'b1;
-        y_write_re[op_row[5][lane] - 4'd1] = 36'(round18(lane_accumulator_re[lane], 14));
-        y_write_im[op_row[5][lane] - 4'd1] = 36'(round18(lane_accumulator_im[lane], 14));
+      // row r writes entry r - 1, found by comparison so that no index leaves the file
+      for (int entry = 0; entry < 15; entry++) begin
+        if (op_valid[4][lane] && op_phase[4] == PHASE_P && rmw_index[lane] == 4'(entry + 1)) begin
+          y_write[entry] = 1'b1;
+          y_write_re[entry] = 36'(lane_sum_re[lane]);
+          y_write_im[entry] = 36'(lane_sum_im[lane]);
+        end
+        if (op_valid[5][lane] && op_phase[5] == PHASE_W && op_row[5][lane] == 4'(entry + 1)) begin
+          y_write[entry] = 1'b1;
+          y_write_re[entry] = 36'(round18(lane_accumulator_re[lane], 16));
+          y_write_im[entry] = 36'(round18(lane_accumulator_im[lane], 16));
+        end
+        if (op_valid[5][lane] && op_phase[5] == PHASE_QA && op_last[5] && op_row[5][lane] == 4'(entry + 1)) begin
+          y_write[entry] = 1'b1;
+          y_write_re[entry] = 36'(round18(lane_accumulator_re[lane], 14));
+          y_write_im[entry] = 36'(round18(lane_accumulator_im[lane], 14));
+        end
       end
     end
     if (y_clear) begin

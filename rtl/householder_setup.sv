@@ -121,6 +121,7 @@ module householder_setup (
   logic [14:0]        entry_clk;
   logic signed [17:0] file_re;
   logic signed [17:0] file_im;
+  logic [3:0]         file_row;
 
   // capture the head value and follow the captured rows
   always_ff @(posedge clk) begin
@@ -163,8 +164,20 @@ module householder_setup (
     end
   end
 
-  assign file_re = vector_file_re[(vector_step ? read_row : square_row) - 4'd1];
-  assign file_im = vector_file_im[(vector_step ? read_row : square_row) - 4'd1];
+  // Rows 1 to 15 sit in entries 0 to 14. Each entry is picked by comparing its row, so that no index leaves
+  // the file; row 0 has no entry and reads zero.
+  assign file_row = vector_step ? read_row : square_row;
+
+  always_comb begin
+    file_re = 18'sd0;
+    file_im = 18'sd0;
+    for (int entry = 0; entry < 15; entry++) begin
+      if (file_row == 4'(entry + 1)) begin
+        file_re = vector_file_re[entry];
+        file_im = vector_file_im[entry];
+      end
+    end
+  end
 
   always_comb begin
     if (square_row == first_row) begin
@@ -432,11 +445,15 @@ module householder_setup (
     entry_write = '0;
     entry_re = 18'(capture_re);
     entry_im = 18'(capture_im);
-    if (capture_valid && !capture_head) begin
-      entry_write[capture_row - 4'd1] = 1'b1;
+    for (int entry = 0; entry < 15; entry++) begin
+      if (capture_valid && !capture_head && capture_row == 4'(entry + 1)) begin
+        entry_write[entry] = 1'b1;
+      end
+      if (write_step && write_row == 4'(entry + 1)) begin
+        entry_write[entry] = 1'b1;
+      end
     end
     if (write_step) begin
-      entry_write[write_row - 4'd1] = 1'b1;
       entry_re = norm_zero ? 18'sd0 : vector_first;
       entry_im = norm_zero ? 18'sd0 : saturate18(result);
     end

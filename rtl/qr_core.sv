@@ -237,8 +237,11 @@ module qr_core (
     read_d_a = d[read_index_a];
     read_d_b = d[read_index_b];
     read_e = 18'sd0;
-    if (read_index_e < block_last) begin
-      read_e = e[read_index_e];
+    // each coupling is picked by comparing its index, so that no index leaves the 15 couplings
+    for (int k = 0; k < 15; k++) begin
+      if (read_index_e < block_last && read_index_e == 4'(k)) begin
+        read_e = e[k];
+      end
     end
   end
 
