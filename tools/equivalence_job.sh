@@ -12,7 +12,6 @@ verilog_design1_top: 'evd'
 verilog_design2_top: 'evd'
 liberty_files: ['$cells', '$kit/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib']
 mode: replace
-golden_x: dont_care
 coarse_cells: true
 clock: [clk, ring_clk]
 control_rule: off
