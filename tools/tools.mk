@@ -12,6 +12,12 @@ $(SYNTH_TOOL) --run-record $(2)/run.json tools/synth.tcl $(1) $(2) $(3) > $(2)/s
 grep -E 'FLOW-040|PROOF-001' $(2)/synth.log
 endef
 
+# Synthesize with the units' borders kept, for the size of each unit
+define synthesize_units
+$(SYNTH_TOOL) tools/synth_units.tcl $(1) $(2) $(3) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+grep -E 'FLOW-040' $(2)/synth.log
+endef
+
 # Bound the tree builder's skew, which it otherwise spends on the data paths
 CLOCK_TREE_OPTIONS := -max_skew 0.2
 
