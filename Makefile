@@ -15,7 +15,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth floorplan place cts route final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth unit-sizes floorplan place cts route final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -65,6 +65,14 @@ $(SYNTH_BUILD)/evd.v: $(KEYS)/synth.key $(KIT_DIR)/cells.mk
 include $(KIT_DIR)/cells.mk
 SYNTH_DONT_USE = $(KIT_BARRED_CELLS) $(KIT_HOLD_CELLS) $(KIT_SCAN_CELLS) $(KIT_ENABLE_FLOPS) \
   $(filter-out %sdlclkp_1 %sdlclkp_2 %sdlclkp_4,$(KIT_CLOCK_GATES)) $(KIT_PHYSICAL_CELLS)
+
+# Size of each unit, from a synthesis that keeps the units' borders
+UNITS_BUILD := $(BUILD)/units
+unit-sizes: $(SYNTH_BUILD)/evd.v
+	rm -rf $(UNITS_BUILD) && mkdir -p $(UNITS_BUILD)
+	KIT_DIR=$(KIT_DIR) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize_units,$(SOURCES),$(UNITS_BUILD),$(LANES))
+	$(PYTHON) flow/unit_sizes.py $(UNITS_BUILD)/units.txt $(UNITS_BUILD)/units.v $(SYNTH_BUILD)/evd.v \
+	  --flat-results $(SYNTH_BUILD)/results.txt --source $$(git log -1 --format=%h -- rtl) --output doc/spec/unit_sizes.rst
 
 # Floorplan
 floorplan: $(RESULTS)/2_floorplan.odb

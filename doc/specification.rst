@@ -409,6 +409,19 @@ The cell counts come from the synthesis of run place-1, at RTL commit
 commit 41dde0c, with two lanes before the reflector set-up and the phase
 normalizer shared their multipliers (commit 7dbd3a5).
 
+The planned size is corrected to what the one-lane block of record needs:
+about 60,500 synthesized cells and 11,660 registers, which the layout grows to
+about 76,000 placed cells with the repair buffers, the clock trees and the hold
+cells. The table below gives each unit's share of the synthesized netlist. It
+comes from a synthesis that optimizes across the units' borders, as the flow's
+does, and then counts each cell in the unit it came from, so its total equals
+the flow's netlist. The macros are counted apart. Registers that take the same
+data, clock and reset as another are listed below the table. They come from
+the RTL as written (for example address bits that two banks of the vector
+store share, and one write enable for each bank), and none is removed.
+
+.. include:: spec/unit_sizes.rst
+
 .. include:: spec/implementation.rst
 
 .. include:: spec/views.rst

@@ -93,9 +93,13 @@ Floorplan
 
 The core is a 2:1 rectangle, long east-west, frozen at RTL freeze so that the
 synthesized cells and the eight macros fill 46% of it. ``flow/floorplan.tcl``
-holds it as 6,614 sites by 559 rows. The frozen netlist is the one-lane
-synthesis of RTL commit d23bf99, with 60,279 cells and 11,660 registers. Each
-macro is 479.78 um by 397.5 um.
+holds it as 6,614 sites by 559 rows. The outline was derived from the one-lane
+synthesis of RTL commit d23bf99 (60,279 cells and 11,660 registers) and frozen
+with the RTL at commit 69f7bd2. The RTL of record is commit 915df17, which
+differs from 69f7bd2 only in reading and writing every register file by an
+index that stays inside it. Its synthesis has 60,474 cells and 603,830 um2 of
+cell area, 0.1% more than the outline was derived from. Each macro is 479.78
+um by 397.5 um.
 
 .. list-table::
    :header-rows: 1
