@@ -167,3 +167,30 @@ Second review
        reads only in free cycles and buffers four beats.
      - Result sender unit test with the engine reading all banks; testbench
        back-pressure run checking ROTATION_INTERVAL.
+
+Findings on the frozen RTL
+--------------------------
+
+A reading of the frozen RTL and its equivalence job gave one more case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - A row index of 0 reads entry 15 of the 15-entry register files in the
+       reflector set-up, the Householder engine and the QR core's coupling
+       file. That read is x in simulation, synthesis may give it any value,
+       and the equivalence job had to treat the reference's unknowns as free,
+       which weakens the proof for the whole block.
+     - Minor
+     - RTL commit 915df17 picks each entry by comparing its row, so row 0
+       reads zero and writes nothing. The equivalence job no longer frees
+       the reference's unknowns.
+     - Equivalence of the placed netlist in CI, without the setting; unit
+       testbenches and the top-level testbench unchanged in result.
