@@ -15,7 +15,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth unit-sizes floorplan place cts route final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth unit-sizes pin-tables floorplan place cts route final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -117,6 +117,10 @@ IMAGE_WIDTH ?= 1200
 picture: $(RESULTS)/6_final.gds
 	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
 	  -rd image=doc/layout.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
+
+# Pin tables of the integration notes, from the final DEF
+pin-tables: $(RESULTS)/6_final.def
+	tclsh flow/pin_table.tcl $< doc
 
 # Correlate the pre-route estimates of global route with extraction of the routed block
 RC_DIR := $(BUILD)/rc

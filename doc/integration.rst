@@ -2,100 +2,435 @@ Erzurum-EVD integration notes
 =============================
 
 Erzurum-EVD is delivered as one hard block, ``evd``, for the top level of the
-radar SoC. This note tells you what the block needs from the chip and what it
-gives. The ports and their protocols are in the Erzurum-EVD interface, and the
-layout figures in the Erzurum-EVD specification, Implementation.
+radar SoC. It is a rectangle of 3,062.68 um by 1,542.24 um with its core of
+3,042.44 um by 1,520.48 um inset by 10.12 um on the west and east and by
+10.88 um on the south and north. It contains eight SRAM macros, two clock
+trees, nine scan chains and its own power grid on met4 and met5. This note
+tells you how to place it, clock it, feed it and test it. The ports and their
+protocols are in the Erzurum-EVD interface, and the floorplan behind these
+figures is in the Erzurum-EVD specification, Implementation.
+
+Unless a figure names another run, it comes from the layout of record, which
+run route-3 built from commit e5ef19c and run signoff-4 signed off. The
+outline, the pin edges and spans, the feed-through columns and the power
+grid are fixed by the flow scripts, so a later layout keeps them. Every other
+figure belongs to that layout and is read again from each new layout of
+record.
+
+Placement
+---------
+
+Place the block unrotated (R0), so that each interface faces its neighbour:
+
+* West: the covariance port and ``feed_in``, towards the covariance estimator
+  and the Doppler FFT.
+* East: ``feed_out``, towards the CFAR detector.
+* North: the result port.
+* South: the register ring, both clocks, both resets and the test ports.
+
+The abstract obstructs li1 to met4 over the whole block, so you route no
+chip signal across it on those layers. Met5 is open between the block's own
+supply straps (see Met5 and keep-outs).
+
+Pins
+----
+
+Signal pins stand on the die edge, on met3 on the west and east edges and on
+met2 on the north and south edges, at least two tracks apart.
+``flow/pins.tcl`` fixes the edge of every port and the span of each edge,
+which it derives from the placed macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span
+   * - West
+     - 201
+     - met3
+     - y from 410.0 um to 1,133.0 um, the band between the macro rows widened by two channels each way
+   * - East
+     - 128
+     - met3
+     - y from 410.0 um to 1,133.0 um
+   * - North
+     - 68
+     - met2
+     - x from 1,089.7 um to 1,973.4 um, over the middle column
+   * - South
+     - 58
+     - met2
+     - x from 1,089.7 um to 1,973.4 um, under the middle column
+
+Within its span, the pin placer of the floorplan step chooses the place of
+each bit from the netlist, so the order of the bits can change from one
+layout to the next. The two tables below were generated from the final DEF
+of route-3 by ``tclsh flow/pin_table.tcl DEF doc``. Generate them again from
+each new layout of record before you fix the chip's side of the interface.
+Positions are in micrometres from the lower left corner of the die, and each
+pin is given by the centre of its shape.
+
+.. csv-table:: Ports, from the final DEF of route-3
+   :file: pin_groups.csv
+   :header-rows: 1
+
+The supply rows list the centre lines of the first and last met5 strap.
+Every signal pin is listed in ``doc/pins.csv``:
+
+.. csv-table:: Signal pins, from the final DEF of route-3
+   :file: pins.csv
+   :header-rows: 1
+
+Clocks
+------
+
+``clk`` (80 MHz) and ``ring_clk`` (25 MHz) are unrelated and enter the block
+unbuffered. Each has its own tree of ``clkbuf`` cells inside the block, built
+with a skew bound of 0.2 ns. The trees pass through the block's clock gates,
+and each SRAM clock pin has a ``clkbuf_16`` of its own beside a leaf buffer of
+the ``clk`` tree. The table gives the insertion delay from each clock pin to
+the register clock pins (11,465 on ``clk`` and 195 on ``ring_clk``), as
+signoff-4 timed it with extracted parasitics. The last column gives the
+register on a port path that lies furthest from the mean (738 such registers
+on ``clk`` and 66 on ``ring_clk``).
+
+.. list-table:: Clock insertion delay, signoff-4
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Least (ns)
+     - Mean (ns)
+     - Most (ns)
+     - Port registers from the mean (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 3.773
+     - 3.901
+     - 4.116
+     - 0.164
+   * - ``clk``
+     - tt_025C_1v80
+     - 2.094
+     - 2.164
+     - 2.297
+     - 0.111
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.393
+     - 1.441
+     - 1.528
+     - 0.071
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 2.155
+     - 2.182
+     - 2.242
+     - 0.060
+   * - ``ring_clk``
+     - tt_025C_1v80
+     - 1.158
+     - 1.180
+     - 1.216
+     - 0.036
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 0.763
+     - 0.777
+     - 0.799
+     - 0.022
+
+The functional and shift modes give the same figures. The whole spread of the
+``clk`` tree at the slow corner (0.343 ns) lies inside the block. Only the
+port registers face the chip, and sign-off holds them within 3% of the period
+or 500 ps of the mean, whichever is larger.
+
+Balance the chip's trees to the mean. Treat the block's ``clk`` pin as a sink
+whose insertion delay is the mean of the table at the corner that you build
+the chip's tree at (3.901 ns at ss_100C_1v60), and ``ring_clk`` likewise.
+The registers of the estimator, the FFT, the detector, the result consumer
+and the ring neighbours are then clocked together with the block's average
+register, which is the edge that the port budgets count from. The Liberty
+views carry the least and most insertion delay of each tree as arcs of its
+clock pin, so the chip's timer sees the block's tree at every corner. The
+block's trees are built from ``clkbuf`` cells and follow the corners much as
+a chip tree of the same cells does, but check hold at ff_n40C_1v95 after you
+balance at the slow corner.
+
+Port budgets
+------------
+
+Each port has a budget, which is the part of its clock period that lies
+outside the block. An input budget is the time after the clock edge by which
+the chip must have the input at the pin. An output budget is the time that
+the chip needs after the block's output and before the next edge. The
+minimum of every budget is 0 ns: the block meets hold for inputs that change
+at the edge itself, and its outputs change no earlier than the edge.
+
+.. list-table:: Port budgets, maximum
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input
+     - Output
+   * - ``cov_*``
+     - ``clk``
+     - 5.0 ns
+     - 5.0 ns (``cov_ready``)
+   * - ``res_*``
+     - ``clk``
+     - 6.25 ns (``res_ready``)
+     - 6.25 ns
+   * - ``feed_in``, ``feed_out``
+     - ``clk``
+     - 6.0 ns
+     - 6.0 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``ring_clk``
+     - 16 ns
+     - 16 ns
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``clk``
+     - 40% of the period
+     - 40% of the period
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - ``ring_clk``
+     - 40% of the period
+     - 40% of the period
+
+Every budget counts from the clock edge as it reaches the block's registers
+on average, not from the clock pin. The constraints read
+``at_mean_arrival`` from the sign-off installation, as ``signoff help
+timing`` describes it. Before the tree is built it times the port against the
+ideal clock. Once the tree is built, it adds as the reference pin the
+register clock pin nearest the mean arrival, at every corner, so the port
+delay starts at that register's edge. The budgets therefore hold only if the
+chip balances its trees to the mean as above. Any skew between the chip's
+registers and the block's mean arrival comes out of the budget on one side
+and out of hold on the other.
+
+Sign-off also drives every input from a ``sky130_fd_sc_hd__buf_2`` and loads
+every output with 10 fF, with 0.4 ns of setup uncertainty on ``clk`` and 1.0 ns
+on ``ring_clk``. Drive the inputs at least as strongly and load the outputs no
+more, or time the boundary again with the Liberty views. The shift mode keeps the
+functional budgets on the functional ports.
+
+Resets
+------
+
+``rst_n`` resets the main domain and ``ring_rst_n`` the ring domain. Both are
+asynchronous active-low inputs. Each passes through a reset synchronizer of
+two flops without an asynchronous clear, so a domain enters and leaves reset
+on the second edge of its own clock after the pin changes. Keep each clock
+running while its reset is asserted, because the reset has no effect without
+it, and hold each reset low for at least three cycles of its own clock. In
+``test_mode`` the synchronizers are bypassed and the pins drive the domains'
+clears directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Empties the queue, the engine and the finished results and clears the
+       status counters. ``cov_ready`` and ``res_valid`` stay low until the
+       configuration copy has returned from the ring domain. The ring
+       registers keep their values.
+   * - ``ring_rst_n`` alone
+     - Returns the ring registers to their reset values, which the main domain
+       applies at its next matrix start. The main domain goes on working.
+   * - Both
+     - Behave as ``ring_rst_n`` followed by ``rst_n``. The main domain waits for
+       the ring domain's reset values.
+
+The block's node forwards no ring word while ``ring_rst_n`` holds it, and
+after the reset it forwards nothing until ``ring_in_valid`` has been low for
+one cycle. A ring reset of this block therefore cuts the ring for every node
+behind it. Frames in flight through the block are lost, and the ring master
+must send them again. Give ``ring_rst_n`` the reset of the ring itself, or
+assert it only while the ring is idle.
+
+The feed-through has no reset and passes data through either reset. What each
+reset does at the ports, cycle by cycle, is in the Erzurum-EVD interface,
+Resets.
+
+Register ring
+-------------
+
+The block is node 6'h2A of the chip's register ring. Every word leaves it
+exactly one ``ring_clk`` cycle after it arrived, so add one cycle for the
+block to the ring's round trip. How the node treats frames and bursts is in
+the Erzurum-EVD interface, Register ring.
+
+Feed-through
+------------
+
+The block owns two register stages of the Doppler sample bus on ``clk``, with
+no reset and no logic. ``feed_out`` in cycle t + 2 equals ``feed_in`` in
+cycle t. The FFT's output and wire to ``feed_in`` may take up to 6.0 ns after
+the clock edge, and the detector may take up to 6.0 ns from ``feed_out``
+before the next edge.
+
+The 256 flops are fenced into two columns 40 um wide across the band between
+the macro rows, from y 550.0 um to 993.0 um. Stage 1 is centred at x 1,024.3
+um, a third of the core width from the west core edge, and stage 2 at x
+2,038.4 um, at two thirds. Each segment of the bus therefore crosses about a
+third of the block in its cycle. The columns are fixed by ``flow/macros.tcl``.
+
+The feed-through flops are scan flops on the ``clk`` chains, so ``feed_out``
+carries chain data while ``scan_en`` is 1.
+
+Scan
+----
+
+The block is fully scanned, with nine chains stitched by placement. In scan
+shift, drive ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` and
+``ring_rst_n`` at 1 and run both clocks at 20 MHz. In functional mode hold
+``scan_en`` and ``test_mode`` at 0. Every clock gate passes its clock while
+``scan_en`` is 1. No chain crosses between clocks, so none needs a lockup
+latch.
+
+.. list-table:: Scan chains, route-3
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+     - Flops
+   * - 0 to 6
+     - ``clk``
+     - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - 1,433 each
+   * - 7
+     - ``clk``
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 1,434
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 195
+
+A tester therefore needs 1,434 shift cycles to load every chain. The chains
+are cut again for each layout, and their order and length come from the
+stitch report ``scan_chains.txt`` of its placement. Shift was simulated on
+the final netlist of route-3 without delays. Capture was not simulated.
+
+Power
+-----
+
+The block's supply pins are its met5 straps, 37 of ``VDD`` and 37 of ``VSS``.
+Each strap is 3.2 um wide and runs east-west across the core from x 10.12 um
+to x 3,052.56 um. The ``VDD`` straps are centred at y 51.68 um and every
+40.8 um above it up to 1,520.48 um, and the ``VSS`` straps 20.4 um lower,
+from 31.28 um to 1,500.08 um. Below them the block has met4 straps 1.6 um wide
+every 27.14 um for each net, cut back at the macros, and met1 rails along
+every row. The SRAM macros take ``vccd1`` and ``vssd1`` from the met5 straps
+that cross them.
+
+Join the chip's grid to both ends of every strap, at the west and east core
+edges. The straps end 10.12 um inside the die edge, and the abstract
+obstructs li1 to met4 up to the die edge, so bring the chip's connection in
+on met5.
+
+Sign-off analyses the static drop with ideal sources at those 74 strap ends
+for each net and the power of the testbench's workload run at tt_025C_1v80
+(151.0 mW, with 13.1 mW in each macro against the 10 mW that the requirements
+assume).
+
+.. list-table:: Static drop, signoff-4
+   :header-rows: 1
+
+   * - Net
+     - Worst drop
+     - Share of 1.8 V
+     - Left for the chip of the 3% limit
+   * - ``VDD``
+     - 6.85 mV, at queue bank 1
+     - 0.38%
+     - 47.15 mV (2.62%)
+   * - ``VSS``
+     - 6.84 mV, at vector bank 1
+     - 0.38%
+     - 47.16 mV (2.62%)
+
+The drops of the levels add, so the chip's grid must deliver every strap end
+within the share left, measured from the chip's supply pads to the strap
+ends. A feed from the ends of one edge only was not analysed, and a strap fed
+from one end drops about four times as much as one fed from both.
+
+Met5 and keep-outs
+------------------
+
+Met5 over the block carries only the supply straps. The gap between a
+``VDD`` and a ``VSS`` strap is 17.2 um, and you may route chip wires on met5
+through it, parallel to the straps, at the kit's spacing from them. Nothing
+may cross a strap on met5. The block draws no met5 fill, so met5 density over
+the block is the chip's to meet. The block's sign-off configuration does not
+check metal density.
+
+Keep chip cells and wires on li1 to met4 out of the whole outline. The pins
+are drawn on the die edge, and the chip's wires meet them from outside.
 
 Views
 -----
 
-``make views`` writes every view from the final routed database into
-``build/views/out/``. None of them is committed, because make rebuilds each
-one from the checkout.
+The abstract LEF (``views/evd.lef``) and the Liberty views at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (``views/evd_<corner>.lib``) are
+committed under ``views/``. ``make views`` rebuilds every view from the
+final routed database into ``build/views/out/``. Of these, the GDS, the
+netlists and the SPEF of each corner are not committed, because make rebuilds
+them from the checkout. How each view is made and what it leaves out are in
+the Erzurum-EVD specification, Hand-off views.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - Use
-   * - GDS
-     - Merge at the top level
+     - Committed
    * - Abstract LEF
      - Placement and routing of the top level
+     - yes
    * - Liberty at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
-     - Timing of the top level, one corner per view
+     - Timing of the top level, one corner in each view
+     - yes
+   * - GDS
+     - Merge at the top level
+     - no
    * - Netlist, with and without physical cells
      - Simulation and LVS of the top level
+     - no
    * - SPEF at each corner
      - Flat timing across the block boundary
-   * - SDC of the ``func`` and ``shift`` modes, and ``common.sdc``, which both read
+     - no
+   * - SDC of the ``func`` and ``shift`` modes, and ``common.sdc``
      - The block's own constraints, as signed off
+     - copies of ``constraints/``
 
-The mode files read the port budgets against the mean clock arrival through
-the sign-off command's ``sdc.tcl``, so reading them as they are needs that
-command's installation. The Liberty views carry the budgets' effect on the
-block side and need nothing else.
+The mode files read the port budgets through the sign-off command's
+``sdc.tcl``, so reading them as they are needs that command's installation.
+The Liberty views hold no port budgets, uncertainty or derate, and you apply
+these at the top.
 
-Placement at the top level
---------------------------
+Estimates
+---------
 
-The block is a 2:1 rectangle, long east-west. Place it unrotated, so that its
-pins keep their edges:
+The SRAM macros have a typical timing view only, so every corner times them
+at 25 C and 1.80 V. These figures rest on that view and are estimates:
 
-* West: the covariance port and ``feed_in``, facing the covariance estimator
-  and the Doppler FFT.
-* East: ``feed_out``, facing the CFAR detector.
-* North: the result port.
-* South: the register ring, both clocks, both resets and the test ports.
+* Every path that starts or ends at a macro pin. In signoff-4 the worst such
+  setup path at ss_100C_1v60 is a read-data capture of vector bank 2 with
+  3.686 ns of slack.
+* The hold slack of 0.473 ns at ss_100C_1v60 in both modes (signoff-4),
+  whose worst path ends at the read address of queue bank 1.
+* The arcs of the Liberty views that pass through a macro, and the
+  insertion delay of the macro clock pins.
 
-Signal pins are on met2 and met3. The block routes signals on met1 to met4
-only and leaves met5 to the chip, apart from its own supply straps.
-
-Power
------
-
-The block's supply pins are its met5 straps (nets ``VDD`` and ``VSS``), which end
-at the west and east edges of the core. Join the chip's grid to their ends on
-both edges. The block's static drop is analysed with its sources there, and
-its share of the 3% limit is what the sign-off run reports as ``ir_drop_pct``.
-Because drops of the levels add, the chip's own grid must stay within what is
-left of the 3% (54 mV at 1.8 V) after the block's figure. The eight SRAM
-macros take their supplies (``vccd1``, ``vssd1``) from the same straps.
-
-Clocks and resets
------------------
-
-``clk`` (80 MHz) and ``ring_clk`` (25 MHz) are unrelated and enter the block
-unbuffered. Each port has its own clock tree inside the block. Port budgets
-count from the mean clock arrival at the block's registers, so the chip's tree
-must deliver ``clk`` to the block's clock pin aligned with the registers of the
-estimator, the FFT, the detector and the consumer that the ports face.
-
-``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each is synchronized on
-assertion and on release inside the block, so hold each one low for at least
-three cycles of its own clock. Either may be asserted alone. What each does is
-in the Erzurum-EVD interface, Resets.
-
-Register ring
--------------
-
-The block is node 6'h2A of the chip's register ring. Every word passes it with
-exactly one ``ring_clk`` cycle of latency, so add one cycle to the ring's round
-trip for it.
-
-Feed-through
-------------
-
-The block owns two register stages of the Doppler sample bus, on ``clk``, with
-no reset and no logic. The FFT must present each word 6.0 ns before the clock
-edge (input budget) and the detector receives it at most 6.0 ns after the edge
-(output budget), two cycles after it entered.
-
-Test
-----
-
-In scan shift, drive ``scan_en`` and ``test_mode`` to 1 and run both clocks at
-20 MHz. There are eight chains on ``clk`` (``scan_in[7:0]`` to
-``scan_out[7:0]``) and one on ``ring_clk`` (bit 8), stitched by place. The
-chains' lengths are in the flow's stitch report. In functional mode hold both
-test inputs at 0.
+The worst setup slack (0.971 ns at ss_100C_1v60) and the worst hold slack
+(0.101 ns at ff_n40C_1v95) of signoff-4, the clock insertion delays above and
+the port paths do not rest on that view. The static drop takes each macro's
+power from the same typical view, at the typical corner it describes.

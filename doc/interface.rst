@@ -204,8 +204,8 @@ incremented, when a beat other than the 128th carries ``cov_last``, when the
 open, which then starts a new frame. A dropped frame leaves no trace in the
 queue and produces no result.
 
-``cov_ready`` is 0 while ``rst_n`` is asserted and until the configuration
-copy has arrived after it (see Resets). After that it falls
+``cov_ready`` is 0 while the main domain is in reset and until the
+configuration copy has arrived after it (see Resets). After that it falls
 when the queue has no free slot for a new frame, when CONTROL.ACCEPT is 0 at a
 frame start, and in cycles where the engine's write-back holds the queue's
 write ports. The order in which the receiver and the write-back use a port
@@ -291,6 +291,12 @@ leaves with operation 11, a read with the register's value as word 1. Reads of
 an unused address return 0, writes to it or to a read-only register change
 nothing, and both are still marked 11. Other frames pass unchanged.
 
+A burst is a run of cycles with ``ring_in_valid`` high. The node decodes only
+the first two words of a burst, so frames must be separated by at least one
+idle cycle. Later words of a burst pass unchanged, with their operation as
+sent. A burst of one word addressed to this node still leaves with operation
+11, but nothing is written and nothing is read.
+
 .. list-table:: Registers
    :header-rows: 1
 
@@ -308,7 +314,8 @@ nothing, and both are still marked 11. Other frames pass unchanged.
      - CONTROL
      - RW
      - 0x0001
-     - Bit 0 ACCEPT: the receiver opens new frames
+     - Bit 0 ACCEPT: the receiver opens new frames. Bits 15:1 read 0 and
+       ignore writes.
    * - 0x02
      - SNAPSHOTS
      - RW
@@ -360,34 +367,137 @@ nothing, and both are still marked 11. Other frames pass unchanged.
      - Rotations of the last matrix completed
 
 Registers 0x01 to 0x03 live in the ring domain and are copied to the main
-domain by a handshake after every write. The main domain applies a new copy
-at the next matrix start. Status registers are copies of main domain
-counters, refreshed about every 20 ``ring_clk`` cycles, so a read can lag the
-event by that much.
+domain by a handshake after every write. A read returns the ring domain's
+value at once. The main domain applies a new copy at the next matrix start
+(see Requests that meet). Status registers are copies of main domain
+counters, refreshed every 20 ``ring_clk`` cycles, so a read can lag the event
+by up to 25 ``ring_clk`` cycles.
 
 Resets
 ------
 
-Each reset asserts and releases on an edge of its own domain's clock, after
-two synchronizer stages. Hold a reset low for at least three cycles of its
-domain's clock.
+Each reset passes two synchronizer stages, so its domain enters reset on the
+second rising edge of the domain's clock after the pin falls and leaves it on
+the second after the pin rises. The clock must run while the reset is
+asserted. Hold a reset low for at least three cycles of its domain's clock.
+Until the domain enters reset, its ports work as usual.
 
 A reset of ``rst_n`` alone empties the queue, the engine and the finished
 results, and clears the status counters. It leaves the ring registers alone.
-After it ends the main domain asks the ring domain for a copy of the
-configuration and holds ``cov_ready`` and ``res_valid`` low until the copy has
-arrived. The receiver then discards beats until one with ``cov_first``. A
-result that was being sent is lost. The next result starts with ``res_first``,
-so a consumer that sees ``res_first`` drops any unfinished result.
+``cov_ready`` and ``res_valid`` are 0 while the main domain is in reset. After
+it ends the main domain asks the ring domain for a copy of the configuration
+and holds ``cov_ready`` and ``res_valid`` low until the copy has arrived,
+within 32 ``ring_clk`` cycles. The receiver then takes beats from the first
+cycle with ``cov_ready`` high and discards them until one with ``cov_first``.
+A result that was being sent is lost. The next result starts with
+``res_first`` and sequence number 0, so a consumer that sees ``res_first``
+drops any unfinished result.
 
 A reset of ``ring_rst_n`` alone returns the ring registers to their reset
-values, drops ring frames and holds ``ring_out_valid`` low while it lasts. A
-configuration transfer under way when it asserts either completes with the
-data it started with or is discarded whole. When it ends the ring domain sends
-its reset values, which the main domain applies at the next matrix start. The
-main domain goes on processing meanwhile.
+values and holds ``ring_out_valid`` low while it lasts, so every frame that
+passes the node during the reset is lost, whichever node it addresses. After
+the reset the node forwards nothing until ``ring_in_valid`` has been low for
+one cycle, and a frame that starts in the first cycle after the reset is
+handled normally. A configuration transfer under way when the reset asserts
+either completes with the data it started with or is discarded whole. When
+the reset ends the ring domain sends its reset values, which the main domain
+applies at the next matrix start. The status registers read 0 until the first
+status copy after the reset. The main domain goes on processing meanwhile.
 
 The feed-through has no reset and keeps passing data through either reset.
+
+Requests that meet
+------------------
+
+The table gives the outcome wherever two requests meet on one register, port
+or store. Where it says that the order is free, a testbench must accept
+either outcome.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A ring write, then a read of the same register in the next frame
+     - The read returns the written value. For CONTROL that is bit 0 alone. A
+       read-only register returns its own value, unchanged by the write.
+   * - A ring read, then a write of the same register in the next frame
+     - The read returns the value from before the write.
+   * - A read and a write of one register in one frame
+     - Cannot occur, since a frame carries one operation.
+   * - Two frames with no idle cycle between them, for example two writes to
+       one register
+     - Only the first frame is carried out. The second passes unchanged with
+       its own operation, so it returns to the ring master not done.
+   * - Writes to CONTROL, SNAPSHOTS or EIG_FLOOR closer together than one
+       transfer to the main domain
+     - The writes are merged. The main domain receives the registers as they
+       stand when the next transfer starts, and may never see a value that was
+       overwritten in between.
+   * - A configuration write while the engine works
+     - The main copy changes about four ``ring_clk`` cycles after word 1, or
+       one handshake later if a transfer is already under way. The engine
+       takes SNAPSHOTS and EIG_FLOOR from the copy when it starts a matrix and
+       holds them for that matrix. A matrix that has started keeps the old
+       values, and every matrix started after the copy arrives uses the new
+       ones, including matrices that were already queued. Which matrix is the
+       first to use them is free within that window. To tie a value to a
+       matrix, write it while the queue is empty and the engine idle, before
+       the matrix arrives.
+   * - CONTROL.ACCEPT cleared while a frame is open
+     - The open frame completes normally. ACCEPT is read again at the next
+       beat with ``cov_first``.
+   * - A beat with ``cov_first`` taken in the ``clk`` cycle in which a copy
+       with ACCEPT at 0 arrives
+     - ``cov_ready`` still shows the old ACCEPT in that cycle, so the beat is
+       taken and discarded without a count in FRAME_ERRORS. The later beats of
+       the frame wait until ACCEPT is 1 again and are then discarded until the
+       next ``cov_first``. The frame is lost.
+   * - A beat with both ``cov_first`` and ``cov_last`` while a frame is open
+     - The open frame and the one-beat frame are both dropped, and
+       FRAME_ERRORS grows by 2.
+   * - A frame start while the queue has no free slot
+     - ``cov_ready`` stays 0 and the beat waits until a slot is free. The slot
+       of a matrix is freed when the engine ends its Householder phase. An open
+       frame owns its slot and waits only while the engine's write-back holds
+       the queue banks that its next beat needs.
+   * - A status read while the main domain's counters change
+     - Every status copy holds all fields from one ``clk`` cycle, and a read
+       returns the copy in place while its word 1 passes. A copy that arrives
+       on that edge goes to the next read. The fields of STATE always come
+       from one copy, but registers read in separate frames may come from
+       different copies.
+   * - RESULTS and STATE against the result port
+     - RESULTS counts a result one ``clk`` cycle after its last beat is taken.
+       Until then STATE bits 5:4 count it as waiting.
+   * - A result being read out while the next matrix finishes
+     - The block holds up to two finished results and sends them in order.
+       The next result can start with ``res_first`` in the cycle after
+       ``res_last``. The engine's reads of the vector store come first, so
+       ``res_valid`` can fall between beats while the engine works, but never
+       before a beat is taken. A finished matrix waits for its sort until the
+       result before it has been handed to the sender. While two results
+       wait, the engine starts no matrix, so the queue fills and ``cov_ready``
+       stays 0 at the next frame start that finds no free slot.
+   * - ``res_valid`` at 1 and ``res_ready`` at 0 when the main domain enters
+       reset
+     - ``res_valid`` falls although the beat was not taken. This is the only
+       case in which it does.
+   * - A transfer in the two cycles between a reset pin falling and its domain
+       entering reset
+     - It is carried out as usual, and what it delivered into the block is
+       lost with the reset.
+   * - ``rst_n`` while a configuration transfer is under way
+     - The main domain acknowledges the transfer without copying it, and the
+       next transfer brings the whole configuration (see Resets).
+   * - ``ring_rst_n`` while a configuration transfer is under way
+     - See Resets.
+   * - A status read soon after ``rst_n``
+     - If the ring domain asked for a copy before the main domain left reset,
+       the first copy after the reset still carries the counters from before
+       it. The cleared counters are certain from the second copy on.
+   * - A ring frame whose word 0 arrives in the last cycle of ``ring_rst_n``
+     - The frame is lost, including its word 1 that arrives after the reset.
 
 Test mode
 ---------

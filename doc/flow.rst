@@ -1,0 +1,267 @@
+Erzurum-EVD flow for the next blocks
+====================================
+
+The layout of Erzurum-EVD is built by OpenROAD-flow-scripts on the stock
+sky130hd platform, with the project's own settings in ``flow/config.mk`` and
+its own hooks in ``flow/``. The flow adds three things that a next block can
+take over as they are: a technology set-up that only removes from the
+installed kit, per-layer parasitics for the estimates before routing, and a
+setup margin for each stage. This document tells you what each of them holds,
+how it was set and how you apply it. The programs that run each step are
+listed in ``tools/README.rst``.
+
+Technology set-up
+-----------------
+
+``make kit`` runs ``tclsh flow/platform.tcl build/flow/kit``, which reads the
+cell names of the slow Liberty (ss_100C_1v60) and the kit's macro views, and
+writes lists and corrected copies into the kit folder. Nothing in the
+installed kit or the platform changes. ``cells.mk`` gives every list to make
+as a variable, and the same list stands one name a line in a text file of its
+own.
+
+.. list-table:: Cell lists
+   :header-rows: 1
+
+   * - List
+     - Cells
+     - Use
+   * - ``KIT_BARRED_CELLS``
+     - ``probe_*``, ``probec_*``, ``lpflow_*``
+     - Kept out of every step, because the probe cells are for test structures
+       and the low-power-flow cells need supplies that the block does not have
+   * - ``KIT_CLOCK_TREE_CELLS``
+     - ``clkbuf_*``, ``clkinv_*``
+     - The only cells of the clock trees, with their balanced rise and fall
+   * - ``KIT_HOLD_CELLS``
+     - ``dlygate4sd*``, ``dlymetal6s*``, ``clkdlybuf4s*``
+     - Kept for hold repair alone, so that no other step spends them on logic
+   * - ``KIT_SCAN_CELLS``
+     - ``sdf*``, ``sedf*``
+     - The scan twins that the scan swap puts in after the floorplan
+   * - ``KIT_ENABLE_FLOPS``
+     - ``edf*``
+     - Kept out of synthesis, so that every register maps to a plain flop that
+       the scan swap can pair with its twin
+   * - ``KIT_CLOCK_GATES``
+     - ``dlclkp_*``, ``sdlclkp_*``
+     - Kept out of synthesis, apart from the ``sdlclkp`` cells that the RTL's
+       clock gate wrapper instantiates, and named to the clock tree hooks
+   * - ``KIT_PHYSICAL_CELLS``
+     - ``diode_*``, ``decap_*``, ``fill_*``, ``tapvpwrvgnd_*``,
+       ``macro_sparecell``
+     - Kept out of synthesis and left to the layout steps
+
+``flow/config.mk`` puts the barred and hold cells into ``DONT_USE_CELLS``. The
+hold repair hook (``flow/hold_repair.tcl``) frees the hold cells for its own
+step and bars the plain and clock buffers meanwhile, because the repair
+otherwise chose buffers over delay cells. The clock tree takes its buffer list
+from the ``clkbuf`` sizes 1 to 16.
+
+.. list-table:: Corrected copies
+   :header-rows: 1
+
+   * - Copy
+     - Change
+     - Reason
+   * - Macro LEF
+     - ``ANTENNAGATEAREA 0.06`` on each of the 57 macro inputs
+     - The kit's LEF has none, so the router would not protect the nets into
+       the macros
+   * - Macro Liberty
+     - The 0.04 ns slew limit of the address and mask pins removed
+     - No cell of the kit meets it at the slow corner. The constraints hold
+       those pins to 0.75 ns instead, and sign-off lists them with this reason
+   * - Fill rules
+     - Met5 taken out
+     - Met5 carries the supply straps and is otherwise left to the chip
+   * - Layer map
+     - Each metal's fill streamed to datatype 28 of its layer
+     - The stock map has no fill layers, so the stream dropped every fill
+       shape
+
+The platform's own fill rules and layer map replace a design's settings, so
+the Makefile passes the two copies on the command line of the final and GDS
+steps. For a block without these SRAMs, drop the two macro copies and keep
+the rest.
+
+Per-layer parasitics
+--------------------
+
+Every stage before detailed route estimates its wires from
+``flow/layer_rc.tcl``, which ``LAYER_PARASITICS_FILE`` gives to the flow. It
+sets the resistance and capacitance of each layer and the resistance of each
+via. Placed wires, which have no layer yet, are estimated with the values of
+met1 for signals and of met3 for clocks. The
+resistances and vias are the platform's. The capacitance of met1 to met4 is
+fitted to extraction of a routed layout, and the other layers keep the
+platform's values.
+
+``make rc-correlation RUN=NAME`` measures a routed layout as follows:
+
+1. The global router estimates every net at the slow corner with the values
+   in use. It then estimates four more times with 1 fF/um on one metal and
+   none on the others, which gives the global-route length of every net on
+   every layer.
+2. OpenRCX extracts the final DEF with the kit's maximum rules, as sign-off
+   does for setup.
+3. OpenSTA times the 100 worst setup paths with the extracted wires and then
+   with the estimates, and gives each path's data delay from its launching
+   clock pin.
+4. ``flow/rc_correlation.py`` compares the wire capacitance of every net with
+   more than 100 um of routed wire, compares the path delays, and fits each
+   metal's capacitance by least squares against the global-route lengths. It
+   adds a row a layer to ``runs/rc.csv`` and fails unless 90% of the nets lie
+   within 10% of extraction and all 100 paths within 5%.
+
+Add ``RC_WRITE="--write-values flow/layer_rc.tcl"`` to write the fitted
+capacitance back. A fit must be judged on a layout that it was not fitted on,
+so build the next layout with it before you quote its figures.
+
+.. list-table:: Capacitance in fF/um, from ``runs/rc.csv``
+   :header-rows: 1
+
+   * - Layer
+     - Platform
+     - Fitted on route-2, used by route-3
+     - Fitted on route-3
+   * - met1
+     - 0.1724
+     - 0.1659
+     - 0.1676
+   * - met2
+     - 0.1362
+     - 0.1501
+     - 0.1579
+   * - met3
+     - 0.2150
+     - 0.1712
+     - 0.1736
+   * - met4
+     - 0.1481
+     - 0.1728
+     - 0.1763
+
+With the platform's values, 48.5% of the nets of route-2 came within 10% of
+extraction. With the values fitted on route-2, 60.4% of the 12,097 nets of
+route-3 did, and all 100 paths came within 5% (median error +0.7%). A fit to
+route-3 itself reached 60.8%, so no set of per-layer values reaches 90% on
+this block. The spread lies in the coupling of each net to its neighbours,
+which a value per layer cannot follow. The path delays agree within 5% with
+the platform's resistances, which were therefore kept.
+
+For a next block in sky130hd, start from this file. Correlate its first
+routed layout, and fit again when the nets' share differs much from these
+figures, since the fit depends on how densely the block is routed.
+
+Stage margins
+-------------
+
+A stage's loss is its worst setup slack at the slow corner less sign-off's
+setup slack in ``func`` at ss_100C_1v60. A positive loss means that the stage
+read more slack than sign-off. The stages are placement with ideal clocks,
+the clock tree and global route, each timed with the estimates above, and
+detailed route with the flow's own extraction, which is recorded without a
+margin.
+
+.. list-table:: Margins, from ``flow/stage_margins.csv``
+   :header-rows: 1
+
+   * - Stage
+     - Losses of signoff-1, signoff-2, route-2 (ns)
+     - Margin (ns)
+     - Loss of signoff-4 (ns)
+   * - Placement
+     - -0.474, +0.099, -0.293
+     - 0.25
+     - -0.225
+   * - Clock tree
+     - -0.580, +0.116, -0.423
+     - 0.30
+     - -0.366
+   * - Global route
+     - -0.135, -0.216, -0.136
+     - 0.05
+     - -0.001
+
+Each margin is the worst loss of the three runs plus 0.15 ns, rounded up to
+a multiple of 0.05 ns. The route-2 losses count against the partial sign-off
+of that run (timing checks only). The final run, signoff-4 on the layout of
+route-3, lost less than its margin at every stage.
+
+``make stage-margins RUN=NAME`` reads the stage summaries and the sign-off
+report after a whole sign-off run, adds a row a stage to
+``runs/stage_margins.csv`` and fails when a stage loses more than its margin.
+In a next block, close each stage with at least its margin of setup slack,
+so that sign-off still meets setup if the stage loses its whole margin. Once the
+block has three signed-off runs of its own, set its margins from them the same
+way.
+
+Settings and hooks by stage
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Settings in ``flow/config.mk``
+     - Hooks in ``flow/``
+   * - Technology set-up
+     - ``DONT_USE_CELLS``, ``HOLD_CELLS``, ``CTS_BUF_LIST``,
+       ``CLOCK_TREE_CELLS``, ``SCAN_CELLS`` and ``CLOCK_GATE_CELLS`` from the
+       cell lists. ``MACRO_LEF`` and ``MACRO_LIB`` from the corrected copies.
+       ``CORNERS`` slow and fast, with the ss_100C_1v60 and ff_n40C_1v95
+       Liberty and the macro's typical view at both
+     - ``platform.tcl``
+   * - Constraints
+     - ``SDC_FILE`` and ``FLOW_SDC``, both ``flow/flow.sdc``, which reads the
+       functional constraints with ``scan_en`` and ``test_mode`` free
+     - ``flow.sdc``
+   * - Floorplan
+     - ``CORE_UTILIZATION_TARGET`` 46, ``CORE_ASPECT`` 2, ``CORE_MARGIN_X``
+       10.12, ``CORE_MARGIN_Y`` 10.88, ``MACRO_CHANNEL`` 60, ``MACRO_HALO`` 5
+     - ``floorplan.tcl`` (frozen outline), ``macros.tcl`` (macro rows and
+       feed-through fences), ``pins.tcl`` (pin edges), ``scan_swap.tcl``,
+       ``taps.tcl``, ``power_grid.tcl``
+   * - Every stage
+     - ``MIN_ROUTING_LAYER`` met1, ``MAX_ROUTING_LAYER`` met4,
+       ``MIN_CLK_ROUTING_LAYER`` met3, ``LAYER_PARASITICS_FILE``
+     - ``layer_rc.tcl``, ``fastroute.tcl`` (the placer's routing estimate)
+   * - Placement
+     - ``PLACE_DENSITY`` 0.60, ``SCAN_CHAINS_MAIN`` 8, ``SCAN_CHAINS_RING`` 1,
+       ``TNS_END_PERCENT`` 100
+     - ``scan_stitch.tcl`` after global placement, ``place_reports.tcl``
+       after repair
+   * - Clock tree
+     - ``SKIP_CTS_REPAIR_TIMING`` 1, ``CTS_ARGS``, ``MACRO_CLOCK_BUFFER``
+       ``sky130_fd_sc_hd__clkbuf_16``, ``HOLD_SLACK_MARGIN`` 0.05
+     - ``clock_tree.tcl`` before the tree, ``clock_tree_repair.tcl`` after it,
+       with ``hold_repair.tcl`` and ``clock_report.tcl``
+   * - Global route
+     - ``SKIP_ANTENNA_REPAIR`` 1, ``SKIP_INCREMENTAL_REPAIR`` 1
+     - ``global_route.tcl`` (layers and adjustments), ``global_route_repair.tcl``
+   * - Detailed route and fill
+     - ``MAX_REPAIR_ANTENNAS_ITER_DRT`` 2, ``USE_FILL`` 1, ``ADDITIONAL_GDS``
+     - ``flatten_fill.py`` after the GDS merge
+
+Some hooks carry this block's design and must be written again for a next
+block: ``floorplan.tcl`` holds the frozen outline in sites and rows,
+``macros.tcl`` finds the banks of the two stores by name, ``pins.tcl`` sorts
+the ports by their names, and ``scan_stitch.tcl`` expects the clocks ``clk``
+and ``ring_clk`` and the ports ``scan_in`` and ``scan_out``. The others find
+their objects by query and can be reused as they are, with their settings
+checked against the new block. ``global_route.tcl`` holds back 45% of met1,
+35% of met2 and 10% of met3 and met4. These figures were chosen for the
+crowding at this block's macro corners (runs route-1 and route-3), so treat
+them as a starting point.
+
+``CTS_ARGS`` replaces the tree builder's stock arguments, and with them the
+sink clustering and the repair of long clock wires. ``clock_tree.tcl`` adds
+both back. Keep that if you give ``CTS_ARGS`` your own options, because
+without it signoff-1 found 19 clock pins over the slew limit.
+
+The tree is built with ideal port delays, and the port budgets count from the
+mean clock arrival only once the tree stands. ``clock_tree_repair.tcl``
+therefore sets ``::clock_tree_built`` and reads ``FLOW_SDC`` again before it
+repairs, as ``signoff help timing`` asks of a flow that uses
+``at_mean_arrival``.
