@@ -1,6 +1,7 @@
 # Erzurum-EVD build
 
 include tools/tools.mk
+include tools/eco.mk
 
 LANES ?= 1
 PYTHON ?= /usr/bin/python3
@@ -15,7 +16,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth unit-sizes pin-tables floorplan place cts route final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth unit-sizes pin-tables floorplan place cts route eco eco-case final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -36,6 +37,7 @@ FLOORPLAN_INPUTS = $(KEYS)/synth.key tools/tools.mk flow/config.mk flow/layer_rc
 PLACE_INPUTS = $(KEYS)/floorplan.key flow/scan_stitch.tcl flow/stage_report.tcl flow/place_reports.tcl
 CTS_INPUTS = $(KEYS)/place.key flow/clock_tree.tcl flow/clock_tree_repair.tcl flow/clock_report.tcl flow/hold_repair.tcl
 ROUTE_INPUTS = $(KEYS)/cts.key flow/global_route.tcl flow/global_route_repair.tcl
+ECO_INPUTS = $(KEYS)/route.key tools/eco.mk flow/eco.tcl flow/views.tcl
 
 $(KEYS)/kit.key: FORCE
 	$(call content_key,$(KIT_INPUTS))
@@ -49,6 +51,8 @@ $(KEYS)/cts.key: $(KEYS)/place.key FORCE
 	$(call content_key,$(CTS_INPUTS))
 $(KEYS)/route.key: $(KEYS)/cts.key FORCE
 	$(call content_key,$(ROUTE_INPUTS))
+$(KEYS)/eco.key: $(KEYS)/route.key FORCE
+	$(call content_key,$(ECO_INPUTS))
 
 # Technology set-up
 kit: $(KIT_DIR)/cells.mk
@@ -94,10 +98,39 @@ $(RESULTS)/4_cts.odb: $(KEYS)/cts.key $(RESULTS)/3_6_place_repair_timing.odb
 	$(call layout,do-cts)
 
 # Global and detailed route, antennas and filler cells
-route: $(RESULTS)/5_route.odb
-$(RESULTS)/5_route.odb: $(KEYS)/route.key $(RESULTS)/4_cts.odb
+# The stage stops short of the flow's copy to 5_route.odb, which the ECO stage writes.
+route: $(RESULTS)/5_3_fillcell.odb
+$(RESULTS)/5_3_fillcell.odb: $(KEYS)/route.key $(RESULTS)/4_cts.odb
 	$(call layout,clean_route)
-	$(call layout,do-route)
+	$(call layout,do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route.sdc)
+
+# Extract a folder's layout.def at the slow and fast corners, side by side
+define eco_extract
+jobs=; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+  VIEWS_STEP=extract VIEWS_CORNER=$$corner VIEWS_DEF=$(1)/layout.def VIEWS_OUT=$(1) KIT_DIR=$(abspath $(KIT_DIR)) \
+    openroad -no_splash -threads 1 -exit flow/views.tcl > $(1)/extract_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
+done; for job in $$jobs; do wait $$job || { tail -20 $(1)/extract_*.log; exit 1; }; done
+endef
+
+# Repair what the extracted routed block violates, or pass it on unchanged
+ECO_DIR := $(BUILD)/eco
+eco: $(RESULTS)/5_route.odb
+$(RESULTS)/5_route.odb: $(KEYS)/eco.key $(RESULTS)/5_3_fillcell.odb
+	$(call eco_stage,$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_route.sdc,$@,$(ECO_DIR))
+
+# Show that the stage clears a hold violation planted in a copy of the routed block
+# The delay cell whose own delay most exceeds the hold slack through it is taken out, and its loads are joined to its input net and routed again.
+ECO_CASE := $(BUILD)/eco_case
+ECO_CASE_SETTINGS = CASE_INPUT=$(abspath $(RESULTS)/5_3_fillcell.odb) CASE_SDC=$(abspath $(RESULTS)/5_route.sdc) \
+  CASE_SPEF_DIR=$(abspath $(ECO_DIR)/before) CASE_REPORTS=$(abspath $(ECO_CASE)) CASE_OUTPUT=$(abspath $(ECO_CASE)/planted.odb)
+eco-case: eco
+	rm -rf $(ECO_CASE) && mkdir -p $(ECO_CASE)
+	$(ECO_CASE_SETTINGS) $(call layout_script,tests/cases/eco_hold_cell.tcl,plant,$(ECO_CASE))
+	grep -h '^eco-case:' $(ECO_CASE)/plant.log
+	$(call eco_stage,$(ECO_CASE)/planted.odb,$(RESULTS)/5_route.sdc,$(ECO_CASE)/repaired.odb,$(ECO_CASE)/eco)
+	grep -Eq '^eco: repair: violations: .* hold [1-9]' $(ECO_CASE)/eco/report.txt || { echo "eco-case: the planted hold violation was not seen"; exit 1; }
+	grep -q '^eco: check: nothing is violated' $(ECO_CASE)/eco/report.txt || { echo "eco-case: the stage left violations"; exit 1; }
+	echo "eco-case: the stage cleared the planted violation"
 
 # Metal fill, extraction and the DEF for sign-off
 # The kit's fill rules and layer map go on the command line, because the platform's settings replace the design's own.

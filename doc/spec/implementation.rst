@@ -33,7 +33,10 @@ Flow
      - ``layout/results/.../4_cts.odb``
    * - ``make route``
      - Global route with antenna repair, detailed route, filler cells
-     - ``layout/results/.../5_route.odb``
+     - ``layout/results/.../5_3_fillcell.odb``
+   * - ``make eco``
+     - Extraction at both corners, and a repair only where something is violated
+     - ``layout/results/.../5_route.odb`` and ``eco/report.txt``
    * - ``make final``
      - Metal fill, extraction and the final reports
      - ``layout/results/.../6_final.def``
@@ -282,6 +285,121 @@ its mask layer), and ``flow/flatten_fill.py`` moves the fill into the top cell.
 Both copies are made by ``flow/platform.tcl``. The platform's own settings
 replace the design's for these two files, so the Makefile passes them on the
 command line.
+
+ECO
+~~~
+
+The ECO stage stands between ``make route`` and ``make final``, so
+``make gds`` and ``make signoff`` run it as well. You can also run it alone
+with ``make eco``. Its key covers the key of the route stage,
+``flow/eco.tcl``, ``flow/views.tcl`` and ``tools/eco.mk``, and the router runs
+it on two threads.
+
+The stage writes the DEF of ``5_3_fillcell.odb`` and extracts it with OpenRCX
+in the same way as the hand-off views: the maximum rules at ss_100C_1v60 and
+the minimum rules at ff_n40C_1v95. The router reads the routed database with
+each SPEF under its corner (``read_spef -corner``) and reports the worst setup
+and hold slack at each corner. It also counts the violations below:
+
+* setup and hold endpoints with negative slack,
+* pins over their slew, capacitance or fanout limit,
+* nets that break an antenna rule.
+
+When nothing is violated, nothing is changed. The stage copies the routed
+database unchanged to ``5_route.odb``, which ``make final`` reads, and the
+report says so. This is the normal case on the layout of record.
+
+When something is violated, ``flow/eco.tcl`` repairs it on the extracted
+wires:
+
+1. It removes the filler cells and opens an incremental global route.
+2. It runs ``repair_design`` if a limit is broken, ``repair_timing -setup`` if
+   setup fails, and ``repair_timing -hold`` with the delay cells alone if hold
+   fails, as after the clock tree. The router's own options in
+   ``tools/eco.mk`` keep the other cells in place and the logic as it is, and
+   keep hold repair to the endpoints that fail.
+3. Every cell that stays with its master is set ``LOCKED`` around
+   ``detailed_placement``, so that only new and resized cells are legalized.
+   The cells are set ``PLACED`` again after it.
+4. It deletes the wires of every net whose pins changed or whose cells
+   moved, closes the incremental global route, repairs antennas if the block
+   had any, and runs ``detailed_route``, which routes the nets without wires
+   and keeps the rest. If antennas are found then, ``repair_antennas`` and
+   ``detailed_route`` run once more.
+5. It fills the rows, joins the supplies of the new cells with
+   ``global_connect`` and writes ``5_route.odb``.
+
+The report then lists every cell added, resized, removed or moved, the
+count of nets whose wires changed and the router's violations. The stage
+extracts the repaired database again and checks it in the same way, with the
+rule check of the router (``drt::check_drc``) and a check for open nets
+added. The slack before and after the change therefore come from the same
+extraction. The report ends with "nothing is violated" or with the count of
+what remains. The stage does not stop on a violation that remains, so that
+the layout still reaches sign-off, which judges it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result in ``build/flow/eco``
+     - Content
+   * - ``report.txt``
+     - The report lines of the stage
+   * - ``before/``
+     - DEF, SPEF of both corners, logs, and the path, limit and antenna reports of the routed database
+   * - ``after/``
+     - The same for the repaired database, written only when the stage changed it
+
+``make eco-case`` shows that the stage clears a violation, on a copy in
+``build/flow/eco_case``. ``tests/cases/eco_hold_cell.tcl`` takes out the delay
+cell whose own delay most exceeds the hold slack through it, joins its loads
+to its input net, routes that net again and writes ``planted.odb``. The stage
+then runs on that copy. The target fails unless the report before the repair
+shows a failing hold endpoint and the check after it finds nothing violated.
+With ``HOLD_SLACK_MARGIN=-1`` on the command line the repair adds nothing, and
+the target fails.
+
+Functional ECO
+^^^^^^^^^^^^^^
+
+A functional ECO changes what the block does after the RTL freeze. The frozen
+RTL and scripts stay as they are, so that make still rebuilds the frozen
+database, and the change is taken on that database. No functional ECO has
+been taken on this block yet. The ECO stage and the sign-off configuration
+below exist, and the patch, the synthesis of the copy and the copy of the
+cones get their make targets with the first change.
+
+1. Write the RTL change and the testbench change that tests it as a patch in
+   ``eco/``. Make applies it to a copy of the sources in ``build/eco/``, and
+   the testbench and the project's checks run on the copy.
+2. Synthesize the patched copy with the settings of ``make synth``. The
+   result, ``build/eco/synth/evd.v``, is the synthesized netlist of the ECO,
+   and sign-off proves the final layout equal to it.
+3. Copy the changed logic into the routed database. No tool computes a
+   functional patch. Synthesis keeps every register under its RTL name, so
+   you find the registers whose next state changed by name in both netlists
+   and copy each one's fan-in cone from the new netlist. Gate and net names
+   differ between the netlists, so a cone is joined to the unchanged logic at
+   registers and ports. Delete the gates that no longer drive anything.
+4. Place the new cells. The block has no spare cells, and the core is under
+   half full, so new cells take free sites near their loads, which makes the
+   ECO a change of all layers. A metal-only ECO needs spare cells placed
+   after global placement, with their inputs tied and ``dont_touch`` set,
+   which changes the frozen layout and therefore waits for a new version of
+   the block.
+5. Run the ECO stage on the edited database. It legalizes the new cells
+   alone, routes their nets and repairs what the change breaks. Then build
+   the final database and the GDS into ``build/eco``.
+6. Sign off with ``signoff/evd-eco.toml``. It includes the same limits file
+   as ``signoff/evd.toml`` and repeats its modes, ports, macro, scan,
+   crossing and power tables. Its design file and ``[files]`` name the
+   patched copy, the ECO's netlist and its layout in ``build/eco``. Its
+   ``[frozen]`` table compares the ECO's final DEF with the frozen one and
+   keeps the ports, pin shapes and order, outline, the place of every cell
+   that stays, the clock tree and the met5 straps. Filler cells are excepted,
+   because the ECO stage places them again. List every cell that the change
+   removes and every register that it adds under ``except`` too, with the
+   reason.
 
 Scan
 ~~~~
