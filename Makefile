@@ -208,10 +208,12 @@ prove-place: place
 # Continuous integration
 ci-flow: check-floorplan early-place prove-place
 
-# Rebuild to GDS, run the project's checks on the final netlist, every check of sign-off, and the two correlations
+# Rebuild to GDS and the hand-off views, run the project's checks on the final netlist and the views, every check of sign-off, and the two correlations
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_DATABASE=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-check || status=1; \
 	signoff run signoff/evd.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
@@ -285,20 +287,92 @@ VIEWS_DATABASE := $(VIEWS)/input/6_final.odb
 # The final database is written with the final DEF
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
 
-# Copy the layout, extract each corner with OpenRCX side by side, then write each corner's views in a session of its own
+# Copy the layout, extract the corners with OpenRCX side by side, then write each corner's views in a session of its own
 views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/input $(VIEWS)/out $(VIEWS)/logs
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(VIEWS)/input/
 	cp $(VIEWS)/input/6_final.gds $(VIEWS)/out/evd.gds
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/out/
-	jobs=; for corner in $(VIEWS_CORNERS); do \
-	  VIEWS_STEP=extract VIEWS_CORNER=$$corner VIEWS_DEF=$(VIEWS)/input/6_final.def VIEWS_OUT=$(VIEWS)/out KIT_DIR=$(abspath $(KIT_DIR)) \
-	    openroad -no_splash -threads 1 -exit flow/views.tcl > $(VIEWS)/logs/extract_$$corner.log 2>&1 & jobs="$$jobs $$!"; \
-	done; for job in $$jobs; do wait $$job || exit 1; done
+	printf '%s\n' $(VIEWS_CORNERS) | xargs -P $(VIEWS_THREADS) -I {} sh -c \
+	  'VIEWS_STEP=extract VIEWS_CORNER={} VIEWS_DEF=$(VIEWS)/input/6_final.def VIEWS_OUT=$(VIEWS)/out KIT_DIR=$(abspath $(KIT_DIR)) \
+	    openroad -no_splash -threads 1 -exit flow/views.tcl > $(VIEWS)/logs/extract_{}.log 2>&1'
 	grep -h '^views:.*wrote' $(VIEWS)/logs/extract_*.log
 	$(call view_model,$(VIEWS_DATABASE),$(VIEWS)/out,ss_100C_1v60,0,$(VIEWS)/logs)
 	$(call view_model,$(VIEWS_DATABASE),$(VIEWS)/out,tt_025C_1v80,1,$(VIEWS)/logs)
 	$(call view_model,$(VIEWS_DATABASE),$(VIEWS)/out,ff_n40C_1v95,0,$(VIEWS)/logs)
+
+# Hand-off view checks
+VIEWS_CHECK := $(VIEWS)/check
+VIEWS_CASE := $(VIEWS_CHECK)/case
+VIEWS_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+VIEWS_LEF_CASES := pin_moved pin_covered met5_obstructed
+VIEWS_LIB_CASES := falling_setup through_arc
+.PHONY: views-check views-check-abstract views-check-timing views-check-case views-check-abstract-case views-check-timing-case views-commit
+
+# Abstract against the final DEF
+VIEWS_ABSTRACT_CHECK = $(PYTHON) tests/checks/views_abstract.py --def $(VIEWS)/input/6_final.def --tech-lef $(VIEWS_TECH_LEF)
+views-check-abstract:
+	mkdir -p $(VIEWS_CHECK)
+	$(VIEWS_ABSTRACT_CHECK) --lef $(VIEWS)/out/evd.lef --summary $(VIEWS_CHECK)/abstract.txt
+
+# Port slacks of the flat block or of the top around its model, in the functional mode, one corner a session
+define views_timing
+mkdir -p $(dir $(5)) && VIEWS_CORNER=$(1) VIEWS_SIDE=$(2) VIEWS_DIR=$(3) VIEWS_TOP=tests/checks/views_top.v VIEWS_SDC=$(4) \
+  VIEWS_REPORT=$(5) KIT_DIR=$(abspath $(KIT_DIR)) sta -no_splash -threads 1 -exit tests/checks/views_timing.tcl > $(5:.txt=.log) 2>&1 \
+  && grep '^views_timing:' $(5:.txt=.log) || { tail -5 $(5:.txt=.log); exit 1; }
+endef
+VIEWS_TIMING_INPUTS = tests/checks/views_timing.tcl tests/checks/views_top.v constraints/func.sdc constraints/common.sdc
+$(VIEWS_CHECK)/block/%.txt: $(VIEWS)/out/evd_%.spef $(VIEWS)/out/evd.v $(VIEWS_TIMING_INPUTS)
+	$(call views_timing,$*,block,$(VIEWS)/out,constraints/func.sdc,$@)
+$(VIEWS_CHECK)/model/%.txt: $(VIEWS)/out/evd_%.lib $(VIEWS_TIMING_INPUTS)
+	$(call views_timing,$*,model,$(VIEWS)/out,constraints/func.sdc,$@)
+
+# Compare them port by port
+# The router's model lies up to 11 ps under flat timing on register-to-output
+# arcs at ss_100C_1v60, so a model may be pessimistic by more than it may be
+# optimistic. The resets' bound ignores clock latency, which a model holds
+# inside its arcs, so their difference is reported and not judged.
+VIEWS_OPTIMISTIC_PS := 5
+VIEWS_PESSIMISTIC_PS := 15
+VIEWS_TIMING_CHECK = $(PYTHON) tests/checks/views_timing.py --block $(VIEWS_CHECK)/block \
+  --optimistic-ps $(VIEWS_OPTIMISTIC_PS) --pessimistic-ps $(VIEWS_PESSIMISTIC_PS) --explained rst_n ring_rst_n
+views-check-timing: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_CHECK)/block/$(corner).txt $(VIEWS_CHECK)/model/$(corner).txt)
+	$(VIEWS_TIMING_CHECK) --model $(VIEWS_CHECK)/model --corners $(VIEWS_CORNERS) --summary $(VIEWS_CHECK)/timing.txt
+
+views-check: views-check-abstract views-check-timing
+
+# Show that the abstract check fails on edited copies of the abstract
+views-check-abstract-case:
+	rm -rf $(VIEWS_CASE)/abstract && mkdir -p $(VIEWS_CASE)/abstract
+	for fault in $(VIEWS_LEF_CASES); do \
+	  sed -f tests/cases/views_lef_$$fault.sed $(VIEWS)/out/evd.lef > $(VIEWS_CASE)/abstract/$$fault.lef; \
+	  if cmp -s $(VIEWS)/out/evd.lef $(VIEWS_CASE)/abstract/$$fault.lef; then echo "views-check-abstract-case: $$fault left the abstract unchanged"; exit 1; fi; \
+	  if $(VIEWS_ABSTRACT_CHECK) --lef $(VIEWS_CASE)/abstract/$$fault.lef --summary $(VIEWS_CASE)/abstract/$$fault.txt \
+	    > $(VIEWS_CASE)/abstract/$$fault.log 2>&1; then echo "views-check-abstract-case: the abstract with $$fault passed"; exit 1; fi; \
+	  echo "views-check-abstract-case: $$fault"; grep -m 2 'FAIL' $(VIEWS_CASE)/abstract/$$fault.log; \
+	done
+
+# Show that the timing check fails on edited copies of the slow model
+views-check-timing-case: $(VIEWS_CHECK)/block/ss_100C_1v60.txt
+	rm -rf $(VIEWS_CASE)/timing
+	for fault in $(VIEWS_LIB_CASES); do \
+	  mkdir -p $(VIEWS_CASE)/timing/$$fault; \
+	  sed -f tests/cases/views_lib_$$fault.sed $(VIEWS)/out/evd_ss_100C_1v60.lib > $(VIEWS_CASE)/timing/$$fault/evd_ss_100C_1v60.lib; \
+	  if cmp -s $(VIEWS)/out/evd_ss_100C_1v60.lib $(VIEWS_CASE)/timing/$$fault/evd_ss_100C_1v60.lib; then echo "views-check-timing-case: $$fault left the model unchanged"; exit 1; fi; \
+	  ( $(call views_timing,ss_100C_1v60,model,$(VIEWS_CASE)/timing/$$fault,constraints/func.sdc,$(VIEWS_CASE)/timing/$$fault/model/ss_100C_1v60.txt) ) || exit 1; \
+	  if $(VIEWS_TIMING_CHECK) --model $(VIEWS_CASE)/timing/$$fault/model --corners ss_100C_1v60 --summary $(VIEWS_CASE)/timing/$$fault/timing.txt \
+	    > $(VIEWS_CASE)/timing/$$fault/check.log 2>&1; then echo "views-check-timing-case: the model with $$fault passed"; exit 1; fi; \
+	  echo "views-check-timing-case: $$fault"; grep -m 2 'FAIL' $(VIEWS_CASE)/timing/$$fault/check.log; \
+	done
+
+views-check-case: views-check-abstract-case views-check-timing-case
+
+# Refresh the committed abstract and timing models from the last make views
+VIEWS_COMMITTED := views
+views-commit:
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(VIEWS)/out/evd.lef $(foreach corner,$(VIEWS_CORNERS),$(VIEWS)/out/evd_$(corner).lib) $(VIEWS_COMMITTED)/
+	git status --short $(VIEWS_COMMITTED)
 
 SIGNOFF_CORES ?= 8
 

@@ -139,3 +139,20 @@ sources.VSS = [
 synth = "build/flow/synth/evd.v"
 def = "build/flow/layout/results/sky130hd/evd/base/6_final.def"
 gds = "build/flow/layout/results/sky130hd/evd/base/6_final.gds"
+
+# Hand-off views that integration reads, committed by make views-commit
+[[rebuilt]]
+committed = "views/evd.lef"
+built = "build/views/out/evd.lef"
+
+[[rebuilt]]
+committed = "views/evd_ss_100C_1v60.lib"
+built = "build/views/out/evd_ss_100C_1v60.lib"
+
+[[rebuilt]]
+committed = "views/evd_tt_025C_1v80.lib"
+built = "build/views/out/evd_tt_025C_1v80.lib"
+
+[[rebuilt]]
+committed = "views/evd_ff_n40C_1v95.lib"
+built = "build/views/out/evd_ff_n40C_1v95.lib"

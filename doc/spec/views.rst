@@ -5,8 +5,10 @@ The routed ``evd`` block goes to chip integration as a layout, an abstract,
 timing models, parasitics, netlists and constraints. You build them with
 ``make views``, which copies the flow's final database, DEF and GDS to
 ``build/views/input/`` and writes the views to ``build/views/out/`` in about
-four minutes. ``flow/views.tcl`` holds the commands and ``flow/views.sdc`` the
-constraints of the timing models. The logs are in ``build/views/logs/``.
+three minutes with ``VIEWS_THREADS=2``. ``VIEWS_THREADS`` sets the router's
+threads and the number of extractions that run side by side.
+``flow/views.tcl`` holds the commands and ``flow/views.sdc`` the constraints
+of the timing models. The logs are in ``build/views/logs/``.
 
 .. list-table::
    :header-rows: 1
@@ -19,7 +21,8 @@ constraints of the timing models. The logs are in ``build/views/logs/``.
      - Copy of the flow's merged GDS, with the cells, the SRAMs and the fill
    * - Abstract
      - ``evd.lef``
-     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database
+     - ``write_abstract_lef -bloat_occupied_layers`` on the routed database,
+       with the obstruction opened over each signal pin
    * - Timing models
      - ``evd_ss_100C_1v60.lib``, ``evd_tt_025C_1v80.lib``, ``evd_ff_n40C_1v95.lib``
      - ``write_timing_model``, one corner in each session, from the corner's SPEF
@@ -36,14 +39,22 @@ constraints of the timing models. The logs are in ``build/views/logs/``.
      - ``func.sdc``, ``shift.sdc``, ``common.sdc``
      - Copies of ``constraints/``, one file for each mode and the part they share
 
+The abstract and the three timing models are also committed under
+``views/``, because integration reads them from the checkout. Each starts with
+a comment that names ``make views`` and ``flow/views.tcl``, and holds no path
+or date, so an unchanged layout gives identical files. ``make views-commit``
+copies them from ``build/views/out/``. Every whole sign-off run compares the
+committed files with the built ones (its ``rebuilt`` check), so after a new
+layout of record you run ``make views`` and then ``make views-commit``.
+
 Parasitics
 ~~~~~~~~~~
 
 Each corner is extracted with the OpenRCX rules of the kit for that corner: the maximum
 rules at ss_100C_1v60, the nominal rules at tt_025C_1v80 and the minimum rules
 at ff_n40C_1v95. Via cuts take the resistances of the kit's nominal technology
-LEF at all three corners, because the technology LEF of the platform has none. This is
-how sign-off extracts, and the SPEF agrees with sign-off's net for net.
+LEF at all three corners, because the technology LEF of the platform has none.
+This is how sign-off extracts.
 
 The extraction of the router is not used. With the same maximum rules it gave
 7% more total capacitance than OpenRCX, and only 69% of the nets over 10 fF
@@ -61,10 +72,16 @@ A model contains the block as one cell (``evd``) with these arcs:
      - Arcs
    * - ``clk``, ``ring_clk``
      - Minimum and maximum insertion delay of the clock tree, minimum period, minimum pulse width
-   * - 233 inputs
+   * - 231 other inputs
      - Setup and hold against ``clk`` or ``ring_clk``
    * - 222 outputs
-     - Clock to output, by input slew and output load
+     - Clock to output, by clock slew and output load
+
+The clock tree's delay is inside every setup, hold and clock-to-output arc.
+Where the shortest and longest paths of an arc differ, the arc is written
+twice: the group with ``sdf_cond : "1'b1"`` holds the early times and the
+other the late ones. A reader that takes the smaller arc for hold and the
+larger for setup, as OpenSTA does, gets both.
 
 Each corner is written in a separate session. With several corners loaded in
 one session, each model would get the clock-to-output delay of the slow corner.
@@ -75,25 +92,115 @@ count each of these into its arcs. You apply them at the top.
 ``scan_en`` and ``test_mode`` are left free, so the models hold the shift paths
 as well as the functional ones.
 
+The router times the inputs of a gate one at a time while it writes the
+models, as OpenSTA and sign-off do. The setting is in the tool layer
+(``tools/``). By default it treats two inputs that carry one signal as
+changing at the same time, which shortened early paths and made the hold arc
+of ``res_ready`` 85 ps longer than flat timing at ss_100C_1v60 (run views-1).
+
 Abstract
 ~~~~~~~~
 
 The abstract is 3,062.68 um by 1,542.24 um. Its 455 signal pins are the
-pin shapes of the layout at the die edge, on met2 and met3, on the edges given
-in the integration notes. ``VDD`` and ``VSS`` are each the 37 horizontal met5
-straps of the grid, 3.2 um wide. The layers li1 to met4 are obstructed over
-the whole block. Met5 carries no obstruction, so that you can route
-between the straps. The strap shapes are taken out of the session's copy of
-the database before the abstract is written, because they would otherwise
-obstruct the whole of met5.
+pin shapes of the layout at the die edge, on met2 at the north and south edges
+and on met3 at the west and east edges, with the antenna figures of their
+nets. ``VDD`` and ``VSS`` are each the 37 horizontal met5 straps of the grid,
+3.2 um wide.
+
+The layers li1 to met4 are obstructed over the whole block. On met2 and met3
+the obstruction leaves out each signal pin and the layer's minimum spacing
+around it (0.14 um on met2, 0.3 um on met3), so that the chip's router can
+reach the pins from outside the block. The writer obstructs the pins as well,
+so ``flow/views.tcl`` replaces each of those two layers' obstruction with
+the die less the grown pins. Met5 carries no obstruction, so that you can
+route between the straps. The strap shapes are taken out of the session's
+copy of the database before the abstract is written, because they would
+otherwise obstruct the whole of met5.
 
 Netlists
 ~~~~~~~~
 
 The logic netlist keeps the antenna diodes and the tie cells, because the
-diodes load their nets and the SPEF names their pins. It has 77,067 instances.
-The physical netlist adds the fill and tap cells and the supply connections
-(425,028 instances and the ports ``VDD`` and ``VSS``).
+diodes load their nets and the SPEF names their pins. It has 76,841 instances
+in run views-1. The physical netlist adds the fill and tap cells and the
+supply connections (421,226 instances and the ports ``VDD`` and ``VSS``).
+
+Checks
+~~~~~~
+
+``make views-check`` checks the abstract and the timing models of the last
+``make views``, in about 75 seconds with ``-j 2``. ``make views-check-case``
+runs the same checks on edited copies of the abstract and of the slow model
+(``tests/cases/views_*.sed``) and passes only if every copy fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - What must hold
+     - Run views-1
+   * - Abstract (``tests/checks/views_abstract.py``)
+     - The macro has the die's size. Every pin of the final DEF is in the
+       abstract and no other, with the same direction, use, layer, position
+       and size. Each signal pin touches one die edge. Every met5 shape of
+       ``VDD`` and ``VSS`` in the layout lies inside a pin shape of its net,
+       no other net or fill uses met5, and met5 is not obstructed. On met1
+       to met4 the obstruction covers the die apart from each pin and its
+       spacing, and comes no nearer to a pin.
+     - Pass. 457 pins, with signal pins 201 west, 128 east, 68 north and 58
+       south. 2,953 and 2,893 met5 shapes of ``VDD`` and ``VSS`` lie on their
+       37 straps each.
+   * - Timing models (``tests/checks/views_timing.tcl``, ``views_timing.py``)
+     - At each corner, each port's setup and hold slack through the model
+       lies at most 5 ps above and 15 ps below flat timing, and no path leads
+       from a data input to an output.
+     - Pass, with the differences below.
+
+The timing check reads ``constraints/func.sdc`` in OpenSTA, one corner and
+one side a session. One side is a small top (``tests/checks/views_top.v``)
+that holds the block as a cell of the corner's model. The other is the logic
+netlist with the corner's SPEF. The derates of the constraints are dropped on
+both sides, because the model holds none. Port delays count from the clock
+edge at the port, since the top has no registers to take a mean arrival from.
+The slacks are therefore lower than sign-off's by about the clock tree's
+delay, and only their differences count.
+
+.. list-table:: Largest difference of a port's slack, model less flat, in ps (run views-1)
+   :header-rows: 1
+
+   * - Corner
+     - Input setup
+     - Input hold
+     - Output setup
+     - Output hold
+     - Input to output paths
+   * - ss_100C_1v60
+     - +3.9 (``cov_data[47]``)
+     - -3.3 (``cov_data[10]``)
+     - -11.2 (``res_last``)
+     - -5.5 (``scan_out[7]``)
+     - none
+   * - tt_025C_1v80
+     - +1.3 (``cov_data[55]``)
+     - -1.3 (``feed_in[103]``)
+     - -4.9 (``res_data[16]``)
+     - -2.8 (``feed_out[84]``)
+     - none
+   * - ff_n40C_1v95
+     - +0.8 (``feed_in[32]``)
+     - -0.8 (``feed_in[32]``)
+     - -2.8 (``feed_out[86]``)
+     - -2.6 (``feed_out[80]``)
+     - none
+
+The clock-to-output arcs make every output slack lower than flat timing. At
+an exact point of the tables (no clock slew and no outside load) the late fall
+of ``res_last`` is still 12 ps over the router's own flat timing, so the gap
+comes from how the router writes these arcs and not from interpolation. It
+errs on the safe side.
+
+Nothing in make checks the GDS, the SPEF, the netlists or the copied
+constraints, and the shift mode is not compared.
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -102,43 +209,16 @@ What the views leave out
   1.80 V. Timing model figures that rest on an SRAM path are estimates.
 * The models contain no power, no logic function and no derate. The 5% derate
   on the cells and 10% on the SRAMs, as sign-off uses, must be applied at the
-  top.
+  top. A derate on the model's cell scales each arc as a whole, clock tree
+  included, so it will not reproduce flat timing exactly.
+* ``rst_n`` and ``ring_rst_n`` are bounded by ``set_max_delay
+  -ignore_clock_latency``, and the model cannot leave out the clock tree that
+  its arcs hold. Through the model their slack differs from flat timing by
+  0.4 ns to 2.4 ns, and ``ring_rst_n`` looks better than it is by up to
+  1.4 ns (views-1). Time the resets flat.
 * The GDS holds the signal pin shapes on the pin datatype only, and the routed
   metal does not cover the whole of each pin shape on the drawing datatype.
   Copy the pins to the drawing datatype before you connect to them.
 * ``common.sdc`` sources the ``at_mean_arrival`` procedure from the sign-off
   installation (``/opt/signoff/sdc.tcl``). You need that file, or a procedure
   of the same name, to read the constraints.
-
-Checks
-~~~~~~
-
-These checks are run by hand on each new set of views.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Check
-     - Result
-   * - Abstract
-     - Pin shapes against the final DEF, and the pin edges
-     - All 457 pins equal, and each signal pin on one edge
-   * - Abstract
-     - Read back in OpenROAD with the technology LEF
-     - Block of 455 signal and 2 supply pins, 7 obstruction layers
-   * - Timing models
-     - Read back in OpenSTA, pins against the netlist's ports
-     - 455 pins at each corner, with the netlist's names and directions
-   * - Timing models
-     - Slack of three input and three output ports through the model, against the flat netlist with the SPEF, at each corner
-     - Within 10 ps
-   * - Netlists and parasitics
-     - Linked in OpenSTA with each corner's SPEF
-     - All drivers with a load annotated
-   * - Parasitics
-     - Against sign-off's SPEF of the same layout
-     - Equal capacitance and resistance, net for net
-   * - Layout
-     - Against the flow's GDS
-     - Byte for byte equal, top cell ``evd`` of the abstract's size
