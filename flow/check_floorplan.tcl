@@ -115,6 +115,26 @@ foreach inst [$block getInsts] {
 }
 check {$intruders == 0} "$intruders cells inside the ${halo} um macro halos"
 
+# Check that each feed-through stage lies in its fenced column
+foreach stage {1 2} pattern {u_feed_through.middle* u_feed_through.feed_out*} {
+  set region [$block findRegion feed_stage_$stage]
+  check {$region ne "NULL"} "fence of feed-through stage $stage"
+  if {$region eq "NULL"} continue
+  set fence [lindex [$region getBoundaries] 0]
+  set registers 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]]} continue
+    incr registers
+    set box [$inst getBBox]
+    if {[$box xMin] < [$fence xMin] || [$box xMax] > [$fence xMax] || [$box yMin] < [$fence yMin] || [$box yMax] > [$fence yMax]} {
+      lappend outside [$inst getName]
+    }
+  }
+  check {$registers == 128 && [llength $outside] == 0} \
+    "feed-through stage $stage: $registers registers, [llength $outside] outside the fence [lrange $outside 0 2]"
+}
+
 # Check the pin edges and layers
 set die [$block getDieArea]
 set sides {cov_* west feed_in* west feed_out* east res_* north ring_* south clk south rst_n south scan_* south test_mode south}

@@ -23,6 +23,10 @@ foreach inst [$block getInsts] {
   if {![dict exists $twins $master_name]} continue
   set name [$inst getName]
   set twin [odb::dbInst_create $block [dict get $twins $master_name] ${name}__scan]
+
+  # Keep the twin in its flop's group, so that a fenced flop stays fenced
+  set group [$inst getGroup]
+  if {$group ne "NULL"} { $group addInst $twin }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL"} continue
