@@ -20,7 +20,7 @@ reset: {rst_n: 0, ring_rst_n: 0}
 reset_cycles: 4
 ignored_cells: [sky130_fd_sc_hd__tapvpwrvgnd_1]
 hints: ['$hints']
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 600
 report_json: 'equiv.json'
 JOB
