@@ -78,6 +78,10 @@ unit-sizes: $(SYNTH_BUILD)/evd.v
 	$(PYTHON) flow/unit_sizes.py $(UNITS_BUILD)/units.txt $(UNITS_BUILD)/units.v $(SYNTH_BUILD)/evd.v \
 	  --flat-results $(SYNTH_BUILD)/results.txt --source $$(git log -1 --format=%h -- rtl) --output doc/spec/unit_sizes.rst
 
+# The open flow's goals on one command line have no order between them. Run them one at a time and stop at the first
+# failure, whatever -j or -k this build was given.
+layout += -j1 --no-keep-going
+
 # Floorplan
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.odb: $(KEYS)/floorplan.key $(SYNTH_BUILD)/evd.v
@@ -176,7 +180,8 @@ stage-margins:
 # Show that the margin check fails on margins that no run meets
 stage-margins-case:
 	! $(PYTHON) flow/stage_margins.py --reports $(REPORTS) --signoff build/signoff/evd/report.json \
-	  --table $(BUILD)/stage_margins_case.csv --run case --margins tests/cases/stage_margins_tight.csv
+	  --table $(BUILD)/stage_margins_case.csv --run case --margins tests/cases/stage_margins_tight.csv > $(BUILD)/stage_margins_case.log 2>&1
+	grep -E 'over its margin|stages lose more' $(BUILD)/stage_margins_case.log
 
 # Time the placed design in each mode
 place-modes: place
@@ -199,14 +204,17 @@ check-floorplan-case: place
 	grep -E 'FAIL' $(BUILD)/check_floorplan_case.log
 
 early-place: place
-	signoff run signoff/evd.toml --early $(RESULTS)/3_6_place.def
+	signoff run signoff/evd.toml --early $(RESULTS)/3_6_place.def -j $(SIGNOFF_CORES)
 
+prove-place: export EQUIV_THREADS = $(THREADS)
 prove-place: place
 	$(call layout_netlist,$(RESULTS)/3_6_place_repair_timing.odb,$(BUILD)/equiv_netlist.v)
 	$(call prove,$(BUILD)/equiv,$(SOURCES),$(BUILD)/equiv_netlist.v)
 
-# Continuous integration
-ci-flow: check-floorplan early-place prove-place
+# Flow through placement, with every check and its faulty input
+CI_FLOW_STEPS := check-floorplan check-floorplan-case early-place prove-place check-scan check-scan-case \
+  check-feedthrough check-feedthrough-case check-xstate check-xstate-case
+ci-flow: $(CI_FLOW_STEPS)
 
 # Rebuild to GDS and the hand-off views, run the project's checks on the final netlist and the views, every check of sign-off, and the two correlations
 signoff: gds
@@ -380,19 +388,51 @@ SIGNOFF_CORES ?= 8
 bench:
 	signoff run signoff/evd.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
 
+# Add coverage and mutants
 ci-bench:
-	signoff run signoff/evd.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
+	signoff run signoff/evd.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci
 
-# Run every unit test
+# Run every unit test, UNIT_JOBS at a time, each into its own log
 UNIT_TESTS = $(sort $(wildcard tb/unit/run_*.sh))
+UNIT_JOBS ?= 3
+UNIT_LOGS := build/unit/logs
+define unit_test
+name=$$(basename $$1 .sh); start=$$(date +%s); \
+if bash $$1 > $(UNIT_LOGS)/$$name.log 2>&1; then touch $(UNIT_LOGS)/$$name.pass; result=PASS; else result=FAIL; fi; \
+echo "unit: $$name $$result after $$(( $$(date +%s) - start )) s"; \
+[ $$result = PASS ] || tail -20 $(UNIT_LOGS)/$$name.log
+endef
 unit:
-	@for test in $(UNIT_TESTS); do echo "unit: $$test"; bash $$test || exit 1; done
+	@rm -rf $(UNIT_LOGS) && mkdir -p $(UNIT_LOGS)
+	@echo "unit: $(words $(UNIT_TESTS)) tests, $(UNIT_JOBS) at a time, logs in $(UNIT_LOGS)"
+	@printf '%s\n' $(UNIT_TESTS) | xargs -n 1 -P $(UNIT_JOBS) sh -c '$(unit_test)' unit; \
+	passed=$$(ls $(UNIT_LOGS) | grep -c '\.pass$$'); echo "unit: $$passed of $(words $(UNIT_TESTS)) passed"; \
+	[ $$passed -eq $(words $(UNIT_TESTS)) ]
 
 # Regenerate the testbench's cases from the model
 cases:
 	$(PYTHON) -m model.gen_cases
 
-# Continuous integration entry
-ci: ci-bench ci-flow
+# Continuous integration
+# Run the steps CI_JOBS at a time, the sign-off run and the layout first. Each step's output but the layout's is printed
+# whole when the step ends, and a step whose prerequisite failed is listed as failed.
+CI_JOBS ?= 3
+CI_STEPS := ci-bench $(CI_FLOW_STEPS) unit
+CI_LOGS := build/ci
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time; sign-off on $(SIGNOFF_CORES) cores, layout on $(THREADS) threads," \
+	  "simulation checks on $(CHECK_THREADS), $(UNIT_JOBS) unit tests at a time"
+	@CI_START=$$(date +%s); export CI_START; \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place \
+	  CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb $(CI_STEPS:%=ci-step-%); \
+	status=$$?; echo "ci: results after $$(( $$(date +%s) - CI_START )) s"; \
+	for step in $(CI_STEPS); do \
+	  if [ -f $(CI_LOGS)/$$step.pass ]; then echo "ci:   PASS $$step"; else echo "ci:   FAIL $$step"; status=1; fi; \
+	done; exit $$status
 
-.PHONY: bench ci-bench unit cases ci
+$(CI_STEPS:%=ci-step-%): ci-step-%: %
+	@echo "ci: $* passed by $$(( $$(date +%s) - CI_START )) s"
+	@touch $(CI_LOGS)/$*.pass
+
+.PHONY: bench ci-bench unit cases ci $(CI_STEPS:%=ci-step-%)

@@ -40,6 +40,11 @@ layout, set the stage and the database:
 Results then go to ``build/checks/final/``. The chain lengths always come from
 the stitch report ``scan_chains.txt`` of the placement step (``CHECK_CHAINS``).
 
+CI (``make ci``) runs ``make checks`` and ``make check-cases`` on the placed
+database at every landing, together with the floorplan check and its
+rotated-macro case (``make check-floorplan`` and ``make check-floorplan-case``).
+Each check is therefore seen to fail on its faulty input in every CI run.
+
 Reset to known outputs
 ----------------------
 
@@ -264,3 +269,6 @@ not give. ``doc/specification.rst`` (Implementation) describes them.
      - Each stage's setup loss to sign-off within its margin in
        ``flow/stage_margins.csv``
      - ``make stage-margins-case``, with margins that no run meets
+
+CI does not run ``make stage-margins-case``, because it reads the report of a
+whole sign-off run on the routed layout. You run it after ``make signoff``.

@@ -258,6 +258,11 @@ covered as follows.
      - The ``backpressure`` run, which reads a result out during the QR phase
        and checks ROTATION_INTERVAL
 
+At every landing, CI runs the nine runs through the sign-off command together
+with its coverage and mutant checks, and every unit test under ``tb/unit/``
+(``make unit``). The unit tests run three at a time by default
+(``UNIT_JOBS``), and each one writes its log to ``build/unit/logs/``.
+
 Phase timing
 ~~~~~~~~~~~~
 

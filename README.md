@@ -67,7 +67,7 @@ each one runs. The PDK is sky130A in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: testbench, mutants and the lock through the sign-off command, then the flow through global placement with its checks |
+| `make ci` | The test command: lock, testbench, coverage and mutants through the sign-off command, every unit test, and the flow through global placement with the early sign-off run, the equivalence proof and the project's checks on their good and faulty inputs. `.ci/run` sizes its thread counts for `CI_CORES` cores (15 by default) |
 | `make bench` | The top-level testbench, nine runs |
 | `make unit` | Every unit testbench under `tb/unit/` |
 | `make checks` | The project's own checks: four-state reset, scan shift, feed-through |
