@@ -249,7 +249,7 @@ Flow targets
 ------------
 
 Three more targets hold the layout to figures that the sign-off command does
-not give. ``doc/specification.rst`` (Implementation) describes them.
+not give. The Erzurum-EVD specification, Implementation, describes them.
 
 .. list-table::
    :header-rows: 1
