@@ -16,7 +16,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth unit-sizes pin-tables floorplan place cts route eco eco-case final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth unit-sizes pin-tables floorplan place cts route eco eco-case final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes clock-report ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -190,6 +190,14 @@ place-modes: place
 	    LAYER_PARASITICS_FILE=flow/layer_rc.tcl $(PNR_TOOL) -no_splash -threads 1 -exit flow/mode_report.tcl > $(BUILD)/mode_$$mode.log 2>&1 || exit 1; \
 	  grep -A4 '^mode_report:' $(BUILD)/mode_$$mode.log; \
 	done
+
+# Read the clock trees of the routed layout
+clock-report: $(RESULTS)/6_final.def
+	CLOCK_DATABASE=$(RESULTS)/6_final.odb CLOCK_CONSTRAINTS=$(RESULTS)/6_final.sdc CLOCK_PARASITICS=$(RESULTS)/6_final.spef \
+	  CLOCK_STAGE=6_final PROJECT_DIR=$(CURDIR) KIT_DIR=$(KIT_DIR) \
+	  REPORTS_DIR=$(REPORTS) CLOCK_TREE_CELLS="$(KIT_CLOCK_TREE_CELLS)" CLOCK_GATE_CELLS="$(KIT_CLOCK_GATES)" \
+	  $(PNR_TOOL) -no_splash -threads 1 -exit flow/clock_reading.tcl > $(BUILD)/clock_report.log 2>&1 || { tail -5 $(BUILD)/clock_report.log; exit 1; }
+	grep -E 'FLW-097[01]' $(BUILD)/clock_report.log
 
 # Check the placed design
 CHECK_FLOORPLAN = CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb CHECK_SYNTH_RESULTS=$(SYNTH_BUILD)/results.txt \

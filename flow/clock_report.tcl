@@ -34,6 +34,76 @@ proc clock_arrival {pin clock corner} {
 # Average a list
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }
 
+# Measure a net's wire, routed or else by its pins' bounding box
+proc clock_wire_length {net} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { return [expr {double([$wire getLength]) / $dbu}] }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xCenter]
+    lappend ys [$box yCenter]
+  }
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {double($span) / $dbu}]
+}
+
+# Walk a clock's tree level by level from its port, through buffers, inverters and clock gates
+# Each level gives its nets, driving cells, wire lengths and the late arrival at the drivers' outputs. Each sink
+# is keyed by its timer name, without the database's escapes, and holds "depth gated x y leaf_net".
+proc clock_tree_levels {channel clock corner sinks_name} {
+  upvar $sinks_name sinks
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set frontier [list [list [[$block findBTerm $clock] getNet] 0 0]]
+  set level 0
+  puts $channel "level nets cells wire_mean_um wire_max_um wire_sum_um arrival_min_ns arrival_max_ns"
+  while {[llength $frontier]} {
+    set next {}
+    set masters [dict create]
+    set lengths {}
+    set arrivals {}
+    foreach entry $frontier {
+      lassign $entry net depth gated
+      lappend lengths [clock_wire_length $net]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+          dict incr masters [string map {sky130_fd_sc_hd__ {}} $master]
+          set time [clock_arrival [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $clock $corner]
+          if {$time ne ""} { lappend arrivals $time }
+          continue
+        }
+        if {$master in $::env(CLOCK_TREE_CELLS)} {
+          # Skip the router's antenna loads, whose outputs are left open
+          set output [[$inst findITerm [expr {[string match *clkinv* $master] ? "Y" : "X"}]] getNet]
+          if {$output ne "NULL"} { lappend next [list $output [expr {$depth + 1}] $gated] }
+        } elseif {$master in $::env(CLOCK_GATE_CELLS)} {
+          lappend next [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}] 1]
+        } else {
+          lassign [$inst getLocation] x y
+          dict set sinks [string map {\\ {}} [$inst getName]] [list $depth $gated [expr {$x / $dbu}] [expr {$y / $dbu}] [$net getName]]
+        }
+      }
+    }
+    if {![dict size $masters]} { dict set masters port 1 }
+    if {![llength $arrivals]} { set arrivals 0.0 }
+    set cells [join [lmap {master count} $masters { string cat $master : $count }] ,]
+    puts $channel [format "%d %d %s %.0f %.0f %.0f %.3f %.3f" $level [llength $frontier] $cells [mean $lengths] \
+      [tcl::mathfunc::max {*}$lengths] [tcl::mathop::+ {*}$lengths] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    set frontier $next
+    incr level
+  }
+}
+
 proc clock_report {stage} {
   set channel [open $::env(REPORTS_DIR)/${stage}_clock.txt w]
   set corners [lmap scene [sta::scenes] { $scene name }]
@@ -112,6 +182,34 @@ proc clock_report {stage} {
         puts $channel $line
       }
     }
+  }
+
+  # Read the clk tree level by level at the slow corner
+  puts $channel "\nclk tree at the slow corner, level 0 being the port's net"
+  set sinks [dict create]
+  clock_tree_levels $channel clk slow sinks
+
+  # Split the register latency by clock gate and by depth
+  set groups [dict create]
+  dict for {name time} [dict get $latency clk slow] {
+    if {![dict exists $sinks $name]} continue
+    lassign [dict get $sinks $name] depth gated
+    dict lappend groups [expr {$gated ? "gated" : "free"}] $time
+    dict lappend groups "depth_$depth" $time
+  }
+  puts $channel "\nregisters count least_ns mean_ns most_ns"
+  foreach group [lsort [dict keys $groups]] {
+    set values [dict get $groups $group]
+    puts $channel [format "%s %d %.3f %.3f %.3f" $group [llength $values] [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values]]
+  }
+
+  # List the earliest and latest registers with their place in the tree
+  set ordered [lsort -real -stride 2 -index 1 [dict get $latency clk slow]]
+  puts $channel "\nregister latency_ns depth gated x_um y_um leaf_net"
+  foreach {name time} [concat [lrange $ordered 0 19] [lrange $ordered end-19 end]] {
+    if {![dict exists $sinks $name]} continue
+    lassign [dict get $sinks $name] depth gated x y net
+    puts $channel [format "%s %.3f %d %d %.0f %.0f %s" $name $time $depth $gated $x $y $net]
   }
 
   # Add the timer's own skew between related registers

@@ -21,7 +21,6 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(MACRO_L
 # Reserve the delay cells for hold repair, which frees them for its own step only.
 export DONT_USE_CELLS += $(KIT_BARRED_CELLS) $(KIT_HOLD_CELLS)
 export HOLD_CELLS = $(KIT_HOLD_CELLS)
-export CTS_BUF_LIST = $(filter %clkbuf_1 %clkbuf_2 %clkbuf_4 %clkbuf_8 %clkbuf_16,$(KIT_CLOCK_TREE_CELLS))
 export CLOCK_TREE_CELLS = $(KIT_CLOCK_TREE_CELLS)
 export SCAN_CELLS = $(KIT_SCAN_CELLS)
 
@@ -55,6 +54,8 @@ export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # Placement
 export PLACE_DENSITY = 0.60
+# Place without timing-driven buffering, which added about 2,800 buffers for 0.014 ns more setup slack after placement (run place-3).
+export GPL_TIMING_DRIVEN = 0
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_DIR)/flow/place_reports.tcl
 export SCAN_CHAINS_MAIN = 8
@@ -62,6 +63,8 @@ export SCAN_CHAINS_RING = 1
 export TNS_END_PERCENT = 100
 
 # Clock tree
+# Build the tree from clkbuf_4 and larger. Given clkbuf_1 and clkbuf_2, the tree builder padded short branches with chains of them, which cost a level and about 0.6 ns of latency at the slow corner (run cts-2).
+export CTS_BUF_LIST = $(filter %clkbuf_4 %clkbuf_8 %clkbuf_16,$(KIT_CLOCK_TREE_CELLS))
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_tree_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
