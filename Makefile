@@ -16,7 +16,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth unit-sizes pin-tables floorplan place cts route eco eco-case final gds signoff picture rc-correlation stage-margins stage-margins-case place-modes clock-report ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth unit-sizes pin-tables floorplan place cts route eco eco-case final gds signoff picture rc-correlation rc-diagnosis stage-margins stage-margins-case place-modes clock-report ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -171,6 +171,12 @@ rc-correlation: $(RESULTS)/6_final.def
 	$(PYTHON) flow/rc_correlation.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
 	  --def $(RESULTS)/6_final.def --paths $(RC_DIR)/paths.csv --values $(RC_VALUES) \
 	  --set-rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --table runs/rc.csv --run $(RUN) $(RC_WRITE)
+
+# Split the error of the estimates by length, layer, crowding and region, after make rc-correlation
+rc-diagnosis: $(RESULTS)/6_final.def
+	$(PYTHON) flow/rc_diagnosis.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
+	  --def $(RESULTS)/6_final.def --lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --values $(RC_VALUES) --extract-log $(RC_DIR)/extract.log --guides $(RESULTS)/route.guide
 
 # Record each stage's setup slack against sign-off's
 stage-margins:

@@ -15,3 +15,11 @@ route-3,met1,0.997,0.1724,0.1659,0.1676,0.8929,1.7588,60.4,100.0
 route-3,met2,0.578,0.1362,0.1501,0.1579,0.8929,3.3815,60.4,100.0
 route-3,met3,1.006,0.2150,0.1712,0.1736,0.1567,0.2610,60.4,100.0
 route-3,met4,0.486,0.1481,0.1728,0.1763,0.1567,0.2863,60.4,100.0
+route-5,met1,0.917,0.1724,0.1659,0.1629,0.8929,1.7763,58.6,100.0
+route-5,met2,0.578,0.1362,0.1501,0.1489,0.8929,3.5211,58.6,100.0
+route-5,met3,0.952,0.2150,0.1712,0.1840,0.1567,0.2134,58.6,100.0
+route-5,met4,0.517,0.1481,0.1728,0.1698,0.1567,0.2633,58.6,100.0
+route-6,met1,0.925,0.1724,0.1660,0.1646,0.8929,1.7611,61.0,100.0
+route-6,met2,0.570,0.1362,0.1526,0.1600,0.8929,3.4724,61.0,100.0
+route-6,met3,0.942,0.2150,0.1802,0.1774,0.1567,0.2342,61.0,100.0
+route-6,met4,0.532,0.1481,0.1711,0.1751,0.1567,0.2926,61.0,100.0
