@@ -222,9 +222,15 @@ Clock tree
 ~~~~~~~~~~
 
 ``make cts`` builds one tree for ``clk`` and one for ``ring_clk`` from the
-placement after its repair, with ``clkbuf`` cells alone and a skew bound of
-0.2 ns. The tree passes through the ``sdlclkp`` clock gates, and each gated
-branch gets a subtree of its own.
+placement after its repair, with ``clkbuf_4``, ``clkbuf_8`` and ``clkbuf_16``
+alone and a skew bound of 0.2 ns. The tree passes through the ``sdlclkp``
+clock gates, and each gated branch gets a subtree of its own. The smaller
+clock buffers are left out because the tree builder padded short branches
+with chains of them, which cost a level and about 0.6 ns of latency at the
+slow corner (run cts-2). From the south pin one ``clkbuf_16`` net runs to the
+middle of the die, where the tree first branches, and eight or nine levels
+follow, each of about 0.4 ns at ss_100C_1v60. ``make clock-report`` reads the
+routed tree level by level (``flow/clock_reading.tcl``).
 
 The tree builder would give the sixteen macro clock pins a tree of their own,
 clocked far from the registers at their ports. ``flow/clock_tree.tcl``
@@ -525,9 +531,14 @@ Each exception has its reason in the file, next to it.
 Placement
 ~~~~~~~~~
 
-Global placement is timing driven at a target density of 0.60, with the pins
-fixed. Ports get buffers, and the repair after placement works at the slow and
-fast corners together. Each placement step writes its database, and the final
+Global placement runs at a target density of 0.60, with the pins fixed, and
+without timing-driven buffering. That buffering added about 2,800 cells for
+0.014 ns of setup slack after placement (run place-3), so the repair after
+placement alone buffers, for the slew, capacitance and fanout limits it finds.
+The two feed-through stages stay in their fenced columns, because the scan
+swap keeps each twin in its flop's group. Ports get buffers, and the repair
+after placement works at the slow and fast corners together. Each placement
+step writes its database, and the final
 one also writes ``3_6_place.def`` for sign-off's early check and a set of
 timing reports (``3_6_place_*``): worst and total slack, the 100 worst
 endpoints, the 20 worst setup and hold paths, and the electrical misses.
@@ -535,14 +546,16 @@ endpoints, the 20 worst setup and hold paths, and the electrical misses.
 Checks
 ~~~~~~
 
-``make ci-flow`` places the design and then runs three checks. Each fails the
-target.
+``make ci-flow`` places the design and then runs these checks, each with its
+faulty input, and the project's own checks on the placed netlist (see the Erzurum-EVD project
+checks). Each fails the target.
 
 * ``make check-floorplan`` runs ``flow/check_floorplan.tcl`` on the placed
   database and the flow's settings. It checks the starting utilization
   against the synthesized area, the 2:1 outline, the macros' count,
-  orientation, grid, fixed status and channels, the halos, the pin edges and
-  layers, the met5 straps, every supply pin and both grids, the nine chains
+  orientation, grid, fixed status and channels, the halos, the 128 flops of
+  each feed-through stage inside its fence, the pin edges and layers, the met5
+  straps, every supply pin and both grids, the nine chains
   with their clocks and ends, and the ``scan_en`` tree.
   ``make check-floorplan-case`` applies ``tests/cases/floorplan_rotated_macro.tcl``
   and expects the check to fail.
