@@ -3,9 +3,9 @@ place-3: placement without timing-driven buffering
 
 The first layout of RTL commit 915df17 (built at commit bf41d82 with the flow
 of route-3) placed 76,833 cells, over the ceiling of 76,000 that the sign-off
-limits give as twice the planned 38,000. Global placement ran timing-driven, and its two rounds of buffering added
-72,374 um2 and 12,849 um2, 12.7% of the cell area in all (the placer's lines
-are in ``tools/logs/place-3.txt``).
+limits give as twice the planned 38,000. Global placement ran timing-driven,
+and its two rounds of buffering added 72,374 um2 and 12,849 um2, 12.7% of the
+cell area in all (the placer's lines are in ``tools/logs/place-3.txt``).
 
 Most of that area went into 14,032 repeaters, and the setup slack after
 placement barely depended on them. This run built the same netlist and flow
