@@ -16,7 +16,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth unit-sizes pin-tables floorplan place cts route eco eco-case final gds signoff picture rc-correlation rc-diagnosis stage-margins stage-margins-case place-modes clock-report ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth unit-sizes pin-tables congestion-map floorplan place cts route eco eco-case final gds signoff picture rc-correlation rc-diagnosis stage-margins stage-margins-case place-modes clock-report ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -158,6 +158,16 @@ picture: $(RESULTS)/6_final.gds
 # Pin tables of the integration notes, from the final DEF
 pin-tables: $(RESULTS)/6_final.def
 	tclsh flow/pin_table.tcl $< doc
+
+# Map the gcell edges that the first global route leaves over their adjusted capacity
+CONGESTION_DIR := $(BUILD)/congestion
+congestion-map: $(RESULTS)/4_cts.odb
+	rm -rf $(CONGESTION_DIR) && mkdir -p $(CONGESTION_DIR)
+	CONGESTION_RESULTS=$(RESULTS) CONGESTION_OUT=$(CONGESTION_DIR) KIT_DIR=$(KIT_DIR) PROJECT_DIR=$(CURDIR) \
+	  $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/congestion_route.tcl > $(CONGESTION_DIR)/route.log 2>&1
+	$(PYTHON) flow/congestion_map.py --def $(CONGESTION_DIR)/4_cts.def --report $(CONGESTION_DIR)/congestion.rpt \
+	  --segments $(CONGESTION_DIR)/segments.txt --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef --image runs/$(RUN)-congestion.png --width 1000
 
 # Correlate the pre-route estimates of global route with extraction of the routed block
 RC_DIR := $(BUILD)/rc

@@ -44,13 +44,8 @@ tree leaves 244 edges.
 
 The picture comes from a global route of the clock-tree database that also
 writes the placed design (``write_def``) and the routes
-(``write_global_route_segments``). You can make it again with:
-
-.. code-block:: text
-
-   python3 flow/congestion_map.py --def 4_cts.def --report congestion.rpt --segments segments.txt \
-     --lef $FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-     --lef build/flow/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef --image route-4-congestion-before.png
+(``write_global_route_segments``). ``make congestion-map RUN=NAME`` makes
+such a picture of the layout in ``build/`` as ``runs/NAME-congestion.png``.
 
 In the picture, grey shows cell density and blue the macros, and the green
 boxes outline the feed-through fences. Gcells over their adjusted capacity are

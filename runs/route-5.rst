@@ -58,3 +58,20 @@ The figures of the second and third flows come from ``signoff run --only
 clocks,slack,electrical`` on their GDS, built at 4 threads. The main build of
 commit 715aa4a at 8 threads gave the same stage figures, global route and
 ECO report to the last digit. The first flow was not timed by sign-off.
+
+The global route of the kept flow crowds elsewhere than that of route-4. Of
+its 661 gcells over the adjusted capacity, 499 lie in the middle column, most
+of them on met2 at its north end between the inner vector banks, where the
+repeaters of the repair stand (``make congestion-map RUN=route-5``, with the
+colours of route-4):
+
+.. code-block:: text
+
+   region                                  met1          met2          met3         total
+   middle column                      113 (128)     340 (374)      46 ( 53)     499 (555)
+   central band                        54 ( 61)      67 ( 73)      20 ( 21)     141 (155)
+   inner corner of a macro row          8 ( 15)       8 ( 14)       3 (  4)      19 ( 33)
+   beside a read port                   1 (  1)       0 (  0)       1 (  1)       2 (  2)
+   gcells (tracks over)
+
+.. image:: route-5-congestion.png
