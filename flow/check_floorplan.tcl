@@ -135,6 +135,14 @@ foreach stage {1 2} pattern {u_feed_through.middle* u_feed_through.feed_out*} {
     "feed-through stage $stage: $registers registers, [llength $outside] outside the fence [lrange $outside 0 2]"
 }
 
+# Check that no net off a port carries the port's name, which a netlist would join to the port
+set strays {}
+foreach bterm [$block getBTerms] {
+  set net [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} { lappend strays [$bterm getName] }
+}
+check {[llength $strays] == 0} "no net off a port under the port's name [lrange $strays 0 4]"
+
 # Check the pin edges and layers
 set die [$block getDieArea]
 set sides {cov_* west feed_in* west feed_out* east res_* north ring_* south clk south rst_n south scan_* south test_mode south}

@@ -74,6 +74,28 @@ proc chains_by_location {insts count} {
 }
 
 # Give a port a buffer of its own next to its pin
+# Remove the driver of a net that nothing reads any more, and so on back through buffers to the tie
+# Placement buffers the tied scan outputs before they are stitched, so a dead buffer would otherwise keep the port's name on its net.
+proc drop_dead_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set inst [[lindex [$net getITerms] 0] getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *conb* $master]} {
+      set other [expr {[[$inst findITerm LO] getNet] eq $net ? "HI" : "LO"}]
+      if {[[$inst findITerm $other] getNet] eq "NULL"} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+      return
+    }
+    if {![string match *__buf_* $master]} return
+    set input [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc port_buffer {block bterm name} {
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4] $name]
   set box [[lindex [$bterm getBPins] 0] getBBox]
@@ -121,13 +143,7 @@ foreach {clock first count} $chain_ports {
     set out_net [odb::dbNet_create $block scan_out_$first]
     [$buffer findITerm X] connect $out_net
     $scan_out connect $out_net
-    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-      set tie [[lindex [$old_net getITerms] 0] getInst]
-      if {[string match *conb* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old_net
-      }
-    }
+    drop_dead_driver $old_net
 
     puts $reports "chain $first $clock [llength $chain] [[lindex $chain 0] getName] [[lindex $chain end] getName]"
     foreach inst $chain { puts $reports "  [$inst getName]" }
