@@ -240,13 +240,14 @@ CI_FLOW_STEPS := check-floorplan check-floorplan-case early-place prove-place ch
   check-feedthrough check-feedthrough-case check-xstate check-xstate-case
 ci-flow: $(CI_FLOW_STEPS)
 
-# Rebuild to GDS and the hand-off views, run the project's checks on the final netlist and the views, every check of sign-off, and the two correlations
+# Rebuild to GDS and the hand-off views, run the project's checks on the final netlist and the views, every check of sign-off
+# (SIGNOFF_OPTIONS=--record renews runs/signoff.csv), and the two correlations
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_DATABASE=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
-	signoff run signoff/evd.toml -j $(SIGNOFF_CORES) || status=1; \
+	signoff run signoff/evd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
 	exit $$status
