@@ -20,8 +20,9 @@ input is a tie cell. ``flow/scan_stitch.tcl`` then joined the port to the
 chain's own buffer, but it removed the old driver only when that was a tie
 cell, so the dead ``buf_1`` stayed on a net that still had the port's name.
 The netlist that sign-off writes from the DEF joins a net to the port of the
-same name, which gave each port a second driver. The layouts up to route-3
-passed, because timing-driven placement had removed those port buffers again.
+same name, which gave each port a second driver. The final DEF of route-3,
+placed timing-driven, holds no such net. Why its placement left none was not
+traced further.
 
 Fix
 ---
