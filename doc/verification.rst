@@ -323,11 +323,12 @@ Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control
-logic, and a mutant is caught when some run fails or hangs. In the last draw
-the bench caught 29 of the 30 (96.7%) and 16 of the 20 (80%, with one more
-proved equivalent), against bars of 26 and 14. The draw before it had the
-same mutants and caught 15 of the 20, because mutant 101 survived until the
-workload run timed the reduction.
+logic, and a mutant is caught when some run fails or hangs. The draw depends
+on the RTL, so RTL commit 915df17 brought a new one. In it the bench caught 29
+of the 30 (96.7%) and 15 of the 20 (75%), against bars of 26 and 14, in run
+signoff-5 and in every CI run since. The draw of the RTL before it caught 29
+and 16 in signoff-4, after the workload run had learnt to time the reduction
+(mutant 101 of that draw).
 
 .. list-table:: Survivors
    :header-rows: 1
@@ -335,9 +336,9 @@ workload run timed the reduction.
    * - Mutant
      - Change
      - Outcome
-   * - 7
+   * - 8
      - ``qr_core``, bit 31 set in the second normalizer operand of the zero
-       rule
+       rule (mutant 7 of the draw before)
      - Survives, because no input reaches the zero rule
    * - 91
      - ``householder_engine``, ``capture_valid`` without reset
@@ -352,12 +353,15 @@ workload run timed the reduction.
      - ``phase_normalizer``, the ``tag[0]`` term of ``pipeline_busy`` stuck
        at 0
      - Survives, because the term is redundant
-   * - 101
+   * - 100
+     - ``config_sync``, ``acknowledge`` stuck at 0 in the capture term
+     - Survives, because the term is redundant
+   * - 101 of the draw before
      - ``householder_engine``, ``base`` set to 1 instead of the first column
        at the end of P
      - Caught by the workload run
 
-Mutant 101 starts every K phase at row 1 instead of the first column of the
+Mutant 101 of the draw before starts every K phase at row 1 instead of the first column of the
 reflector. The results stay exact, because K clears its accumulator at the
 first column, but reflector k takes k cycles longer and the reduction 91
 cycles longer in all. The workload run reports ``reduction took 6932 cycles,
@@ -396,7 +400,13 @@ of a vector pair sets ``vector_second``, and when the second product is in
 ``tag[0]`` the first is in ``tag[1]``. The term therefore never keeps the
 datapath clock on by itself.
 
-Mutant 7 changes the normalized pair only in a chase step whose r^2 is zero,
+In mutant 100 the capture term of the configuration copy reads
+``request_seen && armed``. ``armed`` falls in the cycle after a capture and
+rises again only once ``request_seen`` has fallen, so the term is 1 for exactly
+one cycle of each request, with or without ``!acknowledge``, and every copy is
+taken in the same cycle as in the RTL.
+
+Mutant 8 changes the normalized pair only in a chase step whose r^2 is zero,
 which needs both x and z to be zero. After the block shift every element is
 below 2^11, so the eigenvalues span less than 2^18 in the units of the QR
 core, and d[p] - mu stays below that. The first pair of a chase is then
