@@ -9,3 +9,12 @@ route-2,69f7bd2 (RTL),route,0.740 (global route),0.000,0.108,"445 tracks on 430 
 route-3,e5ef19c,route,0.950 (detailed route),0.000,0.100,"631 tracks on 561 edges over the adjusted capacity, none short",0,794590,75968
 signoff-3,e5ef19c,signoff,0.971,0.000,0.101,"631 tracks on 561 edges over the adjusted capacity, none short",0,794590,75968
 signoff-4,edf65a1 (layout of e5ef19c),signoff,0.971,0.000,0.101,"631 tracks on 561 edges over the adjusted capacity, none short",0,794590,75968
+route-4,bf41d82 (RTL 915df17),route,0.937 (global route),0.000,0.101,"515 tracks on 482 edges over the adjusted capacity, none short",0,n/a,76833
+place-3,bf41d82 with GPL_TIMING_DRIVEN = 0,route,0.659 (global route),0.000,0.053,"618 tracks on 573 edges over the adjusted capacity, none short",0,n/a,73652
+eco-1,bf41d82 (layout of route-4),eco,1.048 (ECO extraction),0.000,0.098,n/a,0,n/a,n/a
+views-1,bf41d82 (layout of route-4),views,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+cts-2,bf41d82 with clkbuf_4 and up,signoff (clocks and slack),1.039,0.000,0.070,n/a,0 (router),n/a,75763
+route-5,715aa4a,route,0.845 (signoff-5),0.000,0.105,"745 tracks on 687 edges over the adjusted capacity, none short",0,791499,73507
+rc-1,layouts rc-base and rc-1 of RTL 915df17,rc correlation,0.865 (global route of rc-1),0.000,0.096,"374 tracks on 363 edges over the adjusted capacity, none short",0,n/a,n/a
+route-6,cb3a48e with the share-fitted values,route,0.412 (ECO extraction),0.000,0.109,"464 tracks on 451 edges over the adjusted capacity, none short",0,n/a,n/a
+signoff-5,715aa4a (layout of route-5),signoff (FAIL: structure),0.845,0.000,0.105,"745 tracks on 687 edges over the adjusted capacity, none short",0,791499,73507
