@@ -65,21 +65,22 @@ which it derives from the placed macros:
      - x from 1,089.7 um to 1,973.4 um, under the middle column
 
 Within its span, the pin placer of the floorplan step chooses the place of
-each bit from the netlist, so the order of the bits can change from one
-layout to the next. The two tables below were generated from the final DEF
-of route-3 by ``tclsh flow/pin_table.tcl DEF doc``. Generate them again from
-each new layout of record before you fix the chip's side of the interface.
-Positions are in micrometres from the lower left corner of the die, and each
-pin is given by the centre of its shape.
+each bit from the netlist, so the positions belong to one layout. The
+committed abstract (``views/evd.lef``) holds those of the layout of record,
+route-5, and the two tables below were generated from its final DEF by ``make
+pin-tables`` (``flow/pin_table.tcl``). The views check holds the abstract's
+pins to that DEF. Take the positions from the abstract of the release that you
+integrate. Positions are in micrometres from the lower left corner of the die,
+and each pin is given by the centre of its shape.
 
-.. csv-table:: Ports, from the final DEF of route-3
+.. csv-table:: Ports, from the final DEF of route-5
    :file: pin_groups.csv
    :header-rows: 1
 
 The supply rows list the centre lines of the first and last met5 strap.
 Every signal pin is listed in ``doc/pins.csv``:
 
-.. csv-table:: Signal pins, from the final DEF of route-3
+.. csv-table:: Signal pins, from the final DEF of route-5
    :file: pins.csv
    :header-rows: 1
 
