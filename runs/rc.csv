@@ -23,3 +23,7 @@ route-6,met1,0.925,0.1724,0.1660,0.1646,0.8929,1.7611,61.0,100.0
 route-6,met2,0.570,0.1362,0.1526,0.1600,0.8929,3.4724,61.0,100.0
 route-6,met3,0.942,0.2150,0.1802,0.1774,0.1567,0.2342,61.0,100.0
 route-6,met4,0.532,0.1481,0.1711,0.1751,0.1567,0.2926,61.0,100.0
+route-7,met1,0.915,0.1724,0.1659,0.1558,0.8929,1.7651,58.7,100.0
+route-7,met2,0.579,0.1362,0.1501,0.1530,0.8929,3.4967,58.7,100.0
+route-7,met3,0.953,0.2150,0.1712,0.1830,0.1567,0.2279,58.7,100.0
+route-7,met4,0.520,0.1481,0.1728,0.1693,0.1567,0.2589,58.7,100.0
