@@ -18,3 +18,5 @@ route-5,715aa4a,route,0.845 (signoff-5),0.000,0.105,"745 tracks on 687 edges ove
 rc-1,layouts rc-base and rc-1 of RTL 915df17,rc correlation,0.865 (global route of rc-1),0.000,0.096,"374 tracks on 363 edges over the adjusted capacity, none short",0,n/a,n/a
 route-6,cb3a48e with the share-fitted values,route,0.412 (ECO extraction),0.000,0.109,"464 tracks on 451 edges over the adjusted capacity, none short",0,n/a,n/a
 signoff-5,715aa4a (layout of route-5),signoff (FAIL: structure),0.845,0.000,0.105,"745 tracks on 687 edges over the adjusted capacity, none short",0,791499,73507
+route-7,a1ab4bc (layout of the release commit eb18d58),route,0.568 (signoff-6),0.000,0.099,"630 tracks on 594 edges over the adjusted capacity, none short",0,787655,72183
+signoff-6,eb18d58 (clean make signoff),signoff,0.568,0.000,0.099,"630 tracks on 594 edges over the adjusted capacity, none short",0,787655,72183

@@ -15,3 +15,7 @@ signoff-4,placement,0.746,0.000,0.971,0.000,-0.225
 signoff-4,clock tree,0.605,0.000,0.971,0.000,-0.366
 signoff-4,global route,0.970,0.000,0.971,0.000,-0.001
 signoff-4,detailed route,0.950,0.000,0.971,0.000,-0.021
+signoff-6,placement,0.616,0.000,0.568,0.000,0.048
+signoff-6,clock tree,0.626,0.000,0.568,0.000,0.058
+signoff-6,global route,0.537,0.000,0.568,0.000,-0.031
+signoff-6,detailed route,0.530,0.000,0.568,0.000,-0.038
