@@ -110,9 +110,14 @@ platform's values.
    clock pin.
 4. ``flow/rc_correlation.py`` compares the wire capacitance of every net with
    more than 100 um of routed wire, compares the path delays, and fits each
-   metal's capacitance by least squares against the global-route lengths. It
-   adds a row a layer to ``runs/rc.csv`` and fails unless 90% of the nets lie
-   within 10% of extraction and all 100 paths within 5%.
+   metal's capacitance against the global-route lengths. It adds a row a
+   layer to ``runs/rc.csv`` and fails unless 90% of the nets lie within 10% of
+   extraction and all 100 paths within 5%.
+
+The fit weights each net by its relative error and lets nets that lie far
+off drop out, so that it serves the share of nets within 10% and not a sum of
+squares that the long nets rule. ``--fit squares`` gives a least-squares fit
+instead.
 
 Add ``RC_WRITE="--write-values flow/layer_rc.tcl"`` to write the fitted
 capacitance back. A fit must be judged on a layout that it was not fitted on,
@@ -123,32 +128,48 @@ so build the next layout with it before you quote its figures.
 
    * - Layer
      - Platform
-     - Fitted on route-2, used by route-3
-     - Fitted on route-3
+     - Fitted on route-2 by least squares, in use
+     - Fitted on route-3 for the share, not kept
    * - met1
      - 0.1724
      - 0.1659
-     - 0.1676
+     - 0.1660
    * - met2
      - 0.1362
      - 0.1501
-     - 0.1579
+     - 0.1526
    * - met3
      - 0.2150
      - 0.1712
-     - 0.1736
+     - 0.1802
    * - met4
      - 0.1481
      - 0.1728
-     - 0.1763
+     - 0.1711
 
 With the platform's values, 48.5% of the nets of route-2 came within 10% of
-extraction. With the values fitted on route-2, 60.4% of the 12,097 nets of
-route-3 did, and all 100 paths came within 5% (median error +0.7%). A fit to
-route-3 itself reached 60.8%, so no set of per-layer values reaches 90% on
-this block. The spread lies in the coupling of each net to its neighbours,
-which a value per layer cannot follow. The path delays agree within 5% with
-the platform's resistances, which were therefore kept.
+extraction. The values fitted on route-2 brought 60.4% of the 12,097 nets of
+route-3 within 10%, and 58.6% of the 11,319 nets of route-5. The values
+fitted on route-3 for the share brought 62.3% on rc-1, a layout built with
+them in every stage, and 61.0% on route-6, the flow of route-5 built with
+them. They were not kept, because route-6 lost 0.27 ns of setup from
+placement to the extraction of its ECO stage, over the placement margin of
+0.25 ns. All 100 paths came within 5% in every run, so the platform's
+resistances were kept.
+
+No set of per-layer values reaches 90% on this block, for two reasons. The
+global route's lengths are not those of detailed routing (on route-3 the
+estimate was 20% longer than the routed wire at the median). The capacitance
+per micrometre of routed wire also follows the track use around each wire,
+which one value per layer cannot follow. With the routed lengths themselves,
+per-layer values bring 72% of the nets of route-3 within 10%, and a second
+value per layer for the track use brings 87.8%. ``make rc-diagnosis``, run
+after ``make rc-correlation``, splits the error of a layout by length, layer,
+track use and region.
+
+The layout of record, route-7, is built with the values fitted on route-2.
+In signoff-6 it brought 58.7% of its nets within 10% and all 100 paths within
+5%.
 
 For a next block in sky130hd, start from this file. Correlate its first
 routed layout, and fit again when the nets' share differs much from these
@@ -170,24 +191,25 @@ margin.
    * - Stage
      - Losses of signoff-1, signoff-2, route-2 (ns)
      - Margin (ns)
-     - Loss of signoff-4 (ns)
+     - Loss of signoff-6 (ns)
    * - Placement
      - -0.474, +0.099, -0.293
      - 0.25
-     - -0.225
+     - +0.048
    * - Clock tree
      - -0.580, +0.116, -0.423
      - 0.30
-     - -0.366
+     - +0.058
    * - Global route
      - -0.135, -0.216, -0.136
      - 0.05
-     - -0.001
+     - -0.031
 
 Each margin is the worst loss of the three runs plus 0.15 ns, rounded up to
 a multiple of 0.05 ns. The route-2 losses count against the partial sign-off
-of that run (timing checks only). The final run, signoff-4 on the layout of
-route-3, lost less than its margin at every stage.
+of that run (timing checks only). The final run, signoff-6 on the layout of
+route-7, lost less than its margin at every stage, and its detailed route
+read 0.038 ns less than sign-off.
 
 ``make stage-margins RUN=NAME`` reads the stage summaries and the sign-off
 report after a whole sign-off run, adds a row a stage to

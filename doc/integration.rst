@@ -11,11 +11,12 @@ protocols are in the Erzurum-EVD interface, and the floorplan behind these
 figures is in the Erzurum-EVD specification, Implementation.
 
 Unless a figure names another run, it comes from the layout of record, which
-run route-3 built from commit e5ef19c and run signoff-4 signed off. The
-outline, the pin edges and spans, the feed-through columns and the power
-grid are fixed by the flow scripts, so a later layout keeps them. Every other
-figure belongs to that layout and is read again from each new layout of
-record.
+run route-7 built from commit a1ab4bc, as sign-off's clocks, slack and
+electrical checks timed it. The whole sign-off run signoff-6 passed on the
+same layout. The outline, the pin edges and spans, the
+feed-through columns and the power grid are fixed by the flow scripts, so a
+later layout keeps them. Every other figure belongs to that layout and is
+read again from each new layout of record.
 
 Placement
 ---------
@@ -67,20 +68,20 @@ which it derives from the placed macros:
 Within its span, the pin placer of the floorplan step chooses the place of
 each bit from the netlist, so the positions belong to one layout. The
 committed abstract (``views/evd.lef``) holds those of the layout of record,
-route-5, and the two tables below were generated from its final DEF by ``make
+route-7, and the two tables below were generated from its final DEF by ``make
 pin-tables`` (``flow/pin_table.tcl``). The views check holds the abstract's
 pins to that DEF. Take the positions from the abstract of the release that you
 integrate. Positions are in micrometres from the lower left corner of the die,
 and each pin is given by the centre of its shape.
 
-.. csv-table:: Ports, from the final DEF of route-5
+.. csv-table:: Ports, from the final DEF of route-7
    :file: pin_groups.csv
    :header-rows: 1
 
 The supply rows list the centre lines of the first and last met5 strap.
 Every signal pin is listed in ``doc/pins.csv``:
 
-.. csv-table:: Signal pins, from the final DEF of route-5
+.. csv-table:: Signal pins, from the final DEF of route-7
    :file: pins.csv
    :header-rows: 1
 
@@ -93,11 +94,11 @@ with a skew bound of 0.2 ns. The trees pass through the block's clock gates,
 and each SRAM clock pin has a ``clkbuf_16`` of its own beside a leaf buffer of
 the ``clk`` tree. The table gives the insertion delay from each clock pin to
 the register clock pins (11,465 on ``clk`` and 195 on ``ring_clk``), as
-signoff-4 timed it with extracted parasitics. The last column gives the
-register on a port path that lies furthest from the mean (738 such registers
-on ``clk`` and 66 on ``ring_clk``).
+sign-off's clocks check timed it on route-7 with extracted parasitics. The
+last column gives the register on a port path that lies furthest from the
+mean (738 such registers on ``clk`` and 66 on ``ring_clk``).
 
-.. list-table:: Clock insertion delay, signoff-4
+.. list-table:: Clock insertion delay, route-7 (sign-off's clocks, slack and electrical checks)
    :header-rows: 1
 
    * - Clock
@@ -108,49 +109,49 @@ on ``clk`` and 66 on ``ring_clk``).
      - Port registers from the mean (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 3.773
-     - 3.901
-     - 4.116
-     - 0.164
+     - 3.314
+     - 3.451
+     - 3.604
+     - 0.153
    * - ``clk``
      - tt_025C_1v80
-     - 2.094
-     - 2.164
-     - 2.297
-     - 0.111
+     - 1.833
+     - 1.911
+     - 2.014
+     - 0.102
    * - ``clk``
      - ff_n40C_1v95
-     - 1.393
-     - 1.441
-     - 1.528
-     - 0.071
+     - 1.222
+     - 1.278
+     - 1.345
+     - 0.067
    * - ``ring_clk``
      - ss_100C_1v60
-     - 2.155
-     - 2.182
-     - 2.242
-     - 0.060
+     - 2.679
+     - 2.699
+     - 2.806
+     - 0.107
    * - ``ring_clk``
      - tt_025C_1v80
-     - 1.158
-     - 1.180
-     - 1.216
-     - 0.036
+     - 1.447
+     - 1.470
+     - 1.524
+     - 0.054
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 0.763
-     - 0.777
-     - 0.799
-     - 0.022
+     - 0.961
+     - 0.978
+     - 1.008
+     - 0.030
 
 The functional and shift modes give the same figures. The whole spread of the
-``clk`` tree at the slow corner (0.343 ns) lies inside the block. Only the
+``clk`` tree at the slow corner (0.290 ns) lies inside the block. Only the
 port registers face the chip, and sign-off holds them within 3% of the period
 or 500 ps of the mean, whichever is larger.
 
 Balance the chip's trees to the mean. Treat the block's ``clk`` pin as a sink
 whose insertion delay is the mean of the table at the corner that you build
-the chip's tree at (3.901 ns at ss_100C_1v60), and ``ring_clk`` likewise.
+the chip's tree at (3.451 ns at ss_100C_1v60), and ``ring_clk`` likewise.
 The registers of the estimator, the FFT, the detector, the result consumer
 and the ring neighbours are then clocked together with the block's average
 register, which is the edge that the port budgets count from. The Liberty
@@ -295,7 +296,7 @@ shift, drive ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` and
 ``scan_en`` is 1. No chain crosses between clocks, so none needs a lockup
 latch.
 
-.. list-table:: Scan chains, route-3
+.. list-table:: Scan chains, route-7
    :header-rows: 1
 
    * - Chains
@@ -318,7 +319,8 @@ latch.
 A tester therefore needs 1,434 shift cycles to load every chain. The chains
 are cut again for each layout, and their order and length come from the
 stitch report ``scan_chains.txt`` of its placement. Shift was simulated on
-the final netlist of route-3 without delays. Capture was not simulated.
+the final netlist of route-7 without delays, in run signoff-6. Capture was
+not simulated.
 
 Power
 -----
@@ -338,11 +340,14 @@ obstructs li1 to met4 up to the die edge, so bring the chip's connection in
 on met5.
 
 Sign-off analyses the static drop with ideal sources at those 74 strap ends
-for each net and the power of the testbench's workload run at tt_025C_1v80
-(151.0 mW, with 13.1 mW in each macro against the 10 mW that the requirements
-assume).
+for each net and the power of the testbench's workload run at tt_025C_1v80.
+In signoff-6 the block drew 150.1 mW, of which the eight macros took
+104.6 mW (13.1 mW each on average, against the 10 mW that the requirements
+assume). The macros' power comes from their typical view, so the power and
+the drop are estimates. The activity comes from a simulation without cell
+delays, which leaves out glitch power.
 
-.. list-table:: Static drop, signoff-4
+.. list-table:: Static drop, signoff-6 (estimate)
    :header-rows: 1
 
    * - Net
@@ -350,13 +355,13 @@ assume).
      - Share of 1.8 V
      - Left for the chip of the 3% limit
    * - ``VDD``
-     - 6.85 mV, at queue bank 1
-     - 0.38%
-     - 47.15 mV (2.62%)
+     - 6.98 mV, at queue bank 2
+     - 0.39%
+     - 47.02 mV (2.61%)
    * - ``VSS``
-     - 6.84 mV, at vector bank 1
+     - 6.82 mV, at vector bank 1
      - 0.38%
-     - 47.16 mV (2.62%)
+     - 47.18 mV (2.62%)
 
 The drops of the levels add, so the chip's grid must deliver every strap end
 within the share left, measured from the chip's supply pads to the strap
@@ -415,7 +420,9 @@ the Erzurum-EVD specification, Hand-off views.
 The mode files read the port budgets through the sign-off command's
 ``sdc.tcl``, so reading them as they are needs that command's installation.
 The Liberty views hold no port budgets, uncertainty or derate, and you apply
-these at the top.
+these at the top. On route-7 the models read the input hold of some
+``feed_in`` bits up to 6.2 ps better than flat timing, so keep at least 10 ps
+of hold margin at the block's inputs when you time the top with them.
 
 Estimates
 ---------
@@ -423,15 +430,17 @@ Estimates
 The SRAM macros have a typical timing view only, so every corner times them
 at 25 C and 1.80 V. These figures rest on that view and are estimates:
 
-* Every path that starts or ends at a macro pin. In signoff-4 the worst such
-  setup path at ss_100C_1v60 is a read-data capture of vector bank 2 with
-  3.686 ns of slack.
-* The hold slack of 0.473 ns at ss_100C_1v60 in both modes (signoff-4),
-  whose worst path ends at the read address of queue bank 1.
+* Every path that starts or ends at a macro pin. In route-7 the worst such
+  setup path at ss_100C_1v60 is a read-data capture of vector bank 1
+  (``dout1[3]``) with 3.666 ns of slack, and the worst such hold path at
+  ss_100C_1v60 ends at the read enable (``csb1``) of queue bank 1 with
+  0.474 ns in both modes.
 * The arcs of the Liberty views that pass through a macro, and the
   insertion delay of the macro clock pins.
 
-The worst setup slack (0.971 ns at ss_100C_1v60) and the worst hold slack
-(0.101 ns at ff_n40C_1v95) of signoff-4, the clock insertion delays above and
-the port paths do not rest on that view. The static drop takes each macro's
-power from the same typical view, at the typical corner it describes.
+The worst setup slack of route-7 (0.568 ns at ss_100C_1v60), its worst hold
+slack (0.099 ns at ff_n40C_1v95) and its hold slack at ss_100C_1v60
+(0.398 ns, from ``ring_in_valid`` into the ring node) do not rest on that
+view, and neither do the clock insertion delays above and the port paths.
+The static drop takes each macro's power from the same typical view, at the
+typical corner it describes.

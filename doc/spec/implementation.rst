@@ -585,8 +585,8 @@ synthesized netlist, the final DEF (``6_final.def``, written before
 extraction) and the merged GDS. The IR drop is fed at the west and east ends
 of every met5 strap, 37 of ``VDD`` and 37 of ``VSS``, where the chip's grid
 joins the block. An item that still fails stands in ``signoff/pending`` with
-its figure. ``runs/signoff-3.rst`` has the report's main lines for the layout
-of record.
+its figure. The layout of record is route-7, and ``runs/route-7.rst`` gives
+its stage figures and those of sign-off's clocks, slack and electrical checks.
 
 Stage margins and RC values
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,8 +636,9 @@ flow/layer_rc.tcl"``, which works as follows:
    launching clock pin.
 4. ``flow/rc_correlation.py`` compares the wire capacitance of every net with
    over 100 um of routed wire, compares the path delays, and fits each metal's
-   capacitance to the extraction against the global-route lengths by least
-   squares. It fails unless 90% of the nets lie within 10% and all 100 paths
+   capacitance to the extraction against the global-route lengths, for the
+   largest share of nets within 10% (``--fit squares`` fits by least
+   squares). It fails unless 90% of the nets lie within 10% and all 100 paths
    within 5%.
 
 The capacitance in ``flow/layer_rc.tcl`` was fitted on run route-2, so run
