@@ -20,3 +20,4 @@ route-6,cb3a48e with the share-fitted values,route,0.412 (ECO extraction),0.000,
 signoff-5,715aa4a (layout of route-5),signoff (FAIL: structure),0.845,0.000,0.105,"745 tracks on 687 edges over the adjusted capacity, none short",0,791499,73507
 route-7,a1ab4bc (layout of the release commit eb18d58),route,0.568 (signoff-6),0.000,0.099,"630 tracks on 594 edges over the adjusted capacity, none short",0,787655,72183
 signoff-6,eb18d58 (clean make signoff),signoff,0.568,0.000,0.099,"630 tracks on 594 edges over the adjusted capacity, none short",0,787655,72183
+release-1,eb18d58 (clean clone, after signoff-6),signoff --release,0.568,0.000,0.099,"630 tracks on 594 edges over the adjusted capacity, none short",0,787655,72183
