@@ -554,8 +554,8 @@ checks). Each fails the target.
   database and the flow's settings. It checks the starting utilization
   against the synthesized area, the 2:1 outline, the macros' count,
   orientation, grid, fixed status and channels, the halos, the 128 flops of
-  each feed-through stage inside its fence, the pin edges and layers, the met5
-  straps, every supply pin and both grids, the nine chains
+  each feed-through stage inside its fence, no net off a port under the
+  port's name, the pin edges and layers, the met5 straps, every supply pin and both grids, the nine chains
   with their clocks and ends, and the ``scan_en`` tree.
   ``make check-floorplan-case`` applies ``tests/cases/floorplan_rotated_macro.tcl``
   and expects the check to fail.
