@@ -158,8 +158,9 @@ placement to the extraction of its ECO stage, over the placement margin of
 resistances were kept.
 
 No set of per-layer values reaches 90% on this block, for two reasons. The
-global route's lengths are not those of detailed routing (on route-3 the
-estimate was 20% longer than the routed wire at the median). The capacitance
+estimate's lengths are not those of detailed routing. On route-3 the
+estimate was 20% longer than the routed wire at the median, although the
+guides of the global route came to 0.977 of it. The capacitance
 per micrometre of routed wire also follows the track use around each wire,
 which one value per layer cannot follow. With the routed lengths themselves,
 per-layer values bring 72% of the nets of route-3 within 10%, and a second
