@@ -21,6 +21,6 @@ reset_cycles: 4
 ignored_cells: [sky130_fd_sc_hd__tapvpwrvgnd_1]
 hints: ['$hints']
 threads: ${EQUIV_THREADS:-8}
-budget_wall_s: 600
+budget_wall_s: ${EQUIV_BUDGET_S:-600}
 report_json: 'equiv.json'
 JOB
