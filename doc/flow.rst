@@ -92,10 +92,11 @@ Every stage before detailed route estimates its wires from
 ``flow/layer_rc.tcl``, which ``LAYER_PARASITICS_FILE`` gives to the flow. It
 sets the resistance and capacitance of each layer and the resistance of each
 via. Placed wires, which have no layer yet, are estimated with the values of
-met1 for signals and of met3 for clocks. The
-resistances and vias are the platform's. The capacitance of met1 to met4 is
+met1 for signals and of met3 for clocks. The capacitance of met1 to met4 is
 fitted to extraction of a routed layout, and the other layers keep the
-platform's values.
+platform's values. The resistances and vias are still the platform's,
+because the layout of record was built with them. A next block should use
+the resistances given under Resistance below.
 
 ``make rc-correlation RUN=NAME`` measures a routed layout as follows:
 
@@ -113,6 +114,9 @@ platform's values.
    metal's capacitance against the global-route lengths. It adds a row a
    layer to ``runs/rc.csv`` and fails unless 90% of the nets lie within 10% of
    extraction and all 100 paths within 5%.
+
+Capacitance
+~~~~~~~~~~~
 
 The fit weights each net by its relative error and lets nets that lie far
 off drop out, so that it serves the share of nets within 10% and not a sum of
@@ -154,8 +158,7 @@ fitted on route-3 for the share brought 62.3% on rc-1, a layout built with
 them in every stage, and 61.0% on route-6, the flow of route-5 built with
 them. They were not kept, because route-6 lost 0.27 ns of setup from
 placement to the extraction of its ECO stage, over the placement margin of
-0.25 ns. All 100 paths came within 5% in every run, so the platform's
-resistances were kept.
+0.25 ns. All 100 paths came within 5% in every run.
 
 No set of per-layer values reaches 90% on this block, for two reasons. The
 estimate's lengths are not those of detailed routing. On route-3 the
@@ -172,9 +175,101 @@ The layout of record, route-7, is built with the values fitted on route-2.
 In signoff-6 it brought 58.7% of its nets within 10% and all 100 paths within
 5%.
 
-For a next block in sky130hd, start from this file. Correlate its first
-routed layout, and fit again when the nets' share differs much from these
-figures, since the fit depends on how densely the block is routed.
+Resistance
+~~~~~~~~~~
+
+Sign-off extracts with the kit's maximum rules
+(``rules.openrcx.sky130A.max.calibre``). They charge each metal a fixed
+resistance per micrometre at its minimum width, over the drawn length of each
+wire. The platform's values are the tech LEF's sheet resistances at minimum
+width, and the rules charge 1.86 times as much on met1 and met2 and 1.48
+times as much on met3 and met4. The extraction charges nothing for a via
+cut, because the tech LEF gives the cut layers no resistance. It does charge
+the li1 under each mcon, 15.47 ohm, and about one wire end at every other
+via. Use these values in a next block:
+
+.. list-table:: Resistance for the estimates, from rc-2 on route-7
+   :header-rows: 1
+
+   * - Layer or via
+     - Platform, in ``flow/layer_rc.tcl``
+     - Recommended
+     - Recommended, for ``set_layer_rc`` (kohm/um or kohm)
+   * - met1, met2
+     - 0.8929 ohm/um
+     - 1.6647 ohm/um
+     - 1.66468e-03
+   * - met3, met4
+     - 0.1567 ohm/um
+     - 0.2322 ohm/um
+     - 2.32242e-04
+   * - mcon
+     - 9.249 ohm
+     - 15.6 ohm
+     - 1.56e-02
+   * - via
+     - 4.500 ohm
+     - 0.63 ohm
+     - 6.3e-04
+   * - via2
+     - 3.369 ohm
+     - 0.40 ohm
+     - 4.0e-04
+   * - via3
+     - 0.377 ohm
+     - 0.20 ohm
+     - 2.0e-04
+
+The metal values are the rules' own. A fit of route-7's extracted
+resistance against each net's routed length and via count gives 1.6677,
+1.6728, 0.2317 and 0.2308 ohm/um, within 0.6% of them, and the via values
+are fitted with the metal values held at the rules. On the 11,350 nets of
+route-7 over 100 um, the recommended values bring the estimated resistance
+within 10% of extraction for 39.1% of the nets, with a median error of
++1.1%. The platform's values bring 10.3%, with a median error of -25.8%. The
+100 worst setup paths stayed within 5% with both (median error +0.33% and
++0.40%).
+
+Do not use the resistances that ``make rc-correlation`` prints (1.7651,
+3.4967, 0.2279 and 0.2589 ohm/um on route-7). They are fitted to each net's
+summed resistors by routed length alone, and the mcons, 31.5% of the
+extracted resistance of the nets over 100 um, go into met1 and met2 because
+a net's stubs on those layers grow with its pins as its mcons do. The
+estimate adds its own mcons, so these values count them twice and bring only
+14.9% of the nets within 10%.
+
+The spread that remains comes from the choice of layer, not from the values.
+The estimate's resistive length is 1.008 of the routed length at the median,
+but for a tenth of the nets each way its share of length on met1 and met2
+differs from the routed share by more than 40 points, and those layers cost
+7.2 times as much per micrometre. With the estimate's own length laid on the
+routed layers, 98.5% of route-7's nets would lie within 10%. No per-layer
+values can follow this, and values fitted to the estimate for the share
+reached 37.3%.
+
+The recommended values follow the extraction, not the silicon. No figure of
+this block, sign-off's included, holds the resistance of the via cuts. The
+stage margins below were set with the platform's resistances, and higher
+resistance in the estimates makes every stage before routing see more wire
+delay, so set a next block's margins from its own runs.
+
+``make rc-resistance``, run after ``make rc-correlation``, writes eleven
+probes of the estimate with 1 kohm per micrometre or per via on one layer
+(``resistance_LAYER.spef``). It then runs the diagnosis of ``make
+rc-diagnosis`` with a resistance part, which prints the fits and the
+comparison above. It fails when the extraction's fitted wire resistance lies
+more than 2% from the rules named in the extraction log, or when the
+estimate lies more than 1% (median) from the values in use times the probes.
+
+Next blocks
+~~~~~~~~~~~
+
+For a next block in sky130hd, start from ``flow/layer_rc.tcl`` with its
+resistances replaced by the recommended ones. Correlate its first routed
+layout, and fit the capacitance again when the nets' share differs much from
+these figures, since that fit depends on how densely the block is routed.
+Note that ``RC_WRITE`` takes the resistances from the platform's file, so
+put the recommended ones back after it writes the values.
 
 Stage margins
 -------------

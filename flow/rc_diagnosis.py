@@ -10,13 +10,22 @@ import numpy
 from rc_correlation import plain, read_route_lengths, read_set_rc, read_spef, share_fit, UNITS
 
 LAYERS = ["met1", "met2", "met3", "met4"]
+CUTS = ["mcon", "via", "via2", "via3"]
+
+# Layers of the resistance probes, and the cut layer of each of the kit's via names
+PROBES = ["li1", "met1", "met2", "met3", "met4", "met5", "mcon", "via", "via2", "via3", "via4"]
+VIA_CUTS = {"L1M1": "mcon", "M1M2": "via", "M2M3": "via2", "M3M4": "via3", "M4M5": "via4"}
+
+# Metal numbers of the OpenRCX rules, from li1 up
+RULE_LAYERS = ["li1", "met1", "met2", "met3", "met4", "met5"]
 
 
-# Read each net's wires, pins and use from the routed DEF, with the macros and the grid
+# Read each net's wires, vias, pins and use from the routed DEF, with the macros and the grid
 def read_def(path):
     point = re.compile(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)")
     terminal = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
     nets = {}
+    cuts = {}
     components = []
     pitches = {}
     gcell = None
@@ -36,11 +45,15 @@ def read_def(path):
                 pitches[layer] = min(step, pitches.get(layer, step))
             elif words[0] == "GCELLGRID" and gcell is None:
                 gcell = float(words[words.index("STEP") + 1]) / units
+            elif words[0] == "VIAS":
+                section = "vias"
+            elif section == "vias" and words[0] == "-" and "LAYERS" in words:
+                cuts[words[1]] = words[words.index("LAYERS") + 2]
             elif words[0] == "COMPONENTS":
                 section = "components"
             elif words[0] == "NETS":
                 section = "nets"
-            elif words[0] == "END" and words[1:2] in (["COMPONENTS"], ["NETS"]):
+            elif words[0] == "END" and words[1:2] in (["VIAS"], ["COMPONENTS"], ["NETS"]):
                 section = None
             elif section == "components" and words[0] == "-" and ("FIXED" in words or "PLACED" in words):
                 at = words.index("(")
@@ -49,7 +62,7 @@ def read_def(path):
             elif section == "nets":
                 if words[0] == "-":
                     net = plain(words[1])
-                    nets[net] = {"pins": 0, "clock": False, "wires": []}
+                    nets[net] = {"pins": 0, "clock": False, "wires": [], "vias": collections.Counter()}
                 if net is None:
                     continue
                 if "USE" in words and words[words.index("USE") + 1] == "CLOCK":
@@ -60,6 +73,10 @@ def read_def(path):
                     continue
                 if "RECT" in words or "VIRTUAL" in words:
                     continue
+                for word in words:
+                    cut = cuts.get(word) or VIA_CUTS.get(word.split("_")[0])
+                    if cut:
+                        nets[net]["vias"][cut] += 1
                 keyword = next(word for word in ("ROUTED", "NEW", "FIXED") if word in words)
                 layer = words[words.index(keyword) + 1]
                 x = y = None
@@ -262,6 +279,141 @@ def bin_of(value, edges, unit=""):
     return "%g%s and over" % (low, unit)
 
 
+# Read the resistance of each via in a values file, in ohms
+def read_via_rc(path):
+    with open(path) as script:
+        return {cut: float(value) * 1e3 for cut, value in re.findall(r"set_layer_rc -via (\S+) -resistance (\S+)", script.read())}
+
+
+# Read the resistance per micrometre at the narrowest width of each metal in OpenRCX rules, in ohms
+def read_rule_resistance(path):
+    values = {}
+    metal = None
+    with open(path) as rules:
+        for line in rules:
+            words = line.split()
+            if words[:1] == ["Metal"] and words[2:4] == ["RESOVER", "0"]:
+                metal = int(words[1])
+            elif metal is not None and words[:1] == ["DIST"]:
+                continue
+            elif metal is not None:
+                values[RULE_LAYERS[metal - 1]] = float(words[3]) * 1e3
+                metal = None
+    return values
+
+
+# Print the share of nets within 10% of extraction, the median error and the spread
+def print_resistance(name, estimate, extracted):
+    error = estimate / extracted - 1.0
+    print("rc_diagnosis:   %-40s %5.1f%% %+7.1f%% %+7.1f%% %+7.1f%%"
+          % (name, 100.0 * numpy.mean(numpy.abs(error) <= 0.10), 100.0 * numpy.median(error),
+             100.0 * numpy.percentile(error, 10), 100.0 * numpy.percentile(error, 90)))
+
+
+# Split the extracted resistance into wires and vias, and compare each net's estimated resistance with extraction
+def compare_resistance(folder, nets, long_nets, extracted, estimated, values_path, rules_path, route_rows):
+    failures = []
+    print("rc_diagnosis: resistance, from the probes in", folder)
+    missing = [probe for probe in PROBES if not os.path.exists(os.path.join(folder, "resistance_%s.spef" % probe))]
+    if missing:
+        return ["no resistance probe for %s in %s" % (", ".join(missing), folder)]
+    if not rules_path:
+        return ["the extraction rules are unknown, so the kit's resistances are too"]
+    rules = read_rule_resistance(rules_path)
+    layer_values = {layer: value[1] for layer, value in read_set_rc(values_path).items()}
+    via_values = read_via_rc(values_path)
+    used = numpy.array([layer_values[probe] if probe in layer_values else via_values[probe] for probe in PROBES])
+    kit = numpy.array([rules[layer] for layer in LAYERS])
+    print("rc_diagnosis:   kit's rules li1 %.2f, met1 to met4 %s ohm/um" % (rules["li1"], " ".join("%.4f" % value for value in kit)))
+    print("rc_diagnosis:   in use met1 to met4 %s ohm/um, vias %s ohm"
+          % (" ".join("%.4f" % layer_values[layer] for layer in LAYERS), " ".join("%.3f" % via_values[cut] for cut in CUTS)))
+
+    # Fit extraction against routed length and via count, over every routed net
+    routed = [net for net in nets if net in extracted and any(wire[0] in LAYERS for wire in nets[net]["wires"])]
+    lengths = numpy.zeros((len(routed), len(LAYERS)))
+    wires = numpy.zeros((len(routed), len(LAYERS)))
+    for index, net in enumerate(routed):
+        for layer, x0, y0, x1, y1 in nets[net]["wires"]:
+            if layer in LAYERS:
+                lengths[index, LAYERS.index(layer)] += abs(x1 - x0) + abs(y1 - y0)
+                wires[index, LAYERS.index(layer)] += 1
+    vias = numpy.array([[nets[net]["vias"][cut] for cut in CUTS] for net in routed])
+    totals = numpy.array([extracted[net] for net in routed])
+    long_rows = lengths.sum(axis=1) > 100.0
+    by_length, *_ = numpy.linalg.lstsq(lengths[long_rows], totals[long_rows], rcond=None)
+    print("rc_diagnosis:   extraction by routed length alone, nets over 100 um: %s ohm/um"
+          % " ".join("%.4f" % value for value in by_length))
+    both, *_ = numpy.linalg.lstsq(numpy.hstack([lengths, vias]), totals, rcond=None)
+    error = numpy.hstack([lengths, vias]) @ both / totals - 1.0
+    print("rc_diagnosis:   extraction by length and via count, %d nets: %s ohm/um, vias %s ohm, median error %.2f%%"
+          % (len(routed), " ".join("%.4f" % value for value in both[:4]), " ".join("%.3f" % value for value in both[4:]),
+             100.0 * numpy.median(numpy.abs(error))))
+    apart, *_ = numpy.linalg.lstsq(numpy.hstack([lengths, wires, vias]), totals, rcond=None)
+    error = numpy.hstack([lengths, wires, vias]) @ apart / totals - 1.0
+    print("rc_diagnosis:   with a value for each wire's ends: %s ohm/um, %s ohm a wire, vias %s ohm, median error %.3f%%"
+          % (" ".join("%.4f" % value for value in apart[:4]), " ".join("%.3f" % value for value in apart[4:8]),
+             " ".join("%.3f" % value for value in apart[8:]), 100.0 * numpy.median(numpy.abs(error))))
+    offset = numpy.abs(both[:4] / kit - 1.0)
+    if offset.max() > 0.02:
+        failures.append("the extracted wire resistance lies %.1f%% from the rules on %s" % (100.0 * offset.max(), LAYERS[numpy.argmax(offset)]))
+
+    # Fit each via's resistance with the kit's wire values, and again on each half of the nets
+    remainder = totals - lengths @ kit
+    per_via, *_ = numpy.linalg.lstsq(vias, remainder, rcond=None)
+    halves = [numpy.linalg.lstsq(vias[start::2], remainder[start::2], rcond=None)[0] for start in (0, 1)]
+    print("rc_diagnosis:   vias with the kit's wire values %s ohm, halves %s and %s"
+          % tuple(" ".join("%.3f" % value for value in values) for values in [per_via] + halves))
+    share = [lengths[long_rows] @ kit, vias[long_rows][:, 0] * per_via[0], vias[long_rows][:, 1:] @ per_via[1:]]
+    print("rc_diagnosis:   nets over 100 um, of their summed resistors: %.1f%% wire, %.1f%% mcon, %.1f%% other vias"
+          % tuple(100.0 * part.sum() / totals[long_rows].sum() for part in share))
+
+    # Rebuild the estimate from the probes and the values in use
+    probes = {probe: read_spef(os.path.join(folder, "resistance_%s.spef" % probe))[1] for probe in PROBES}
+    basis = numpy.array([[probes[probe].get(net, 0.0) / 1e3 for probe in PROBES] for net in long_nets])
+    estimate = numpy.array([estimated[net] for net in long_nets])
+    rebuilt = basis @ used
+    offset = numpy.median(numpy.abs(rebuilt / estimate - 1.0))
+    print("rc_diagnosis:   the estimate lies %.2f%% (median) from the values in use times the probes" % (100.0 * offset))
+    if offset > 0.01:
+        failures.append("the estimate's resistance holds more than the values of %s" % values_path)
+
+    # Compare each long net's resistance with extraction, for several value sets
+    target = numpy.array([extracted[net] for net in long_nets])
+    wire_rows = basis[:, [PROBES.index(layer) for layer in LAYERS]]
+    via_rows = basis[:, [PROBES.index(cut) for cut in CUTS]]
+    vias_in_use = numpy.array([via_values[cut] for cut in CUTS])
+    other = rebuilt - wire_rows @ numpy.array([layer_values[layer] for layer in LAYERS]) - via_rows @ vias_in_use
+    share_values = share_fit(numpy.hstack([wire_rows, via_rows]), target - other)
+    print("rc_diagnosis:   estimated resistance of %d nets over 100 um against extraction" % len(long_nets))
+    print("rc_diagnosis:   %-40s %6s %8s %8s %8s" % ("values", "within", "median", "10%", "90%"))
+    print_resistance("estimate as written", estimate, target)
+    print_resistance("kit's wires, vias in use", other + wire_rows @ kit + via_rows @ vias_in_use, target)
+    print_resistance("kit's wires, fitted vias", other + wire_rows @ kit + via_rows @ per_via, target)
+    print_resistance("length-alone fit, vias in use", other + wire_rows @ by_length + via_rows @ vias_in_use, target)
+    print_resistance("fitted to this estimate for the share", other + wire_rows @ share_values[:4] + via_rows @ share_values[4:], target)
+    print("rc_diagnosis:   fitted to this estimate for the share: %s ohm/um, vias %s ohm"
+          % (" ".join("%.4f" % value for value in share_values[:4]), " ".join("%.3f" % value for value in share_values[4:])))
+
+    # Find where the estimate parts from extraction, by length and by layer
+    routed_index = {net: index for index, net in enumerate(routed)}
+    routed_rows = numpy.array([lengths[routed_index[net]] for net in long_nets])
+    ratios = wire_rows.sum(axis=1) / routed_rows.sum(axis=1)
+    print("rc_diagnosis:   estimated resistive length over routed length, median %.3f, 10%% %.3f, 90%% %.3f"
+          % (numpy.median(ratios), numpy.percentile(ratios, 10), numpy.percentile(ratios, 90)))
+    print("rc_diagnosis:   global-route length of the capacitance probes over resistive length, median %.3f"
+          % numpy.median(route_rows.sum(axis=1) / wire_rows.sum(axis=1)))
+    thin = wire_rows[:, :2].sum(axis=1) / wire_rows.sum(axis=1) - routed_rows[:, :2].sum(axis=1) / routed_rows.sum(axis=1)
+    print("rc_diagnosis:   share on met1 and met2, estimated less routed, 10%% %+.1f, median %+.1f, 90%% %+.1f points"
+          % tuple(100.0 * numpy.percentile(thin, [10, 50, 90])))
+    for index, layer in enumerate(LAYERS):
+        print("rc_diagnosis:     %-5s estimate %8.1f mm, routed %8.1f mm, %-5s estimate %7d, routed %7d"
+              % (layer, wire_rows[:, index].sum() / 1e3, routed_rows[:, index].sum() / 1e3, CUTS[index],
+                 via_rows[:, index].sum(), sum(nets[net]["vias"][CUTS[index]] for net in long_nets)))
+    print_resistance("kit's values, estimate on routed layers", other + via_rows @ per_via + (ratios[:, None] * routed_rows) @ kit, target)
+    print_resistance("kit's values, routed lengths", other + via_rows @ per_via + routed_rows @ kit, target)
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--estimate", required=True, help="estimate.spef and length_LAYER.spef are in this folder")
@@ -273,16 +425,17 @@ def main():
     parser.add_argument("--extract-log", help="log of the extraction, for its rules file")
     parser.add_argument("--guides", help="route guides of the global route, in database units of 1 nm")
     parser.add_argument("--tile", type=float, help="tile edge in um for the track use, by default the gcell")
+    parser.add_argument("--resistance", help="compare resistance too, with resistance_LAYER.spef of rc_estimate.tcl in this folder")
     args = parser.parse_args()
 
     # Read both sets of parasitics, the routed wires and the estimate's lengths
     print("rc_diagnosis: reading", args.def_file)
     nets, components, pitches, gcell = read_def(args.def_file)
     print("rc_diagnosis: reading", args.estimate)
-    estimated_cap, _ = read_spef(os.path.join(args.estimate, "estimate.spef"))
+    estimated_cap, estimated_res = read_spef(os.path.join(args.estimate, "estimate.spef"))
     route_lengths = read_route_lengths(args.estimate, LAYERS)
     print("rc_diagnosis: reading", args.extracted)
-    extracted_cap, _ = read_spef(args.extracted)
+    extracted_cap, extracted_res = read_spef(args.extracted)
     routed = {net: collections.Counter() for net in nets}
     for net, data in nets.items():
         for layer, x0, y0, x1, y1 in data["wires"]:
@@ -316,6 +469,7 @@ def main():
         failures.append("the estimate holds more than the per-layer values of %s" % args.values)
 
     # Check the corner and the metal fill of the extraction
+    rules = []
     if args.extract_log:
         with open(args.extract_log) as log:
             rules = re.findall(r"Reading extraction model file (\S+)", log.read())
@@ -390,6 +544,10 @@ def main():
                ["under 0.25", "0.25 to 0.35", "0.35 to 0.45", "0.45 to 0.55", "0.55 and over"])
     print("rc_diagnosis: central band y %.1f to %.1f um, middle column x %.1f to %.1f um, tiles of %.1f um"
           % (regions.band + regions.column + (tile,)))
+
+    if args.resistance:
+        failures += compare_resistance(args.resistance, nets, long_nets, extracted_res, estimated_res, args.values,
+                                       rules[0] if rules else None, route_rows)
 
     if failures:
         raise SystemExit("rc_diagnosis: FAIL, " + "; ".join(failures))

@@ -22,3 +22,23 @@ foreach layer $layers {
   estimate_parasitics -global_routing -spef_file $::env(RC_OUT)/length_$layer.spef
   puts "rc_estimate: wrote $::env(RC_OUT)/length_$layer.spef"
 }
+
+# Measure each net's resistive length on each layer and its vias on each cut layer, when asked
+# With 1 kohm per micrometre or per via on one layer and none on the others, a net's summed resistance in kilohms is its
+# length or via count there. Set the placed-wire values again after each change, because set_wire_rc keeps those it read.
+if {[info exists ::env(RC_RESISTANCE)]} {
+  set wires {li1 met1 met2 met3 met4 met5}
+  set cuts {mcon via via2 via3 via4}
+  foreach probe [concat $wires $cuts] {
+    foreach layer $wires {
+      set_layer_rc -layer $layer -resistance [expr {$layer eq $probe ? 1.0 : 0.0}]
+    }
+    foreach cut $cuts {
+      set_layer_rc -via $cut -resistance [expr {$cut eq $probe ? 1.0 : 0.0}]
+    }
+    set_wire_rc -signal -layer met1
+    set_wire_rc -clock -layer met3
+    estimate_parasitics -global_routing -spef_file $::env(RC_OUT)/resistance_$probe.spef
+    puts "rc_estimate: wrote $::env(RC_OUT)/resistance_$probe.spef"
+  }
+}
