@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include tools/eco.mk
+include tools/flow_in.mk
 
 LANES ?= 1
 PYTHON ?= /usr/bin/python3
@@ -16,7 +17,7 @@ KEYS := $(BUILD)/keys
 SOURCES ?= rtl/files.f
 RTL_FILES = $(shell sed -e 's://.*::' -e 's:#.*::' $(SOURCES))
 
-.PHONY: all kit synth unit-sizes pin-tables congestion-map floorplan place cts route eco eco-case final gds signoff picture rc-correlation rc-diagnosis stage-margins stage-margins-case place-modes clock-report ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
+.PHONY: all kit synth unit-sizes pin-tables congestion-map floorplan place cts route eco eco-case final gds signoff picture rc-correlation rc-diagnosis rc-resistance stage-margins stage-margins-case place-modes clock-report ci-flow check-floorplan check-floorplan-case early-place prove-place FORCE
 all: place
 
 # Content keys
@@ -173,24 +174,34 @@ congestion-map: $(RESULTS)/4_cts.odb
 RC_DIR := $(BUILD)/rc
 RUN ?= local
 RC_VALUES ?= flow/layer_rc.tcl
-rc-correlation: $(RESULTS)/6_final.def
+RC_LAYOUT ?= $(RESULTS)
+RC_ESTIMATE_LAYOUT ?= $(RC_LAYOUT)
+rc-correlation: $(RC_LAYOUT)/6_final.def
 	mkdir -p $(RC_DIR)
-	RC_RESULTS=$(RESULTS) RC_OUT=$(RC_DIR) RC_VALUES=$(RC_VALUES) KIT_DIR=$(KIT_DIR) $(PNR_TOOL) -no_splash -exit flow/rc_estimate.tcl > $(RC_DIR)/estimate.log 2>&1
-	RC_RESULTS=$(RESULTS) RC_OUT=$(RC_DIR) KIT_DIR=$(KIT_DIR) openroad -no_splash -exit flow/rc_extract.tcl > $(RC_DIR)/extract.log 2>&1
-	RC_RESULTS=$(RESULTS) RC_OUT=$(RC_DIR) KIT_DIR=$(KIT_DIR) sta -no_splash -exit flow/rc_paths.tcl > $(RC_DIR)/paths.log 2>&1
+	RC_RESULTS=$(RC_ESTIMATE_LAYOUT) RC_OUT=$(RC_DIR) RC_VALUES=$(RC_VALUES) KIT_DIR=$(KIT_DIR) $(PNR_TOOL) -no_splash -exit flow/rc_estimate.tcl > $(RC_DIR)/estimate.log 2>&1
+	RC_RESULTS=$(RC_LAYOUT) RC_OUT=$(RC_DIR) KIT_DIR=$(KIT_DIR) openroad -no_splash -exit flow/rc_extract.tcl > $(RC_DIR)/extract.log 2>&1
+	RC_RESULTS=$(RC_LAYOUT) RC_OUT=$(RC_DIR) KIT_DIR=$(KIT_DIR) sta -no_splash -exit flow/rc_paths.tcl > $(RC_DIR)/paths.log 2>&1
 	$(PYTHON) flow/rc_correlation.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
-	  --def $(RESULTS)/6_final.def --paths $(RC_DIR)/paths.csv --values $(RC_VALUES) \
+	  --def $(RC_LAYOUT)/6_final.def --paths $(RC_DIR)/paths.csv --values $(RC_VALUES) \
 	  --set-rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --table runs/rc.csv --run $(RUN) $(RC_WRITE)
 
 # Split the error of the estimates by length, layer, crowding and region, after make rc-correlation
-rc-diagnosis: $(RESULTS)/6_final.def
+rc-diagnosis: $(RC_LAYOUT)/6_final.def
 	$(PYTHON) flow/rc_diagnosis.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
-	  --def $(RESULTS)/6_final.def --lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	  --values $(RC_VALUES) --extract-log $(RC_DIR)/extract.log --guides $(RESULTS)/route.guide
+	  --def $(RC_LAYOUT)/6_final.def --lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --values $(RC_VALUES) --extract-log $(RC_DIR)/extract.log --guides $(RC_LAYOUT)/route.guide
+
+# Compare each net's resistance with extraction as well, after make rc-correlation
+rc-resistance: $(RC_LAYOUT)/6_final.def
+	RC_RESULTS=$(RC_ESTIMATE_LAYOUT) RC_OUT=$(RC_DIR) RC_VALUES=$(RC_VALUES) RC_RESISTANCE=1 KIT_DIR=$(KIT_DIR) $(PNR_TOOL) -no_splash -exit flow/rc_estimate.tcl > $(RC_DIR)/resistance.log 2>&1
+	$(PYTHON) flow/rc_diagnosis.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
+	  --def $(RC_LAYOUT)/6_final.def --lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+	  --values $(RC_VALUES) --extract-log $(RC_DIR)/extract.log --guides $(RC_LAYOUT)/route.guide --resistance $(RC_DIR)
 
 # Record each stage's setup slack against sign-off's
+STAGE_SIGNOFF ?= build/signoff/evd/report.json
 stage-margins:
-	$(PYTHON) flow/stage_margins.py --reports $(REPORTS) --signoff build/signoff/evd/report.json \
+	$(PYTHON) flow/stage_margins.py --reports $(REPORTS) --signoff $(STAGE_SIGNOFF) \
 	  --table runs/stage_margins.csv --run $(RUN) --margins flow/stage_margins.csv
 
 # Show that the margin check fails on margins that no run meets
@@ -241,7 +252,8 @@ CI_FLOW_STEPS := check-floorplan check-floorplan-case early-place prove-place ch
 ci-flow: $(CI_FLOW_STEPS)
 
 # Rebuild to GDS and the hand-off views, run the project's checks on the final netlist and the views, every check of sign-off
-# (SIGNOFF_OPTIONS=--record renews runs/signoff.csv), and the two correlations
+# (SIGNOFF_OPTIONS=--record renews runs/signoff.csv), and the two correlations, then the same for the functional ECO of
+# release 1.1 with its frozen-testbench run and its equivalence proof
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_DATABASE=$(RESULTS)/6_final.odb || status=1; \
@@ -250,6 +262,10 @@ signoff: gds
 	signoff run signoff/evd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
+	$(MAKE) --no-print-directory eco-gds || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-bench || status=1; \
+	$(MAKE) --no-print-directory eco-prove || status=1; \
+	$(MAKE) --no-print-directory eco-signoff || status=1; \
 	exit $$status
 
 # Simulation and tests
@@ -268,8 +284,9 @@ CHECK_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_h
 .PHONY: checks check-cases check-xstate check-xstate-case check-scan check-scan-case check-feedthrough check-feedthrough-case
 
 # No control output unknown after reset, in four-state simulation of the RTL
+XSTATE_RTL ?= rtl
 check-xstate:
-	$(call xstate_sim,rtl,$(CHECKS)/xstate)
+	$(call xstate_sim,$(XSTATE_RTL),$(CHECKS)/xstate)
 
 # Show that it fails on RTL with one counter's reset removed
 check-xstate-case:
@@ -314,16 +331,17 @@ check-cases: check-xstate-case check-scan-case check-feedthrough-case
 include tools/views.mk
 VIEWS := build/views
 VIEWS_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-VIEWS_DATABASE := $(VIEWS)/input/6_final.odb
+VIEWS_DATABASE = $(VIEWS)/input/6_final.odb
+VIEWS_RESULTS ?= $(RESULTS)
 .PHONY: views
 
 # The final database is written with the final DEF
 $(RESULTS)/6_final.odb: $(RESULTS)/6_final.def ;
 
 # Copy the layout, extract the corners with OpenRCX side by side, then write each corner's views in a session of its own
-views: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds
+views: $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.gds
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/input $(VIEWS)/out $(VIEWS)/logs
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.gds $(VIEWS)/input/
+	cp $(VIEWS_RESULTS)/6_final.odb $(VIEWS_RESULTS)/6_final.def $(VIEWS_RESULTS)/6_final.gds $(VIEWS)/input/
 	cp $(VIEWS)/input/6_final.gds $(VIEWS)/out/evd.gds
 	cp constraints/func.sdc constraints/shift.sdc constraints/common.sdc $(VIEWS)/out/
 	printf '%s\n' $(VIEWS_CORNERS) | xargs -P $(VIEWS_THREADS) -I {} sh -c \
@@ -445,7 +463,7 @@ cases:
 # Run the steps CI_JOBS at a time, the sign-off run and the layout first. Each step's output but the layout's is printed
 # whole when the step ends, and a step whose prerequisite failed is listed as failed.
 CI_JOBS ?= 3
-CI_STEPS := ci-bench $(CI_FLOW_STEPS) unit
+CI_STEPS := ci-bench eco-bench $(CI_FLOW_STEPS) unit
 CI_LOGS := build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -464,3 +482,141 @@ $(CI_STEPS:%=ci-step-%): ci-step-%: %
 	@touch $(CI_LOGS)/$*.pass
 
 .PHONY: bench ci-bench unit cases ci $(CI_STEPS:%=ci-step-%)
+
+# Functional ECO of release 1.1
+# The patches in eco/ are applied to a copy of the sources in build/eco/src, which is synthesized with the settings of
+# make synth. The changed cones are copied into the routed database of the frozen layout, which the frozen sources still
+# rebuild in build/flow, and the ECO layout is routed, repaired, filled and streamed in build/eco.
+ECO_BUILD := build/eco
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl tb model tests design.json
+ECO_KEYS := $(ECO_BUILD)/keys
+ECO_RESULTS := $(ECO_BUILD)/layout/results/sky130hd/evd/base
+ECO_REPORTS := $(ECO_BUILD)/layout/reports/sky130hd/evd/base
+ECO_WORK := $(ECO_BUILD)/patch
+ECO_LAYOUT_THREADS := 8
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) SOURCES=$(ECO_SOURCE)/rtl/files.f
+ifneq ($(BUILD),$(ECO_BUILD))
+.PHONY: eco-source eco-synth eco-patch eco-repair eco-final eco-gds eco-layout eco-picture eco-checks eco-prove \
+  eco-views eco-views-check eco-views-commit eco-bench eco-frozen-bench eco-signoff
+
+$(ECO_KEYS)/source.key: FORCE
+	$(call content_key,$(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) flow/eco_design.py)
+
+# Copy the sources and apply the patches
+eco-source: $(ECO_BUILD)/design.json
+$(ECO_BUILD)/design.json: $(ECO_KEYS)/source.key
+	rm -rf $(ECO_SOURCE) && mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do echo "eco-source: $$patch"; patch -d $(ECO_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) flow/eco_design.py --source $(ECO_SOURCE) --out $@
+
+# Synthesize the patched copy
+eco-synth: $(ECO_BUILD)/design.json
+	$(ECO_MAKE) synth
+
+# Copy the changed cones into the frozen routed database, place the new cells and route the touched nets
+$(ECO_KEYS)/patch.key: eco-synth FORCE
+	$(call content_key,$(KEYS)/eco.key $(ECO_KEYS)/synth.key flow/eco_cones.py flow/eco_patch.tcl tools/eco.mk)
+eco-patch: $(ECO_RESULTS)/5_3_patched.odb
+$(ECO_RESULTS)/5_3_patched.odb: $(ECO_KEYS)/patch.key $(RESULTS)/5_route.odb
+	rm -rf $(ECO_WORK) && mkdir -p $(ECO_WORK) $(ECO_RESULTS) $(ECO_REPORTS)
+	$(call eco_def,$(RESULTS)/5_route.odb,$(ECO_WORK)/frozen.def)
+	$(PYTHON) flow/eco_cones.py --netlist $(ECO_BUILD)/synth/evd.v --def $(ECO_WORK)/frozen.def \
+	  --liberty $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	  --liberty $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib --scan-cells $(KIT_DIR)/scan.txt \
+	  --chains $(REPORTS)/scan_chains.txt --chains-out $(ECO_REPORTS)/scan_chains.txt \
+	  --tcl $(ECO_WORK)/patch.tcl --summary $(ECO_WORK)/cones.txt > $(ECO_WORK)/cones.log 2>&1 || { tail -20 $(ECO_WORK)/cones.log; exit 1; }
+	grep -v -E 'eco_cones: +(new|changed|sweep: removed|scan:)' $(ECO_WORK)/cones.log
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	ECO_INPUT=$(abspath $(RESULTS)/5_route.odb) ECO_SDC=$(abspath $(RESULTS)/5_route.sdc) ECO_PATCH=$(abspath $(ECO_WORK)/patch.tcl) \
+	  ECO_REPORTS=$(abspath $(ECO_WORK)) ECO_OUTPUT=$(abspath $@) $(call layout_script,flow/eco_patch.tcl,patch,$(ECO_WORK))
+	grep -h -E '^eco_patch: [^ ]+ (cells|nets|patch|deleted)|^eco_patch: open' $(ECO_WORK)/patch.log
+
+# Repair the patched block with the frozen ECO stage, in three rounds
+# Each round repairs on a new extraction of the one before. On the copied cones the first round left 17 slew
+# violations and the second 2, all within 5 ps of the limit. A round with nothing to repair passes the database on
+# unchanged.
+eco-repair: $(ECO_RESULTS)/5_route.odb
+$(ECO_RESULTS)/5_4_repaired.odb: $(ECO_RESULTS)/5_3_patched.odb
+	$(call eco_stage,$<,$(ECO_RESULTS)/5_route.sdc,$@,$(ECO_BUILD)/eco)
+$(ECO_RESULTS)/5_5_repaired.odb: $(ECO_RESULTS)/5_4_repaired.odb
+	$(call eco_stage,$<,$(ECO_RESULTS)/5_route.sdc,$@,$(ECO_BUILD)/eco_round2)
+$(ECO_RESULTS)/5_route.odb: $(ECO_RESULTS)/5_5_repaired.odb
+	$(call eco_stage,$<,$(ECO_RESULTS)/5_route.sdc,$@,$(ECO_BUILD)/eco_round3)
+
+# Fill, write the final database and stream the GDS, as make final and make gds do
+eco-final: $(ECO_RESULTS)/6_final.def
+$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
+	$(call layout_in,$(ECO_BUILD),clean_finish)
+	$(call layout_in,$(ECO_BUILD),do-finish FILL_CONFIG=$(abspath $(KIT_DIR))/fill.json)
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def ;
+eco-gds: $(ECO_RESULTS)/6_final.gds
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(call layout_in,$(ECO_BUILD),do-gds KLAYOUT_TECH_FILE=$(abspath $(KIT_DIR))/sky130hd.lyt)
+	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
+eco-layout: eco-gds
+
+$(ECO_RESULTS)/5_3_patched.odb $(ECO_RESULTS)/5_4_repaired.odb $(ECO_RESULTS)/5_5_repaired.odb $(ECO_RESULTS)/5_route.odb: \
+  ECO_THREADS = $(ECO_LAYOUT_THREADS)
+
+# Picture of the ECO layout
+eco-picture: $(ECO_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
+	  -rd image=doc/layout_1_1.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
+
+# Project checks on the ECO netlist and the patched RTL
+eco-checks: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory checks check-cases CHECKS=$(ECO_BUILD)/checks CHECK_STAGE=final \
+	  CHECK_DATABASE=$(ECO_RESULTS)/6_final.odb CHECK_CHAINS=$(ECO_REPORTS)/scan_chains.txt XSTATE_RTL=$(ECO_SOURCE)/rtl
+
+# Prove the ECO's final netlist equal to the patched RTL
+eco-prove: export EQUIV_THREADS = $(THREADS)
+eco-prove: export EQUIV_BUDGET_S = 3000
+eco-prove: SYNTH_BUILD = $(ECO_BUILD)/synth
+eco-prove: $(ECO_RESULTS)/6_final.def
+	$(call layout_netlist,$(ECO_RESULTS)/6_final.odb,$(ECO_BUILD)/equiv_netlist.v)
+	$(call prove,$(ECO_BUILD)/equiv,$(ECO_SOURCE)/rtl/files.f,$(ECO_BUILD)/equiv_netlist.v)
+
+# Hand-off views of release 1.1
+eco-views eco-views-check: $(ECO_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(@:eco-%=%) VIEWS_RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_BUILD)/views
+
+# Refresh the committed timing models of release 1.1, whose abstract must equal release 1.0's
+eco-views-commit:
+	cmp views/evd.lef $(ECO_BUILD)/views/out/evd.lef
+	mkdir -p views/1.1
+	cp $(foreach corner,$(VIEWS_CORNERS),$(ECO_BUILD)/views/out/evd_$(corner).lib) views/1.1/
+	git status --short views/1.1
+
+# Testbench of the patched copy
+eco-bench: $(ECO_BUILD)/design.json
+	signoff run signoff/evd-eco.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/eco-bench
+
+# Run the frozen testbench, unchanged, on the patched RTL, one run a time
+ECO_FROZEN_BENCH := $(ECO_BUILD)/frozen_bench
+ECO_FROZEN_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+eco-frozen-bench: $(ECO_BUILD)/design.json
+	rm -rf $(ECO_FROZEN_BENCH) && mkdir -p $(ECO_FROZEN_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal --top-module evd_tb -I$(ECO_SOURCE)/rtl \
+	  $$(cat $(ECO_SOURCE)/rtl/files.f) tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/evd_tb.sv $(SIM_CELLS) \
+	  --Mdir $(ECO_FROZEN_BENCH)/obj > $(ECO_FROZEN_BENCH)/build.log 2>&1 || { tail -20 $(ECO_FROZEN_BENCH)/build.log; exit 1; }
+	status=0; for run in $(ECO_FROZEN_RUNS); do \
+	  timeout 120 $(ECO_FROZEN_BENCH)/obj/Vevd_tb +test=$$run +period_ns=12.5 > $(ECO_FROZEN_BENCH)/$$run.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(ECO_FROZEN_BENCH)/$$run.log && ! grep -q 'BENCH FAIL' $(ECO_FROZEN_BENCH)/$$run.log; then \
+	    echo "eco-frozen-bench: PASS $$run"; \
+	  else echo "eco-frozen-bench: FAIL $$run"; grep -m 3 -E 'BENCH FAIL|Error|error' $(ECO_FROZEN_BENCH)/$$run.log; status=1; fi; \
+	done; exit $$status
+
+# Sign the ECO off
+eco-signoff: $(ECO_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-views-check || status=1; \
+	signoff run signoff/evd-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(ECO_RESULTS) RC_ESTIMATE_LAYOUT=$(RESULTS) RC_DIR=$(ECO_BUILD)/rc RUN=$(RUN)-eco RC_WRITE= || status=1; \
+	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-eco/report.json RUN=$(RUN)-eco || status=1; \
+	exit $$status
+endif

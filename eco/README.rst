@@ -3,8 +3,27 @@ Functional ECO patches
 
 This folder holds the change to the sources that a functional ECO makes, as
 patches for ``patch -p1`` from the root of the project. Each patch contains
-the RTL change and the testbench change that tests it. The patches are
-applied in name order to a copy of the sources, never to ``rtl/`` or ``tb/``
-themselves, so that the frozen design still rebuilds from its own sources.
-No patch is here while no functional change has been asked for. Implementation,
-section "ECO", describes how a functional ECO is taken.
+the RTL change, the model change and the testbench change that tests it,
+with any case files that the patched generator writes. Make applies the
+patches in name order to a copy of the sources in ``build/eco/src``, never to
+``rtl/`` or ``tb/`` themselves, so that the frozen design still rebuilds from
+its own sources. The Erzurum-EVD specification, Implementation, section
+"Functional ECO", describes how the change is taken on the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Release
+     - Change
+   * - ``rotation_limit.patch``
+     - 1.1
+     - Ring register ROTATION_LIMIT at 0x04, reset 512, copied to the main
+       domain with the configuration and applied at the next matrix start;
+       the QR core ends a matrix when its rotations reach it. The testbench
+       gains the runs ``limit``, ``limit_reset`` and ``capped_stream``, and
+       the model and case generator take the limit.
+
+To change a patch, apply it to a clean checkout of the frozen sources, edit
+there, and write the patch again with ``git diff`` (after ``git add -N`` for
+new files).
