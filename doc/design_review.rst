@@ -194,3 +194,54 @@ A reading of the frozen RTL and its equivalence job gave one more case.
        the reference's unknowns.
      - Equivalence of the placed netlist in CI, without the setting; unit
        testbenches and the top-level testbench unchanged in result.
+
+Release 1.1 review
+------------------
+
+A clean rebuild of release 1.0 from its checkout, taken as a new user would
+take it, reproduced its figures and gave two more cases. The functional ECO
+of release 1.1 gave a third.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RR-1
+     - The README named release 1.0 by a tag, ``v1.0``, which a fresh clone
+       of the repository does not hold, so a user following it finds no
+       release.
+     - Minor
+     - Releases are named by their commit alone. A tag is claimed only where
+       a fresh clone shows it.
+     - README, Status
+   * - RR-2
+     - The per-layer table handed the next blocks the platform's resistances
+       (0.893 ohm/um on met1 and met2), while the fit of ``make
+       rc-correlation`` printed 1.77 and 3.50 ohm/um, so a next block could
+       not tell which to use. The fit by length alone takes in the mcons,
+       which make up 31.5% of the summed resistance of nets over 100 um.
+     - Minor
+     - The resistance is split into wires and vias and correlated net by net
+       with extraction (run rc-2). The flow document now recommends the
+       kit's maximum-rule wire values with via values fitted to extraction,
+       and gives the reasons. ``flow/layer_rc.tcl`` keeps the values of the
+       frozen layout.
+     - ``make rc-resistance`` on route-7, which fails on a tampered SPEF;
+       run rc-2
+   * - RR-3
+     - ROTATION_LIMIT takes address 0x04, which the release 1.0 testbench
+       reads in its ``ring`` run as an unused address that must return 0. The
+       frozen testbench can therefore not pass that run unchanged on the
+       patched RTL.
+     - Minor
+     - None in the design, because the address is the specification's. The
+       patched testbench probes 0x05 as its unused address instead.
+       ``make eco-frozen-bench`` runs the frozen testbench unchanged on the
+       patched RTL, and its ``ring`` run stays a listed miss.
+     - ``make eco-frozen-bench`` (8 of 9 runs pass, ``ring`` fails as
+       described); the patched testbench's 12 runs

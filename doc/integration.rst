@@ -268,6 +268,37 @@ exactly one ``ring_clk`` cycle after it arrived, so add one cycle for the
 block to the ring's round trip. How the node treats frames and bursts is in
 the Erzurum-EVD interface, Register ring.
 
+Rotation limit
+--------------
+
+From release 1.1 the register ROTATION_LIMIT (address 0x04) bounds the QR
+phase of every matrix (see the Erzurum-EVD interface, Rotation limit). At its
+reset value of 512 the block behaves as release 1.0, where a matrix that
+reaches the cap takes up to about 13,500 cycles with one lane. Write 321 to
+bound every matrix to 12,000 cycles with one lane.
+
+The bound is worked out as follows. The Householder reduction, the phase
+normalization, the sort and the model order take 6,839, 647 and 278 cycles
+with one lane, and the hand-overs between phases take 5 more, which the
+testbench measured in its workload run. At a limit L of 96 or more, the
+worst QR phase ends the last chase one rotation short of the limit and then
+chases the whole matrix once more, after 96 chases, which takes
+8 (L + 14) + 16 x 96 + 14 cycles. At 321 the worst matrix therefore takes
+11,999 cycles, and at 322 it would take 12,007. In the testbench's run
+``capped_stream``, matrices that all reach the limit of 321 follow each other
+every 10,801 cycles.
+
+The limit costs little accuracy on the chip's own inputs.
+``model/limit_study.py`` (in the ECO's patched copy) runs the model over 500
+radar covariance matrices of one to four sources: none needed more than 197
+rotations, so none is flagged at 321 or at 512. Of 400 matrices with
+eigenvalues of +1 and -1, which converge slowest, 8 (2.0%) are flagged at 321
+and none at 512. Their largest eigenvalue error, relative to the largest
+eigenvalue, is at most 3.0e-3 against a double-precision solver, the same to
+three digits as without a limit, and the limit moves their eigenvalues by at
+most 12 LSBs. A flagged matrix still carries the cap flag in its result
+header, and CAP_HITS counts it.
+
 Feed-through
 ------------
 

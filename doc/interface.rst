@@ -327,6 +327,12 @@ sent. A burst of one word addressed to this node still leaves with operation
      - RW
      - 20
      - Eigenvalue floor for the model order, in eigenvalue LSBs
+   * - 0x04
+     - ROTATION_LIMIT
+     - RW
+     - 512
+     - Rotations after which the QR core stops a matrix and flags it
+       (release 1.1 on; see Rotation limit)
    * - 0x10
      - RESULTS
      - RO
@@ -366,12 +372,51 @@ sent. A burst of one word addressed to this node still leaves with operation
      - 0
      - Rotations of the last matrix completed
 
-Registers 0x01 to 0x03 live in the ring domain and are copied to the main
+Registers 0x01 to 0x04 live in the ring domain and are copied to the main
 domain by a handshake after every write. A read returns the ring domain's
 value at once. The main domain applies a new copy at the next matrix start
 (see Requests that meet). Status registers are copies of main domain
 counters, refreshed every 20 ``ring_clk`` cycles, so a read can lag the event
 by up to 25 ``ring_clk`` cycles.
+
+Rotation limit
+--------------
+
+ROTATION_LIMIT bounds the QR phase of every matrix, and with it the time a
+matrix takes. It holds all 16 bits that are written and reads back as
+written. Before each chase the QR core compares the rotations it has issued
+for the matrix with the limit, and with the fixed chase cap of 96. When
+either is reached while a block is still unreduced, the core ends the phase,
+the result header sets bit 32 and CAP_HITS grows by one. A chase that has
+started always completes, so a capped matrix has from L to L + 14 rotations
+at a limit L of 1 or more. A matrix that converges before the check is not
+flagged, whatever the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Effect
+   * - 0
+     - No rotation is made. Every matrix that is not already diagonal after
+       the phase normalization is flagged, and its eigenvalues are the
+       diagonal of the tridiagonal matrix.
+   * - 1 to 1439
+     - The phase ends at the first check that finds at least that many
+       rotations
+   * - 512
+     - Reset value, the behaviour of release 1.0
+   * - 1440 to 65535
+     - Never reached, because 96 chases make at most 1,440 rotations. Only
+       the chase cap ends the phase.
+
+The limit is copied to the main domain with registers 0x01 to 0x03, by the
+same handshake, and the engine takes it from the copy when it starts a
+matrix. A write while a matrix is being processed leaves that matrix at its
+old limit (see Requests that meet). Both resets act on the limit as on the
+other configuration registers. ``ring_rst_n`` returns it to 512, which the
+main domain applies from the next matrix start, and ``rst_n`` alone leaves
+the ring domain's value, which the main domain copies again after the reset.
 
 Resets
 ------
@@ -429,7 +474,7 @@ either outcome.
        one register
      - Only the first frame is carried out. The second passes unchanged with
        its own operation, so it returns to the ring master not done.
-   * - Writes to CONTROL, SNAPSHOTS or EIG_FLOOR closer together than one
+   * - Writes to CONTROL, SNAPSHOTS, EIG_FLOOR or ROTATION_LIMIT closer together than one
        transfer to the main domain
      - The writes are merged. The main domain receives the registers as they
        stand when the next transfer starts, and may never see a value that was
@@ -437,7 +482,7 @@ either outcome.
    * - A configuration write while the engine works
      - The main copy changes about four ``ring_clk`` cycles after word 1, or
        one handshake later if a transfer is already under way. The engine
-       takes SNAPSHOTS and EIG_FLOOR from the copy when it starts a matrix and
+       takes SNAPSHOTS, EIG_FLOOR and ROTATION_LIMIT from the copy when it starts a matrix and
        holds them for that matrix. A matrix that has started keeps the old
        values, and every matrix started after the copy arrives uses the new
        ones, including matrices that were already queued. Which matrix is the

@@ -263,6 +263,52 @@ with its coverage and mutant checks, and every unit test under ``tb/unit/``
 (``make unit``). The unit tests run three at a time by default
 (``UNIT_JOBS``), and each one writes its log to ``build/unit/logs/``.
 
+Release 1.1 runs
+~~~~~~~~~~~~~~~~
+
+The functional ECO of release 1.1 changes the testbench as part of its patch
+in ``eco/``, so the testbench above stays the one of release 1.0. The patched
+testbench, in ``build/eco/src`` after ``make eco-source``, keeps the nine runs
+and adds three. Each run reads its case files from the folder that
+``+cases=DIR`` names, ``tests/cases`` by default, and the ECO's design file
+points it at the patched copy. ``model/gen_cases.py`` of the copy writes four
+more files, ``limit_*.hex``, which give the model's result stream and
+summary for six matrices at the limits 0, 1, 321, 512, 0xF941 and 65535.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``limit``
+     - ROTATION_LIMIT reads 512 after reset and returns what is written.
+       Every limit in the case files is checked against the model's result
+       stream, CAP_HITS and ROTATIONS. A write while a matrix is in its QR
+       phase leaves that matrix at the old limit, and the next matrix uses the
+       new one.
+   * - ``limit_reset``
+     - A ``ring_rst_n`` alone returns the limit to 512, and the next matrix
+       start uses 512. A ``rst_n`` alone keeps the ring domain's value, which
+       is copied again. The register is read and written in the first cycle
+       after each reset ends.
+   * - ``capped_stream``
+     - Matrices that all reach the limit of 321 follow each other. The run
+       prints ``FIGURE capped_cycles_per_matrix``, the cycles from header to
+       header, and fails above 12,000. It also works out the worst matrix at
+       321 and at 322 from the model's QR cycles and the hand-over cycles it
+       measures.
+
+The ``ring`` run of the patched testbench probes 0x05 as its unused address,
+because 0x04 is now ROTATION_LIMIT (Erzurum-EVD design review, RR-3). ``make
+eco-frozen-bench`` runs the release 1.0 testbench unchanged on the patched RTL.
+Eight runs pass and ``ring`` fails on that address, which stays a listed miss.
+On the release 1.0 RTL the three new runs fail at their first read of
+ROTATION_LIMIT. The limits 65535 and 0xF941 give the same result as 512 on
+every matrix found, because none needs more than 512 rotations, so they only
+catch a comparison that is too narrow. No matrix ends on the 96-chase cap.
+The read in the first cycle after ``rst_n`` lands in the ring domain, so it is
+close to that cycle but not exactly in it.
+
 Phase timing
 ~~~~~~~~~~~~
 

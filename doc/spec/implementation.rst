@@ -369,43 +369,94 @@ Functional ECO
 ^^^^^^^^^^^^^^
 
 A functional ECO changes what the block does after the RTL freeze. The frozen
-RTL and scripts stay as they are, so that make still rebuilds the frozen
-database, and the change is taken on that database. No functional ECO has
-been taken on this block yet. The ECO stage and the sign-off configuration
-below exist, and the patch, the synthesis of the copy and the copy of the
-cones get their make targets with the first change.
+RTL, testbench and scripts stay as they are, so that make still rebuilds the
+frozen layout in ``build/flow``, and the change is taken on its routed
+database in ``build/eco``. Release 1.1 took the first one, which adds the
+register ROTATION_LIMIT (``eco/rotation_limit.patch``). The steps are make
+targets, and each one reruns when the content of its inputs changes.
 
-1. Write the RTL change and the testbench change that tests it as a patch in
-   ``eco/``. Make applies it to a copy of the sources in ``build/eco/``, and
-   the testbench and the project's checks run on the copy.
-2. Synthesize the patched copy with the settings of ``make synth``. The
-   result, ``build/eco/synth/evd.v``, is the synthesized netlist of the ECO,
-   and sign-off proves the final layout equal to it.
-3. Copy the changed logic into the routed database. No tool computes a
-   functional patch. Synthesis keeps every register under its RTL name, so
-   you find the registers whose next state changed by name in both netlists
-   and copy each one's fan-in cone from the new netlist. Gate and net names
-   differ between the netlists, so a cone is joined to the unchanged logic at
-   registers and ports. Delete the gates that no longer drive anything.
-4. Place the new cells. The block has no spare cells, and the core is under
-   half full, so new cells take free sites near their loads, which makes the
-   ECO a change of all layers. A metal-only ECO needs spare cells placed
-   after global placement, with their inputs tied and ``dont_touch`` set,
-   which changes the frozen layout and therefore waits for a new version of
-   the block.
-5. Run the ECO stage on the edited database. It legalizes the new cells
-   alone, routes their nets and repairs what the change breaks. Then build
-   the final database and the GDS into ``build/eco``.
-6. Sign off with ``signoff/evd-eco.toml``. It includes the same limits file
-   as ``signoff/evd.toml`` and repeats its modes, ports, macro, scan,
-   crossing and power tables. Its design file and ``[files]`` name the
-   patched copy, the ECO's netlist and its layout in ``build/eco``. Its
-   ``[frozen]`` table compares the ECO's final DEF with the frozen one and
-   keeps the ports, pin shapes and order, outline, the place of every cell
-   that stays, the clock tree and the met5 straps. Filler cells are excepted,
-   because the ECO stage places them again. List every cell that the change
-   removes and every register that it adds under ``except`` too, with the
-   reason.
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+   * - ``make eco-source``
+     - Copies ``rtl``, ``tb``, ``model``, ``tests`` and ``design.json`` to
+       ``build/eco/src``, applies every patch in ``eco/`` in name order and
+       writes ``build/eco/design.json``, whose paths point at the copy
+       (``flow/eco_design.py``)
+   * - ``make eco-synth``
+     - Synthesizes the copy with the settings of ``make synth`` into
+       ``build/eco/synth``
+   * - ``make eco-patch``
+     - Copies the changed cones into the frozen ``5_route.odb``, places the
+       new cells and routes the touched nets (``flow/eco_cones.py``,
+       ``flow/eco_patch.tcl``)
+   * - ``make eco-repair``
+     - Runs the ECO stage on the result in up to three rounds, as ``make eco``
+       does once for the frozen layout
+   * - ``make eco-final``, ``make eco-gds``
+     - Fill, final database and GDS, as ``make final`` and ``make gds``
+
+``flow/eco_cones.py`` reads the new netlist, the DEF of the frozen routed
+database and the cells' Liberty functions. It gives every net of both
+designs a signature, the values it takes over 32,768 random vectors of the
+register outputs, clock-gate outputs, macro outputs and input ports, which
+are matched by name. Half of the vectors draw each bit at even odds and the
+rest at odds from 1 in 4 to 1 in 256 either way, because a comparison
+against a small constant, such as the QR core's deflation test, is almost
+never true at even odds. A register, clock gate, macro input or output port
+has changed where its input net signs differently in the two designs, or
+where a new register reaches it through logic, and a register that only the
+new netlist has is new.
+
+The cone of each changed or new input is copied from the new netlist back to
+the registers, clock gates, macros and ports. There it joins the routed
+block at the nearest net that carries the same source through buffers and
+pairs of inverters, never at a port's own net where a buffered one exists. A
+net of at most six sources also joins where the routed block has a net of the
+same sources with the same signature and the vectors hold every combination
+of those sources, which makes the signatures a proof. This keeps, for
+example, the reset that test mode selects from being copied. A first version
+also joined at any gate output of equal signature. Its cones of the QR
+core's block registers met nets that differ only when a deflation test is
+true, and the gate-level testbench and the equivalence checks failed on them
+(run eco-2). Every cell of the routed block that drives nothing afterwards is
+removed, and so on back through its inputs.
+
+New flops are placed as their scan twins. The script estimates each new
+cell's place from the cells it connects to and draws a new flop towards the
+registers of its own clock tree. ``flow/eco_patch.tcl`` then legalizes the
+new cells alone with every other cell locked, so no cell of the frozen layout
+moves. Each new flop takes the clock leaf whose registers stand nearest, up
+to three new flops a leaf. Where every leaf of a tree is that full, as on the
+gated trees of one or two leaves, new flops go to a new leaf buffer of the
+same cell beside the nearest leaf's buffer, driven from the same net, at
+most eight a buffer. Each new flop takes ``scan_en`` from the nearest net of
+its tree and is stitched into the chain of its clock after the nearest flop
+of that chain, and the script writes the new chain report for the scan
+check. The patch runs inside an incremental global route, the wires of every
+net whose pins changed are deleted, the detailed router routes them again,
+and the rows are filled again. The frozen ECO stage then repairs the block in
+up to three rounds, each on a new extraction, and a round with nothing to
+repair passes the database on.
+
+``signoff/evd-eco.toml`` signs the ECO off. It includes the same limits file
+as ``signoff/evd.toml`` and repeats its modes, ports, macro, scan, crossing
+and power tables. Its design file and ``[files]`` name the patched copy, the
+ECO's netlist and its layout. Its ``[frozen]`` table compares the ECO's final
+DEF with the frozen one and keeps the ports, pin shapes and order, outline,
+the place of every cell that stays, the clock tree and the met5 straps. The
+filler cells, the removed cells and the new flops are listed under ``except``
+with their reason. Its own goal holds ``bench_capped_cycles_per_matrix`` to
+12,000 cycles, and its ``[[rebuilt]]`` entries hold the ECO's abstract equal
+to release 1.0's and its timing models to ``views/1.1/``.
+
+The block has no spare cells, and the core is about half full, so new cells
+take free sites near their loads, which makes the ECO a change of all
+layers. A metal-only ECO would need spare cells placed after global
+placement, which changes the frozen layout and therefore waits for a new
+version of the block.
 
 Scan
 ~~~~
