@@ -15,3 +15,20 @@ evd,setup_slack_ns,0.568151
 evd,synth_cells,60474
 evd,timed_endpoints,50368
 evd,wire_length_um,4.14557e+06
+evd-eco,bench_capped_cycles_per_matrix,10801
+evd-eco,bench_cycles_per_matrix,8737
+evd-eco,bench_rotation_interval,8
+evd-eco,bench_sweep_gap,24
+evd-eco,cell_area_um2,790817
+evd-eco,core_area_um2,4.62597e+06
+evd-eco,die_area_um2,4.72339e+06
+evd-eco,excepted_endpoints,2856
+evd-eco,exceptions,10
+evd-eco,hold_slack_ns,0.097005
+evd-eco,max_delays_ns,12.5
+evd-eco,period_ns,12.5
+evd-eco,power_mw,150.196
+evd-eco,setup_slack_ns,0.181467
+evd-eco,synth_cells,60505
+evd-eco,timed_endpoints,50688
+evd-eco,wire_length_um,4.1815e+06

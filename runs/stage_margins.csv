@@ -19,3 +19,11 @@ signoff-6,placement,0.616,0.000,0.568,0.000,0.048
 signoff-6,clock tree,0.626,0.000,0.568,0.000,0.058
 signoff-6,global route,0.537,0.000,0.568,0.000,-0.031
 signoff-6,detailed route,0.530,0.000,0.568,0.000,-0.038
+signoff-7,placement,0.616,0.000,0.568,0.000,0.048
+signoff-7,clock tree,0.626,0.000,0.568,0.000,0.058
+signoff-7,global route,0.537,0.000,0.568,0.000,-0.031
+signoff-7,detailed route,0.530,0.000,0.568,0.000,-0.038
+signoff-7-eco,placement,0.616,0.000,0.181,0.000,0.435
+signoff-7-eco,clock tree,0.626,0.000,0.181,0.000,0.445
+signoff-7-eco,global route,0.537,0.000,0.181,0.000,0.356
+signoff-7-eco,detailed route,0.530,0.000,0.181,0.000,0.349
