@@ -18,7 +18,7 @@ Release 1.1 is commit 889d3d8. It adds the ring register ROTATION_LIMIT
 (address 0x04, reset 512), which bounds the QR phase of every matrix. Written
 to 321, it bounds every matrix to 12,000 cycles with one lane. The register
 was taken as a functional ECO on the routed database of release 1.0: the
-frozen RTL, testbench and scripts are unchanged, `make` still rebuilds
+frozen RTL, testbench and layout scripts are unchanged, `make` still rebuilds
 release 1.0 in `build/flow`, and the ECO patch in `eco/` builds release 1.1
 in `build/eco`. Release 1.0 is commit eb18d58. No release is tagged. The
 commits after 889d3d8 add only the records and documents of its release run.
