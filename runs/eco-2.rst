@@ -89,7 +89,7 @@ only when a deflation test (an 18-bit value within 2 of zero) is true, which
 uniform random vectors never make true. The script now joins only at
 registers, clock gates, macros and ports, through buffers and pairs of
 inverters, or at nets of at most six sources whose every combination the
-vectors hold, and half of its vectors are biased. With biased vectors alone
+vectors hold, and three quarters of its vectors are biased. With biased vectors alone
 five read-data registers of the ring node no longer showed as changed, since
 only one address of 256 reaches them, so an input that a new register
 reaches now counts as changed as well.

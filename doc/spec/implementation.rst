@@ -402,10 +402,10 @@ targets, and each one reruns when the content of its inputs changes.
 database and the cells' Liberty functions. It gives every net of both
 designs a signature, the values it takes over 32,768 random vectors of the
 register outputs, clock-gate outputs, macro outputs and input ports, which
-are matched by name. Half of the vectors draw each bit at even odds and the
-rest at odds from 1 in 4 to 1 in 256 either way, because a comparison
-against a small constant, such as the QR core's deflation test, is almost
-never true at even odds. A register, clock gate, macro input or output port
+are matched by name. A quarter of the vectors draw each bit at even odds,
+and the rest at odds of 1 in 4, 1 in 16 and 1 in 256 either way, because a
+comparison against a small constant, such as the QR core's deflation test, is
+almost never true at even odds. A register, clock gate, macro input or output port
 has changed where its input net signs differently in the two designs, or
 where a new register reaches it through logic, and a register that only the
 new netlist has is new.
