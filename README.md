@@ -34,7 +34,9 @@ and its own goal included. The project's own rows keep the block from being
 signed off, and `make signoff` ends with an error on them: the RC correlation
 of nets on both layouts, the stage margins of the ECO layout, and one run of
 the release 1.0 testbench on the patched RTL. They stand in `signoff/pending`
-with the global-route overflow of route-7.
+with the global-route overflow of route-7. `signoff run --release` of the
+ECO configuration on the same clone gave `SIGNOFF PASS` with 32 checks, the
+record included (`runs/release-2.rst`), because it judges only its own checks.
 
 Every figure below comes from signoff-7, on the ECO layout of release 1.1,
 unless its row names another run. The RTL of record is commit 915df17 with
