@@ -22,10 +22,10 @@ all: place
 
 # Content keys
 # Each stage reruns when the contents of its inputs change, whatever their dates. A key file is rewritten only when the sum of its inputs differs.
+# The sum goes to a file of the shell's own, because the sign-off streams read the same keys side by side.
 define content_key
-@mkdir -p $(@D)
-@{ sha256sum $(1); echo $(2); } | sha256sum > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+@mkdir -p $(@D); new=$@.$$$$.new; { sha256sum $(1); echo $(2); } | sha256sum > $$new; \
+if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 KIT_INPUTS = flow/platform.tcl $(FLOW_HOME)/platforms/sky130hd/fill.json $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt \
@@ -251,21 +251,57 @@ CI_FLOW_STEPS := check-floorplan check-floorplan-case early-place prove-place ch
   check-feedthrough check-feedthrough-case check-xstate check-xstate-case
 ci-flow: $(CI_FLOW_STEPS)
 
-# Rebuild to GDS and the hand-off views, run the project's checks on the final netlist and the views, every check of sign-off
-# (SIGNOFF_OPTIONS=--record renews runs/signoff.csv), and the two correlations, then the same for the functional ECO of
-# release 1.1 with its frozen-testbench run and its equivalence proof
+# Rebuild the three releases to GDS one after the other, then sign each off in a stream of its own, side by side, with
+# SIGNOFF_STREAM_CORES cores each, and record the stage margins once all have ended. Each stream runs the project's checks
+# on its final netlist, its views and their checks, the sign-off command (SIGNOFF_OPTIONS=--record renews
+# runs/signoff.csv) and the RC correlation; release 1.1 adds the frozen testbench and the equivalence proof, release 1.2
+# its equivalence proof. A stream's output is in build/streams and is printed when all have ended.
+SIGNOFF_STREAM_CORES ?= 5
+SIGNOFF_STREAMS := signoff-1.0 signoff-1.1 signoff-1.2
+STREAM_LOGS := build/streams
+.PHONY: $(SIGNOFF_STREAMS)
 signoff: gds
+	$(MAKE) --no-print-directory eco-gds
+	$(MAKE) --no-print-directory spares-gds
+	rm -rf $(STREAM_LOGS) && mkdir -p $(STREAM_LOGS)
+	status=0; start=$$(date +%s); jobs=; \
+	for stream in $(SIGNOFF_STREAMS); do \
+	  $(MAKE) --no-print-directory $$stream SIGNOFF_CORES=$(SIGNOFF_STREAM_CORES) THREADS=$(SIGNOFF_STREAM_CORES) > $(STREAM_LOGS)/$$stream.log 2>&1 & \
+	  jobs="$$jobs $$stream:$$!"; \
+	done; \
+	for job in $$jobs; do \
+	  if wait $${job#*:}; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "signoff: $${job%%:*} $$result after $$(( $$(date +%s) - start )) s"; \
+	done; \
+	for stream in $(SIGNOFF_STREAMS); do echo "==== $$stream"; cat $(STREAM_LOGS)/$$stream.log; done; \
+	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
+	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-eco/report.json RUN=$(RUN)-eco || status=1; \
+	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-spares/report.json RUN=$(RUN)-spares || status=1; \
+	exit $$status
+
+# Release 1.0
+signoff-1.0:
 	status=0; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final CHECK_DATABASE=$(RESULTS)/6_final.odb || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
 	signoff run signoff/evd.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RUN=$(RUN) || status=1; \
-	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
-	$(MAKE) --no-print-directory eco-gds || status=1; \
+	exit $$status
+
+# Release 1.1
+signoff-1.1:
+	status=0; \
 	$(MAKE) --no-print-directory eco-frozen-bench || status=1; \
 	$(MAKE) --no-print-directory eco-prove || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	exit $$status
+
+# Release 1.2
+signoff-1.2:
+	status=0; \
+	$(MAKE) --no-print-directory spares-prove || status=1; \
+	$(MAKE) --no-print-directory spares-signoff || status=1; \
 	exit $$status
 
 # Simulation and tests
@@ -463,7 +499,7 @@ cases:
 # Run the steps CI_JOBS at a time, the sign-off run and the layout first. Each step's output but the layout's is printed
 # whole when the step ends, and a step whose prerequisite failed is listed as failed.
 CI_JOBS ?= 3
-CI_STEPS := ci-bench eco-bench $(CI_FLOW_STEPS) unit
+CI_STEPS := ci-bench eco-bench bounds bounds-case $(CI_FLOW_STEPS) unit
 CI_LOGS := build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -617,6 +653,137 @@ eco-signoff: $(ECO_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory eco-views-check || status=1; \
 	signoff run signoff/evd-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(ECO_RESULTS) RC_ESTIMATE_LAYOUT=$(RESULTS) RC_DIR=$(ECO_BUILD)/rc RUN=$(RUN)-eco RC_WRITE= || status=1; \
-	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-eco/report.json RUN=$(RUN)-eco || status=1; \
 	exit $$status
 endif
+
+# Spare cells and setup margin of release 1.2
+# Release 1.2 is release 1.1's function on a new all-layer base, built from release 1.1's routed database in
+# build/spares. A first step resizes the cells that release 1.1 added, for setup margin; a second puts groups of spare
+# cells into free sites. Both lock every other cell where it stands and reroute only what they touch.
+SPARES_BUILD := build/spares
+SPARES_KEYS := $(SPARES_BUILD)/keys
+SPARES_RESULTS := $(SPARES_BUILD)/layout/results/sky130hd/evd/base
+SPARES_REPORTS := $(SPARES_BUILD)/layout/reports/sky130hd/evd/base
+SPARES_WORK := $(SPARES_BUILD)/work
+SPARES_GROUPS := 64
+SPARES_FOCUS_GROUPS := 24
+SPARES_SETUP_MARGIN := 0.6
+ifneq ($(BUILD),$(SPARES_BUILD))
+.PHONY: spares-tune spares-insert spares-repair spares-final spares-gds spares-picture spares-checks spares-prove \
+  spares-views spares-views-check spares-views-commit spares-signoff check-spares-case bounds bounds-case
+
+# Cell names of a DEF's components
+define def_cells
+awk '/^COMPONENTS/ { listed = 1; next } /^END COMPONENTS/ { listed = 0 } listed && $$1 == "-" { print $$2 }' $(1) | sed 's/\\//g' | sort > $(2)
+endef
+
+$(SPARES_KEYS)/tune.key: FORCE
+	$(call content_key,$(ECO_RESULTS)/5_route.odb $(RESULTS)/5_route.odb flow/eco_tune.tcl tools/eco.mk,margin=$(SPARES_SETUP_MARGIN))
+$(SPARES_KEYS)/spares.key: $(SPARES_KEYS)/tune.key FORCE
+	$(call content_key,$(SPARES_KEYS)/tune.key flow/spares.tcl,groups=$(SPARES_GROUPS) focus=$(SPARES_FOCUS_GROUPS))
+$(SPARES_BUILD)/kit/cells.mk:
+	$(MAKE) --no-print-directory BUILD=$(SPARES_BUILD) kit
+
+# Resize the cells that release 1.1 added, on the extracted wires of its routed database
+# The cells that release 1.0 also has, and release 1.1's flops and clock buffers, are held. The worst paths at
+# ss_100C_1v60 before and after are in build/spares/work.
+spares-tune: $(SPARES_RESULTS)/5_4_tuned.odb
+$(SPARES_RESULTS)/5_4_tuned.odb: $(SPARES_KEYS)/tune.key $(ECO_RESULTS)/5_route.odb $(SPARES_BUILD)/kit/cells.mk
+	rm -rf $(SPARES_WORK) && mkdir -p $(SPARES_WORK)/before $(SPARES_RESULTS) $(SPARES_REPORTS)
+	cp $(ECO_RESULTS)/5_route.sdc $(SPARES_RESULTS)/5_route.sdc
+	$(call eco_def,$(RESULTS)/5_route.odb,$(SPARES_WORK)/frozen.def)
+	$(call eco_def,$(ECO_RESULTS)/5_route.odb,$(SPARES_WORK)/before/layout.def)
+	$(call def_cells,$(SPARES_WORK)/frozen.def,$(SPARES_WORK)/frozen_cells.txt)
+	$(call def_cells,$(SPARES_WORK)/before/layout.def,$(SPARES_WORK)/eco_cells.txt)
+	comm -13 $(SPARES_WORK)/frozen_cells.txt $(SPARES_WORK)/eco_cells.txt | grep -v -E '^(FILLER|TAP|PHY)' > $(SPARES_WORK)/changed.txt
+	grep -v -E '\$$_|^eco_clock_' $(SPARES_WORK)/changed.txt > $(SPARES_WORK)/movable.txt
+	echo "spares-tune: $$(wc -l < $(SPARES_WORK)/changed.txt) cells added by release 1.1, $$(wc -l < $(SPARES_WORK)/movable.txt) of them gates and buffers"
+	$(call eco_extract,$(SPARES_WORK)/before)
+	TUNE_INPUT=$(abspath $(ECO_RESULTS)/5_route.odb) TUNE_SDC=$(abspath $(ECO_RESULTS)/5_route.sdc) \
+	  TUNE_SPEF_DIR=$(abspath $(SPARES_WORK)/before) TUNE_REPORTS=$(abspath $(SPARES_WORK)) TUNE_SETUP_MARGIN=$(SPARES_SETUP_MARGIN) \
+	  TUNE_CHANGED=$(abspath $(SPARES_WORK)/movable.txt) TUNE_OUTPUT=$(abspath $@) $(call layout_script,flow/eco_tune.tcl,tune,$(SPARES_WORK))
+	grep -h '^eco_tune:' $(SPARES_WORK)/tune.log
+
+# Put the spare groups into free sites, their ties routed, and fill again
+spares-insert: $(SPARES_RESULTS)/5_5_spares.odb
+$(SPARES_RESULTS)/5_5_spares.odb: $(SPARES_KEYS)/spares.key $(SPARES_RESULTS)/5_4_tuned.odb
+	SPARES_INPUT=$(abspath $(SPARES_RESULTS)/5_4_tuned.odb) SPARES_SDC=$(abspath $(SPARES_RESULTS)/5_route.sdc) \
+	  SPARES_REPORTS=$(abspath $(SPARES_WORK)) SPARES_GROUPS=$(SPARES_GROUPS) SPARES_FOCUS_GROUPS=$(SPARES_FOCUS_GROUPS) \
+	  SPARES_CHANGED=$(abspath $(SPARES_WORK)/changed.txt) SPARES_OUTPUT=$(abspath $@) $(call layout_script,flow/spares.tcl,spares,$(SPARES_WORK))
+	grep -h -E '^spares:' $(SPARES_WORK)/spares.log
+
+# Extract, repair anything violated with the frozen ECO stage, and check again
+spares-repair: $(SPARES_RESULTS)/5_route.odb
+$(SPARES_RESULTS)/5_route.odb: $(SPARES_RESULTS)/5_5_spares.odb
+	$(call eco_stage,$<,$(SPARES_RESULTS)/5_route.sdc,$@,$(SPARES_BUILD)/eco)
+
+$(SPARES_RESULTS)/5_4_tuned.odb $(SPARES_RESULTS)/5_5_spares.odb $(SPARES_RESULTS)/5_route.odb: ECO_THREADS = $(ECO_LAYOUT_THREADS)
+
+# Fill, write the final database and stream the GDS, as make final and make gds do
+spares-final: $(SPARES_RESULTS)/6_final.def
+$(SPARES_RESULTS)/6_final.def: $(SPARES_RESULTS)/5_route.odb
+	$(call layout_in,$(SPARES_BUILD),clean_finish)
+	$(call layout_in,$(SPARES_BUILD),do-finish FILL_CONFIG=$(abspath $(KIT_DIR))/fill.json)
+$(SPARES_RESULTS)/6_final.odb: $(SPARES_RESULTS)/6_final.def ;
+spares-gds: $(SPARES_RESULTS)/6_final.gds
+$(SPARES_RESULTS)/6_final.gds: $(SPARES_RESULTS)/6_final.def
+	$(call layout_in,$(SPARES_BUILD),do-gds KLAYOUT_TECH_FILE=$(abspath $(KIT_DIR))/sky130hd.lyt)
+	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
+
+# Picture of the layout with the spare groups marked
+spares-picture: $(SPARES_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
+	  -rd image=doc/layout_1_2.png -rd width=$(IMAGE_WIDTH) -rd marks=$(SPARES_WORK)/spares.txt -r flow/layout_image.py
+
+# Project checks on the netlist of release 1.2, with the spare flops listed apart
+spares-checks: $(SPARES_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory checks check-cases check-spares-case CHECKS=$(SPARES_BUILD)/checks CHECK_STAGE=final \
+	  CHECK_DATABASE=$(SPARES_RESULTS)/6_final.odb CHECK_CHAINS=$(ECO_REPORTS)/scan_chains.txt XSTATE_RTL=$(ECO_SOURCE)/rtl
+
+# Prove the final netlist of release 1.2 equal to release 1.1's patched RTL
+spares-prove: export EQUIV_THREADS = $(THREADS)
+spares-prove: export EQUIV_BUDGET_S = 3000
+spares-prove: SYNTH_BUILD = $(ECO_BUILD)/synth
+spares-prove: $(SPARES_RESULTS)/6_final.def
+	$(call layout_netlist,$(SPARES_RESULTS)/6_final.odb,$(SPARES_BUILD)/equiv_netlist.v)
+	$(call prove,$(SPARES_BUILD)/equiv,$(ECO_SOURCE)/rtl/files.f,$(SPARES_BUILD)/equiv_netlist.v)
+
+# Hand-off views of release 1.2
+spares-views spares-views-check: $(SPARES_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(@:spares-%=%) VIEWS_RESULTS=$(SPARES_RESULTS) VIEWS=$(SPARES_BUILD)/views
+
+# Refresh the committed timing models of release 1.2, whose abstract must equal release 1.0's
+spares-views-commit:
+	cmp views/evd.lef $(SPARES_BUILD)/views/out/evd.lef
+	mkdir -p views/1.2
+	cp $(foreach corner,$(VIEWS_CORNERS),$(SPARES_BUILD)/views/out/evd_$(corner).lib) views/1.2/
+	git status --short views/1.2
+
+# Sign release 1.2 off
+spares-signoff: $(SPARES_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory spares-checks || status=1; \
+	$(MAKE) --no-print-directory spares-views || status=1; \
+	$(MAKE) --no-print-directory spares-views-check || status=1; \
+	signoff run signoff/evd-spares.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS) || status=1; \
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(SPARES_RESULTS) RC_ESTIMATE_LAYOUT=$(RESULTS) RC_DIR=$(SPARES_BUILD)/rc RUN=$(RUN)-spares RC_WRITE= || status=1; \
+	exit $$status
+
+# Reach the chase cap and rotation limits above 512 on the QR core of release 1.1's RTL, and fail on a faulty core
+bounds: $(ECO_BUILD)/design.json
+	tb/bounds/run.sh $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model
+bounds-case: $(ECO_BUILD)/design.json
+	for fault in chase-cap-95 limit-greater; do \
+	  if tb/bounds/run.sh --mutate $$fault $(ECO_SOURCE)/rtl $(ECO_SOURCE)/model > build/bounds-$$fault.log 2>&1; then \
+	    echo "bounds-case: the core with $$fault passed"; exit 1; fi; \
+	  echo "bounds-case: $$fault failed the test"; grep -m 3 -E 'FAIL|OVER' build/bounds-$$fault.log; \
+	done
+endif
+
+# Show that the scan check fails on a spare flop joined to a live net
+check-spares-case: $(CHECK_NETLIST)
+	mkdir -p $(CHECK_DIR)/spares_case
+	$(PYTHON) tests/checks/netlist_fault.py $(CHECK_NETLIST) $(CHECK_DIR)/spares_case/evd.v --liberty $(CHECK_LIBERTY) --live-spare
+	! $(PYTHON) tests/checks/scan_chains.py $(CHECK_DIR)/spares_case/evd.v --liberty $(CHECK_LIBERTY) --report $(CHECK_CHAINS) \
+	  --lengths $(CHECK_DIR)/spares_case/chains.args --summary $(CHECK_DIR)/spares_case/chains.txt
+	grep 'FAIL spare' $(CHECK_DIR)/spares_case/chains.txt

@@ -245,3 +245,89 @@ of release 1.1 gave a third.
        patched RTL, and its ``ring`` run stays a listed miss.
      - ``make eco-frozen-bench`` (8 of 9 runs pass, ``ring`` fails as
        described); the patched testbench's 12 runs
+
+Release 1.2 review
+------------------
+
+A clean ``make signoff`` of release 1.1's checkout, taken as a new user would
+take it, reproduced the README's figures. Its findings, and those of the
+tests written for them, are below. Runs named here are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RS-1
+     - No run reached the QR core's 96-chase cap or a ROTATION_LIMIT above
+       512, so the cap's logic and the cycle bound rested on the model alone.
+     - Major
+     - Constructed tridiagonal cases, loaded straight into the QR core of
+       release 1.1's RTL, reach the chase cap at limits from 321 to 65,535
+       and stop at limits of 513, 1,024 and 1,425. Every result, rotation and
+       cycle count equals the model's, and the measured QR cycles stay within
+       the model's worst case at every limit, reaching it (13,070) at the
+       chase cap. At a limit of 1,426 or more the chase cap always stops a
+       matrix first, after at most 1,440 rotations, so the 11-bit rotation
+       count never wraps.
+     - ``make bounds`` (17 entries); ``make bounds-case``, where a chase cap
+       of 95 and a limit test of ``>`` each fail it
+   * - RS-2
+     - The search for those cases found tridiagonal inputs within range that
+       the QR core never diagonalizes: the last coupling settles at -9 or -8,
+       above the deflation threshold of 2, and each chase gives it back
+       unchanged. The rotation limit or the chase cap then stops the matrix
+       with wrong eigenvalues, and the result header flags it. Whether the
+       Householder phase can produce such an input was not checked.
+     - Major
+     - None in this release, whose function is release 1.1's. The flag and
+       the limit bound the cost, and the case stays a listed weakness.
+     - ``make bounds`` (matrices ``full_stall`` and ``normalized_stall``)
+   * - RS-3
+     - The model's worst case at a limit of 321 (4,230 QR cycles) is not
+       reached by any constructed input: the most measured is 3,206 cycles.
+       The RTL never follows a shorter chase by a full one, because a
+       coupling once zeroed stays zero, so the bound is safe but loose. This
+       is reasoning from the RTL, not a run.
+     - Note
+     - None. The integration notes keep the model's bound.
+     - ``make bounds``
+   * - RS-4
+     - The worst path of release 1.1 at ss_100C_1v60 (+0.181 ns) runs from
+       ``u_qr_core.e[24]`` through the deflation test and 20 gates of the
+       copied cone to ``u_qr_core.block_first[1]``. It does not pass the
+       rotation-limit comparison. The copied gates stand within about 100 um
+       of one another and of the flops, and the time goes in gates of the
+       smallest sizes (``o21ai_0`` with 0.5 to 0.7 ns of output slew), which
+       the ECO stage, repairing violations only, left as synthesis gave them.
+     - Major
+     - Release 1.2 sizes five of those gates for a margin of 0.6 ns, with
+       every other cell held, and no RTL change is needed.
+     - ``make spares-tune`` (paths before and after in
+       ``build/spares/work``); run signoff-8
+   * - RS-5
+     - Against route-7's placement, clock-tree and global-route stages, the
+       ECO layout of release 1.1 lost 0.435, 0.445 and 0.356 ns over
+       margins of 0.25, 0.30 and 0.05 ns, because no stage timed the copied
+       cones for margin.
+     - Major
+     - As RS-4. The stage margins are taken on release 1.2's layout.
+     - ``make stage-margins`` in ``make signoff``; run signoff-8
+   * - RS-6
+     - The QR core's unit testbench is run only on the frozen RTL, and the
+       patched copy's bench leaves ``rotation_limit`` open, so no unit test
+       ran the patched core.
+     - Minor
+     - ``tb/bounds`` runs the patched core with the limit driven.
+     - ``make bounds``, in CI
+   * - RS-7
+     - ``make signoff`` ran the configurations one after another, 2 h 40 min
+       for two of them on a new user's 15-core machine, most of it in DRC.
+     - Minor
+     - It builds the three layouts first, then signs each release off in a
+       stream of its own, side by side.
+     - Run signoff-8 (time in its record)

@@ -452,11 +452,167 @@ with their reason. Its own goal holds ``bench_capped_cycles_per_matrix`` to
 12,000 cycles, and its ``[[rebuilt]]`` entries hold the ECO's abstract equal
 to release 1.0's and its timing models to ``views/1.1/``.
 
-The block has no spare cells, and the core is about half full, so new cells
-take free sites near their loads, which makes the ECO a change of all
-layers. A metal-only ECO would need spare cells placed after global
-placement, which changes the frozen layout and therefore waits for a new
-version of the block.
+Release 1.0 has no spare cells, so new cells take free sites near their
+loads, which makes the ECO of release 1.1 a change of all layers. Release 1.2
+adds spare cells for the next change (see Spare cells).
+
+Release 1.2
+^^^^^^^^^^^
+
+Release 1.2 is release 1.1's function on a new all-layer base. It is built
+from release 1.1's routed database in ``build/spares``, in the same way as
+the ECO, and no cell of release 1.0 moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+   * - ``make spares-tune``
+     - Extracts release 1.1's routed block, and sizes the gates and buffers
+       that release 1.1 added for a setup margin of 0.6 ns at ss_100C_1v60,
+       with every other cell held (``flow/eco_tune.tcl``)
+   * - ``make spares-insert``
+     - Puts the spare groups into free sites, routes their ties and fills
+       the rows again (``flow/spares.tcl``)
+   * - ``make spares-repair``
+     - Runs the frozen ECO stage once on a new extraction, and checks the
+       result
+   * - ``make spares-final``, ``make spares-gds``
+     - Fill, final database and GDS, as ``make final`` and ``make gds``
+
+The cells that release 1.1 added are the cells of its routed database that
+release 1.0's has not. ``flow/eco_tune.tcl`` marks every other cell, release
+1.1's new flops and clock buffers, and every net without a pin on a free cell
+``dont_touch``, runs setup repair with cell moves off, buffers any net whose
+slew the larger cells broke, and legalizes only the resized and new cells.
+The marks are taken off again before the database is written.
+
+``signoff/evd-spares.toml`` signs release 1.2 off. It names release 1.1's
+patched sources and netlist, since the function is the same, and release
+1.2's layout. Its ``[frozen]`` table compares the final DEF with release
+1.1's and keeps the ports, pin shapes and order, outline, the place of every
+cell, the clock tree and the met5 straps, and its ``[[rebuilt]]`` entries
+hold the abstract equal to release 1.0's and the timing models to
+``views/1.2/``.
+
+Spare cells
+^^^^^^^^^^^
+
+Release 1.2 carries 64 groups of spare cells, so that a functional change
+after tape-out can be made in metal alone. Each cell is a single cell of the
+kit, named ``spare_NN_CELL_INDEX`` after its group, with the group's tie cell
+``spare_NN_tie`` and its tie net ``spare_NN_lo``, so that ``get_cells spare_*``
+finds them all. The kit's spare-cell macro is not used, because its gates are
+wired together inside the cell and a metal change cannot take them one by
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Function
+     - In a group
+     - In the block
+   * - ``inv_2``
+     - Inverter
+     - 2
+     - 128
+   * - ``buf_4``
+     - Buffer
+     - 1
+     - 64
+   * - ``nand2_2``
+     - Two-input NAND
+     - 2
+     - 128
+   * - ``nor2_2``
+     - Two-input NOR
+     - 2
+     - 128
+   * - ``a21oi_2``
+     - AND-OR-invert
+     - 1
+     - 64
+   * - ``o21ai_2``
+     - OR-AND-invert
+     - 1
+     - 64
+   * - ``xnor2_2``
+     - XNOR
+     - 1
+     - 64
+   * - ``mux2_2``
+     - 2:1 multiplexer
+     - 1
+     - 64
+   * - ``sdfrtp_1``
+     - Scan flop with reset
+     - 2
+     - 128
+   * - ``conb_1``
+     - Tie cell
+     - 1
+     - 64
+   * - Total
+     -
+     - 14
+     - 896
+
+The gates are of drive 2, which drives a few hundred microns of wire at the
+slow corner and can stand in for a weak cell on a late path, and the buffer
+is of drive 4 to drive a long net again. The flops are of drive 1, as most
+functional flops are. The 896 cells are about 1.2% of the placed cells. A
+fix after tape-out is expected to be small, such as a changed condition, an
+inverted polarity, a missing term of an enable or a flop of delay, and this
+many spares cover several such fixes at once. They take free sites of a
+core that is about half full, so they cost no area, only their leakage and
+64 short tie nets.
+
+The core is divided into 16 by 8 tiles of about 191 by 193 um. Forty groups
+are shared among the tiles in proportion to their logic cells, and 24 more in
+proportion to the focus cells: the flops of the QR core, the job sequencer,
+the configuration crossing and the ring node, and the cells that release 1.1
+added, where the last change landed. Inside a tile, the groups stand at the
+means of equal strips of its cells, by x, with the focus cells counted three
+times. Each cell of a group takes the nearest free stretch of a row that
+holds it, the largest cells first, and a tie cell keeps one free site on
+each side, because ``conb_1`` beside some cells breaks the npc.2 rule. The
+legalizer then runs on the spares alone, with every other cell locked. It
+takes a few of the chosen places for illegal, although ``check_placement``
+passes on them, and carries those spares to other free sites (see the run
+record of release 1.2). Left where they were, a later legalization moved
+cells of release 1.0 beside them.
+
+Every input of a group goes to the ``LO`` output of its own tie cell, and
+every output floats. A spare flop therefore has its clock, data, scan input,
+scan enable and reset tied low: it is held in reset with its output at 0, is
+on no clock tree and on no scan chain. The spares and tie nets are
+``dont_touch``, so that no repair uses them. Global route takes the tie nets
+on met1 and met2 alone, and the detailed router leaves most of their wire
+there (see the run record of release 1.2).
+
+A metal-only change uses a spare as follows.
+
+#. Choose the nearest group with the cells needed. The spare stage's report
+   (``build/spares/work/spares.txt``) lists every spare with its place.
+#. Cut each input that the change uses from its tie net, and join it and
+   the output to the logic. Inputs left unused stay tied.
+#. For a flop, join the clock pin to the nearest clock leaf net of its
+   domain, ``RESET_B`` to that domain's reset net and ``SCE`` to the nearest
+   ``scan_en`` net, and stitch it into the chain of its clock after the
+   nearest flop of that chain, as ``flow/eco_patch.tcl`` does for new flops.
+   Update the chain report for the scan check.
+#. Take ``dont_touch`` off the cells used, route the changed nets
+   incrementally, and extract and sign off again.
+
+Such a change may alter mcon, met1 to met4 and via to via3. An output pin
+has no contact yet, so its first connection needs an mcon on the li1 pin.
+The diffusion, poly, li1 and licon of every cell, the met5 straps and via4
+stay as they are. The scan check counts full scan on the functional flops
+and lists the spare flops apart, and fails if a spare flop sits on a chain
+or has an input on anything but a tie cell. The four-state reset run and the
+feed-through check are unchanged.
 
 Scan
 ~~~~

@@ -55,6 +55,16 @@ def gate_feed(text, netlist, bit):
     return text[:end] + gate + text[end:]
 
 
+def live_spare(text, netlist):
+    """Join the data input of the first spare flop to the reset port."""
+    spares = sorted(name for name, (master, _) in netlist.instances.items()
+                    if name.startswith("spare_") and reader.SCAN_FLOP.search(master))
+    if not spares:
+        reader.fail("the netlist has no spare flop")
+    print(f"netlist_fault: joining D of {spares[0]} to rst_n")
+    return replace_pin(text, spares[0], "D", "rst_n")[0]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -63,6 +73,7 @@ def main():
     parser.add_argument("--report", help="chain report of the stitch step")
     parser.add_argument("--cut-scan", type=int, metavar="CHAIN")
     parser.add_argument("--gate-feed", type=int, metavar="BIT")
+    parser.add_argument("--live-spare", action="store_true")
     args = parser.parse_args()
 
     with open(args.netlist) as source:
@@ -75,6 +86,10 @@ def main():
         if not args.liberty:
             reader.fail("--gate-feed needs --liberty")
         text = gate_feed(text, reader.load(args.netlist, args.liberty), args.gate_feed)
+    elif args.live_spare:
+        if not args.liberty:
+            reader.fail("--live-spare needs --liberty")
+        text = live_spare(text, reader.load(args.netlist, args.liberty))
     else:
         reader.fail("no fault named")
     with open(args.output, "w") as target:

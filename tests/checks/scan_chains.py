@@ -6,6 +6,8 @@ import sys
 
 import netlist as reader
 
+TIE_CELL = re.compile(r"__conb_\d+$")
+
 
 def through(netlist, net, parity):
     """Follow a net back through buffers and inverters to the cell or port that drives it."""
@@ -118,6 +120,7 @@ def main():
     parser.add_argument("--ring-chains", type=int, default=1)
     parser.add_argument("--lengths", required=True, help="plusargs file of chain lengths for the shift bench")
     parser.add_argument("--summary", required=True)
+    parser.add_argument("--spares", default="spare_", help="name prefix of spare cells")
     args = parser.parse_args()
 
     netlist = reader.load(args.netlist, args.liberty)
@@ -175,14 +178,33 @@ def main():
         print(f"scan_chains: chain {index} on {expected_clock}: {len(flops)} flops, {len(latches)} lockup latches, "
               f"{gated} behind clock gates, {gate_changes} changes of clock branch")
 
-    # Every sequential cell should be on a chain
+    # Every sequential cell but the spares should be on a chain
     unchained = []
     plain = []
+    spares = []
     for name, (master, _) in netlist.instances.items():
-        if reader.SCAN_FLOP.search(master) and name not in chained:
+        sequential = reader.SCAN_FLOP.search(master) or reader.PLAIN_FLOP.search(master) or reader.LATCH.search(master)
+        if sequential and name.startswith(args.spares):
+            spares.append(name)
+        elif reader.SCAN_FLOP.search(master) and name not in chained:
             unchained.append(name)
         elif reader.PLAIN_FLOP.search(master) or (reader.LATCH.search(master)):
             plain.append(f"{master} {name}")
+
+    # A spare flop stays off the chains with every input on a tie cell and its output open
+    for name in sorted(spares):
+        master, pins = netlist.instances[name]
+        if name in chained:
+            failures.append(f"spare flop {name} is on a chain")
+        for pin in pins:
+            if netlist.directions[master].get(pin) == "output":
+                if netlist.net(name, pin) is not None:
+                    failures.append(f"spare flop {name} drives a net from {pin}")
+                continue
+            net = netlist.net(name, pin)
+            driver = netlist.driver(net) if net is not None else None
+            if driver is None or driver[0] == "port" or not TIE_CELL.search(netlist.master(driver[0])):
+                failures.append(f"spare flop {name} has {pin} on {driver or 'no driver'}, not on a tie cell")
     if unchained:
         failures.append(f"{len(unchained)} scan flops on no chain, such as {unchained[:3]}")
     if plain:
@@ -192,11 +214,14 @@ def main():
         summary.write("chain clock flops lockup_latches gated_flops branch_changes inverted\n")
         for row in rows:
             summary.write(" ".join(str(value) for value in row) + "\n")
-        summary.write(f"chained {len(chained)} unchained {len(unchained)} unscanned {len(plain)}\n")
+        summary.write(f"chained {len(chained)} unchained {len(unchained)} unscanned {len(plain)} spare {len(spares)}\n")
+        for name in sorted(spares):
+            summary.write(f"spare {name}\n")
         for failure in failures:
             summary.write(f"FAIL {failure}\n")
 
     print(f"scan_chains: {len(chained)} flops on chains, {len(unchained)} scan flops off them, {len(plain)} without scan")
+    print(f"scan_chains: {len(spares)} spare flops listed apart, checked for tied inputs and an open output")
     if failures:
         for failure in failures:
             print(f"scan_chains: FAIL: {failure}")
