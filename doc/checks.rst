@@ -104,6 +104,10 @@ flop whose ``SCE`` is not ``scan_en``, on a flop on the wrong clock or edge,
 on an inverting chain, on any scan flop left off the chains and on any flop
 without scan. It also fails when a chain differs in order or length from the
 stitch report. It writes the report's lengths to ``chains.args`` for the bench.
+Spare flops, the sequential cells named ``spare_*`` (release 1.2), are
+listed apart in the summary and count neither as chained nor as left off.
+The check fails on a spare flop that is on a chain, drives a net from its
+output, or has an input on anything but a tie cell.
 
 ``tests/checks/scan_shift_tb.sv`` then simulates the netlist in four states
 with the kit's functional cell models, without timing, and the macro model
@@ -190,7 +194,10 @@ mode is not simulated.
 
 ``make check-scan-case`` writes a netlist copy in which
 ``tests/checks/netlist_fault.py`` leaves the scan input of the middle flop of
-chain 3 open. The trace must then fail, and so must the simulation.
+chain 3 open. The trace must then fail, and so must the simulation. ``make
+check-spares-case``, run on release 1.2's netlist by ``make spares-checks``,
+joins the data input of one spare flop to ``rst_n``, and the trace must fail
+on it.
 
 Feed-through
 ------------

@@ -353,6 +353,22 @@ stitch report ``scan_chains.txt`` of its placement. Shift was simulated on
 the final netlist of route-7 without delays, in run signoff-6. Capture was
 not simulated.
 
+Spare cells
+-----------
+
+From release 1.2 the block carries 64 groups of spare cells, 896 cells in
+all, for a fix after tape-out that changes metal alone. Each group holds two
+inverters, a buffer, two two-input NANDs and NORs, an AND-OR-invert, an
+OR-AND-invert, an XNOR, a 2:1 multiplexer, two scan flops with reset and its
+own tie cell, and the groups stand denser over the QR core, the job
+sequencer, the configuration crossing and the ring node (Erzurum-EVD
+specification, Spare cells). Every spare is named ``spare_*``. Its inputs
+are tied low and its output is open, and a spare flop is held in reset, on
+no clock tree and on no scan chain. The spares draw only leakage, and
+nothing at the block's ports changes with them. Such a fix may change mcon,
+met1 to met4 and the vias between them, and keeps met5 and via4, so the
+block's met5 and its keep-outs stay as below.
+
 Power
 -----
 
@@ -417,8 +433,11 @@ Views
 
 The abstract LEF (``views/evd.lef``) and the Liberty views at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (``views/evd_<corner>.lib``) are
-committed under ``views/``. ``make views`` rebuilds every view from the
-final routed database into ``build/views/out/``. Of these, the GDS, the
+committed under ``views/``. Releases 1.1 and 1.2 keep that abstract, and
+their own Liberty views are in ``views/1.1/`` and ``views/1.2/``. ``make
+views`` rebuilds every view from the final routed database into
+``build/views/out/``, and ``make eco-views`` and ``make spares-views`` do the
+same for the later releases. Of these, the GDS, the
 netlists and the SPEF of each corner are not committed, because make rebuilds
 them from the checkout. How each view is made and what it leaves out are in
 the Erzurum-EVD specification, Hand-off views.

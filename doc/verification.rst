@@ -309,6 +309,71 @@ catch a comparison that is too narrow. No matrix ends on the 96-chase cap.
 The read in the first cycle after ``rst_n`` lands in the ring domain, so it is
 close to that cycle but not exactly in it.
 
+Release 1.2 runs
+~~~~~~~~~~~~~~~~
+
+Release 1.2 has release 1.1's RTL, so its testbench is the patched one and
+its design file is release 1.1's. Two more tests cover what no run of the
+testbench reached.
+
+``make bounds`` runs ``tb/bounds`` on the QR core of the patched copy. It
+loads 17 constructed tridiagonal inputs straight into the core, with the
+limit driven, and checks every rotation, the eigenvalues and vectors, the
+cap flag, the rotation and chase counts and the cycles from start to done
+against the model. Each entry must also stop as it was chosen to (at the
+limit, at the chase cap or converged), and its measured QR cycles must stay
+within the model's worst case at its limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Matrix
+     - Limits
+     - Stopped by
+     - QR cycles
+     - Model's worst case
+   * - ``full_stall``
+     - 321, 512, 513, 525, 1,024, 1,425
+     - the limit
+     - 3,006 to 12,934
+     - 4,230 to 13,062
+   * - ``full_stall``
+     - 1,426, 2,047, 2,048, 33,281, 65,535
+     - the chase cap (1,440 rotations)
+     - 13,070
+     - 13,070
+   * - ``normalized_stall``
+     - 321, 65,535
+     - the limit, the chase cap
+     - 3,062, 9,158
+     - 4,230, 13,070
+   * - ``short_stall``
+     - 321, 65,535
+     - the chase cap (207 rotations)
+     - 3,206
+     - 4,230, 13,070
+   * - a random input
+     - 513, 65,535
+     - convergence
+     - 1,838
+     - 5,766, 13,070
+
+The two stall matrices lie within the 18-bit range and never converge
+(design review RS-2). ``short_stall`` saturates the diagonal, so the
+Householder phase cannot produce it, and it is the only input found that
+reaches the chase cap at a limit of 321. A limit of 1,426 or more never stops
+a matrix before the chase cap does. ``make bounds-case`` runs the test on two
+faulty copies of the core, a chase cap of 95 and a limit test of ``>``, and
+passes only if both fail. The test covers the QR phase alone. The whole
+matrix at a limit of 321 is bounded by the testbench's ``capped_stream`` run
+and the model, as in release 1.1.
+
+The scan check on release 1.2's netlist counts full scan on the functional
+flops and lists the 128 spare flops apart. It fails if a spare flop is on a
+chain, drives a net, or has an input on anything but a tie cell, and ``make
+check-spares-case`` shows it failing on a copy with one spare's data input
+joined to ``rst_n``.
+
 Phase timing
 ~~~~~~~~~~~~
 

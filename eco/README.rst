@@ -24,6 +24,9 @@ its own sources. The Erzurum-EVD specification, Implementation, section
        gains the runs ``limit``, ``limit_reset`` and ``capped_stream``, and
        the model and case generator take the limit.
 
+Release 1.2 changes the layout alone (setup margin and spare cells), so it
+has no patch of its own and builds on release 1.1's patched copy.
+
 To change a patch, apply it to a clean checkout of the frozen sources, edit
 there, and write the patch again with ``git diff`` (after ``git add -N`` for
 new files).
