@@ -251,29 +251,32 @@ CI_FLOW_STEPS := check-floorplan check-floorplan-case early-place prove-place ch
   check-feedthrough check-feedthrough-case check-xstate check-xstate-case
 ci-flow: $(CI_FLOW_STEPS)
 
-# Rebuild the three releases to GDS one after the other, then sign each off in a stream of its own, side by side, with
-# SIGNOFF_STREAM_CORES cores each, and record the stage margins once all have ended. Each stream runs the project's checks
-# on its final netlist, its views and their checks, the sign-off command (SIGNOFF_OPTIONS=--record renews
-# runs/signoff.csv) and the RC correlation; release 1.1 adds the frozen testbench and the equivalence proof, release 1.2
-# its equivalence proof. A stream's output is in build/streams and is printed when all have ended.
-SIGNOFF_STREAM_CORES ?= 5
-SIGNOFF_STREAMS := signoff-1.0 signoff-1.1 signoff-1.2
+# Rebuild the three releases to GDS one after the other, then sign each off in a stream of its own, two streams side
+# by side with SIGNOFF_STREAM_CORES cores each, and record the stage margins once all have ended. Three sign-off runs at
+# once needed over 47 GB, and the kernel ended one of them on a 48 GB machine. Each stream runs the project's checks on
+# its final netlist, its views and their checks, the sign-off command (SIGNOFF_OPTIONS=--record renews runs/signoff.csv)
+# and the RC correlation; release 1.1 adds the frozen testbench and the equivalence proof, release 1.2 its equivalence
+# proof. A stream's output is in build/streams and is printed when all have ended.
+SIGNOFF_STREAM_CORES ?= 7
+SIGNOFF_STREAMS_AT_ONCE ?= 2
+SIGNOFF_STREAMS := signoff-1.2 signoff-1.1 signoff-1.0
 STREAM_LOGS := build/streams
 .PHONY: $(SIGNOFF_STREAMS)
 signoff: gds
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory spares-gds
 	rm -rf $(STREAM_LOGS) && mkdir -p $(STREAM_LOGS)
-	status=0; start=$$(date +%s); jobs=; \
+	start=$$(date +%s); printf '%s\n' $(SIGNOFF_STREAMS) | xargs -P $(SIGNOFF_STREAMS_AT_ONCE) -I {} sh -c \
+	  '$(MAKE) --no-print-directory {} SIGNOFF_CORES=$(SIGNOFF_STREAM_CORES) THREADS=$(SIGNOFF_STREAM_CORES) > $(STREAM_LOGS)/{}.log 2>&1; \
+	   status=$$?; echo "$$status $$(( $$(date +%s) - '"$$start"' ))" > $(STREAM_LOGS)/{}.status'; \
+	status=0; for stream in $(SIGNOFF_STREAMS); do \
+	  echo "==== $$stream"; cat $(STREAM_LOGS)/$$stream.log; \
+	done; \
 	for stream in $(SIGNOFF_STREAMS); do \
-	  $(MAKE) --no-print-directory $$stream SIGNOFF_CORES=$(SIGNOFF_STREAM_CORES) THREADS=$(SIGNOFF_STREAM_CORES) > $(STREAM_LOGS)/$$stream.log 2>&1 & \
-	  jobs="$$jobs $$stream:$$!"; \
+	  read code seconds < $(STREAM_LOGS)/$$stream.status || { code=1; seconds=0; }; \
+	  if [ "$$code" = 0 ]; then result=PASS; else result=FAIL; status=1; fi; \
+	  echo "signoff: $$stream $$result, ended $$seconds s after the streams began"; \
 	done; \
-	for job in $$jobs; do \
-	  if wait $${job#*:}; then result=PASS; else result=FAIL; status=1; fi; \
-	  echo "signoff: $${job%%:*} $$result after $$(( $$(date +%s) - start )) s"; \
-	done; \
-	for stream in $(SIGNOFF_STREAMS); do echo "==== $$stream"; cat $(STREAM_LOGS)/$$stream.log; done; \
 	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-eco/report.json RUN=$(RUN)-eco || status=1; \
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-spares/report.json RUN=$(RUN)-spares || status=1; \
