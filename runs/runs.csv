@@ -24,3 +24,5 @@ release-1,eb18d58 (clean clone, after signoff-6),signoff --release,0.568,0.000,0
 eco-2,295b2a7 (functional ECO on route-7),eco,0.181 (ECO stage),0.000,0.099,"none run, the patch reroutes 1,350 nets on route-7's guides",0,790817,72480
 signoff-7,889d3d8 (clean make signoff of release 1.1),signoff (both configurations),0.181,0.000,0.097,"630 tracks on 594 edges over the adjusted capacity in route-7, none short",0,790817,72480
 release-2,889d3d8 (clean clone, after signoff-7),signoff --release (evd-eco),0.181,0.000,0.097,"630 tracks on 594 edges over the adjusted capacity in route-7, none short",0,790817,72480
+spares-1,c942e61 (release 1.2 on release 1.1's routed database),spares,0.557 (ECO stage),0.000,0.099,"none run, the steps reroute 1,106 nets on route-7's guides",0,800520,73378
+signoff-8,1f08c07 (clean make signoff of releases 1.0 to 1.2),signoff (three configurations),0.559,0.000,0.097,"630 tracks on 594 edges over the adjusted capacity in route-7, none short",0,800520,73378

@@ -32,3 +32,20 @@ evd-eco,setup_slack_ns,0.181467
 evd-eco,synth_cells,60505
 evd-eco,timed_endpoints,50688
 evd-eco,wire_length_um,4.1815e+06
+evd-spares,bench_capped_cycles_per_matrix,10801
+evd-spares,bench_cycles_per_matrix,8737
+evd-spares,bench_rotation_interval,8
+evd-spares,bench_sweep_gap,24
+evd-spares,cell_area_um2,800520
+evd-spares,core_area_um2,4.62597e+06
+evd-spares,die_area_um2,4.72339e+06
+evd-spares,excepted_endpoints,2856
+evd-spares,exceptions,10
+evd-spares,hold_slack_ns,0.097381
+evd-spares,max_delays_ns,12.5
+evd-spares,period_ns,12.5
+evd-spares,power_mw,150.207
+evd-spares,setup_slack_ns,0.558868
+evd-spares,synth_cells,60505
+evd-spares,timed_endpoints,50688
+evd-spares,wire_length_um,4.18963e+06

@@ -27,3 +27,15 @@ signoff-7-eco,placement,0.616,0.000,0.181,0.000,0.435
 signoff-7-eco,clock tree,0.626,0.000,0.181,0.000,0.445
 signoff-7-eco,global route,0.537,0.000,0.181,0.000,0.356
 signoff-7-eco,detailed route,0.530,0.000,0.181,0.000,0.349
+signoff-8,placement,0.616,0.000,0.568,0.000,0.048
+signoff-8,clock tree,0.626,0.000,0.568,0.000,0.058
+signoff-8,global route,0.537,0.000,0.568,0.000,-0.031
+signoff-8,detailed route,0.530,0.000,0.568,0.000,-0.038
+signoff-8-eco,placement,0.616,0.000,0.181,0.000,0.435
+signoff-8-eco,clock tree,0.626,0.000,0.181,0.000,0.445
+signoff-8-eco,global route,0.537,0.000,0.181,0.000,0.356
+signoff-8-eco,detailed route,0.530,0.000,0.181,0.000,0.349
+signoff-8-spares,placement,0.616,0.000,0.559,0.000,0.057
+signoff-8-spares,clock tree,0.626,0.000,0.559,0.000,0.067
+signoff-8-spares,global route,0.537,0.000,0.559,0.000,-0.022
+signoff-8-spares,detailed route,0.530,0.000,0.559,0.000,-0.029
