@@ -272,10 +272,13 @@ Rotation limit
 --------------
 
 From release 1.1 the register ROTATION_LIMIT (address 0x04) bounds the QR
-phase of every matrix (see the Erzurum-EVD interface, Rotation limit). At its
-reset value of 512 the block behaves as release 1.0, where a matrix that
-reaches the cap takes up to about 13,500 cycles with one lane. Write 321 to
-bound every matrix to 12,000 cycles with one lane.
+phase of every matrix (see the Erzurum-EVD interface, Rotation limit). From
+release 1.3 it resets to 321, so every matrix ends within 12,000 cycles with
+one lane from reset, before the chip's boot code has written the ring. A
+write of a larger limit gives up that bound. In releases 1.1 and 1.2 the
+limit resets to 512, where a matrix that reaches the cap takes up to about
+13,500 cycles with one lane, and the boot code must write 321 before the
+first frame to keep the bound.
 
 The bound is worked out as follows. The Householder reduction, the phase
 normalization, the sort and the model order take 6,839, 647 and 278 cycles
@@ -285,8 +288,9 @@ worst QR phase ends the last chase one rotation short of the limit and then
 chases the whole matrix once more, after 96 chases, which takes
 8 (L + 14) + 16 x 96 + 14 cycles. At 321 the worst matrix therefore takes
 11,999 cycles, and at 322 it would take 12,007. In the testbench's run
-``capped_stream``, matrices that all reach the limit of 321 follow each other
-every 10,801 cycles.
+``capped_stream`` of release 1.3, which starts from reset and never writes
+the register, matrices that all reach the limit of 321 follow each other
+every 10,818 cycles.
 
 The limit costs little accuracy on the chip's own inputs.
 ``model/limit_study.py`` (in the ECO's patched copy) runs the model over 500

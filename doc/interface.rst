@@ -330,9 +330,10 @@ sent. A burst of one word addressed to this node still leaves with operation
    * - 0x04
      - ROTATION_LIMIT
      - RW
-     - 512
+     - 321
      - Rotations after which the QR core stops a matrix and flags it
-       (release 1.1 on; see Rotation limit)
+       (release 1.1 on, with a reset value of 512 in releases 1.1 and 1.2;
+       see Rotation limit)
    * - 0x10
      - RESULTS
      - RO
@@ -404,8 +405,12 @@ flagged, whatever the limit.
    * - 1 to 1439
      - The phase ends at the first check that finds at least that many
        rotations
+   * - 321
+     - Reset value from release 1.3, at which every matrix ends within
+       12,000 cycles with one lane (see the integration notes, Rotation
+       limit)
    * - 512
-     - Reset value, the behaviour of release 1.0
+     - Reset value in releases 1.1 and 1.2, the behaviour of release 1.0
    * - 1440 to 65535
      - Never reached, because 96 chases make at most 1,440 rotations. Only
        the chase cap ends the phase.
@@ -413,10 +418,32 @@ flagged, whatever the limit.
 The limit is copied to the main domain with registers 0x01 to 0x03, by the
 same handshake, and the engine takes it from the copy when it starts a
 matrix. A write while a matrix is being processed leaves that matrix at its
-old limit (see Requests that meet). Both resets act on the limit as on the
-other configuration registers. ``ring_rst_n`` returns it to 512, which the
-main domain applies from the next matrix start, and ``rst_n`` alone leaves
-the ring domain's value, which the main domain copies again after the reset.
+old limit (see Requests that meet).
+
+Both resets return the limit to 321 where they act, so that no matrix runs
+at a limit other than 321 unless that limit was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Limit of the next matrices
+   * - Both resets
+     - 321, read at once and used by every matrix until a write
+   * - ``ring_rst_n`` alone
+     - The register reads 321 from the first ``ring_clk`` cycle after the
+       reset. The main domain's copy keeps the value it held until the ring
+       domain sends its reset values, so a matrix that starts within that
+       transfer may still run at the last written value.
+   * - ``rst_n`` alone
+     - The register keeps its value. The main domain's copy returns to 321,
+       so a matrix that starts before the copy handshake has run again runs
+       at 321, and later matrices at the register's value.
+   * - A write whose frame meets the end of a reset
+     - A write before the end of ``ring_rst_n`` is lost, and the register
+       reads 321. A write that meets the end of ``rst_n`` takes effect in the
+       ring domain, and the first matrix may run at the old or the new value.
+       Later matrices run at the value that the register reads.
 
 Resets
 ------

@@ -5,9 +5,9 @@ This folder holds the change to the sources that a functional ECO makes, as
 patches for ``patch -p1`` from the root of the project. Each patch contains
 the RTL change, the model change and the testbench change that tests it,
 with any case files that the patched generator writes. Make applies the
-patches in name order to a copy of the sources in ``build/eco/src``, never to
-``rtl/`` or ``tb/`` themselves, so that the frozen design still rebuilds from
-its own sources. The Erzurum-EVD specification, Implementation, section
+patches to a copy of the sources for each release, never to ``rtl/`` or
+``tb/`` themselves, so that the frozen design still rebuilds from its own
+sources. The Erzurum-EVD specification, Implementation, section
 "Functional ECO", describes how the change is taken on the routed block.
 
 .. list-table::
@@ -23,9 +23,19 @@ its own sources. The Erzurum-EVD specification, Implementation, section
        the QR core ends a matrix when its rotations reach it. The testbench
        gains the runs ``limit``, ``limit_reset`` and ``capped_stream``, and
        the model and case generator take the limit.
+   * - ``rotation_limit_reset.patch``
+     - 1.3
+     - ROTATION_LIMIT resets to 321. Bits 0, 6, 8 and 9 are stored inverted
+       in the ring register and the main domain's copy, whose flops keep
+       their reset value of 512, and the job sequencer's copy takes them
+       inverted again. The model's reset limit becomes 321, the case files
+       are written again, and the runs ``limit``, ``limit_reset`` and
+       ``capped_stream`` test the new reset value.
 
-Release 1.2 changes the layout alone (setup margin and spare cells), so it
-has no patch of its own and builds on release 1.1's patched copy.
+Make applies release 1.1's patch alone to ``build/eco/src``, and release
+1.1's patch and then release 1.3's to ``build/metal/src``. Release 1.2
+changes the layout alone (setup margin and spare cells), so it has no patch
+of its own and builds on release 1.1's patched copy.
 
 To change a patch, apply it to a clean checkout of the frozen sources, edit
 there, and write the patch again with ``git diff`` (after ``git add -N`` for
