@@ -145,8 +145,12 @@ $(RESULTS)/6_final.def: $(RESULTS)/5_route.odb
 	$(call layout,do-finish FILL_CONFIG=$(abspath $(KIT_DIR))/fill.json)
 
 # Stream the layout with the macros' and cells' GDS
+# Every release's stream is written again when the script that finishes it changes.
+STREAM_KEY := build/keys/stream.key
+$(STREAM_KEY): FORCE
+	$(call content_key,flow/flatten_fill.py)
 gds: $(RESULTS)/6_final.gds
-$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.def $(STREAM_KEY)
 	$(call layout,do-gds KLAYOUT_TECH_FILE=$(abspath $(KIT_DIR))/sky130hd.lyt)
 	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
 
@@ -251,20 +255,63 @@ CI_FLOW_STEPS := check-floorplan check-floorplan-case early-place prove-place ch
   check-feedthrough check-feedthrough-case check-xstate check-xstate-case
 ci-flow: $(CI_FLOW_STEPS)
 
-# Rebuild the three releases to GDS one after the other, then sign each off in a stream of its own, two streams side
-# by side with SIGNOFF_STREAM_CORES cores each, and record the stage margins once all have ended. Three sign-off runs at
-# once needed over 47 GB, and the kernel ended one of them on a 48 GB machine. Each stream runs the project's checks on
-# its final netlist, its views and their checks, the sign-off command (SIGNOFF_OPTIONS=--record renews runs/signoff.csv)
-# and the RC correlation; release 1.1 adds the frozen testbench and the equivalence proof, release 1.2 its equivalence
-# proof. A stream's output is in build/streams and is printed when all have ended.
-SIGNOFF_STREAM_CORES ?= 7
-SIGNOFF_STREAMS_AT_ONCE ?= 2
-SIGNOFF_STREAMS := signoff-1.2 signoff-1.1 signoff-1.0
-STREAM_LOGS := build/streams
-.PHONY: $(SIGNOFF_STREAMS)
-signoff: gds
+# Sign-off of the newest release
+# A clean run builds every release to GDS from the checkout, checks that each older release's final DEF and GDS equal
+# the digests committed at its release, and runs the whole sign-off of the newest release alone: its sign-off run on
+# most of the cores beside the project's own checks, its RC correlation and its stage margins. make signoff-all signs
+# every release off instead. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
+NEWEST_RELEASE := 1.3
+OLDER_RELEASES := 1.0 1.1 1.2
+RELEASE_LAYOUT_1.0 = $(RESULTS)
+RELEASE_LAYOUT_1.1 = $(ECO_RESULTS)
+RELEASE_LAYOUT_1.2 = $(SPARES_RESULTS)
+RELEASE_LAYOUT_1.3 = $(METAL_RESULTS)
+SIGNOFF_MAIN_CORES ?= 11
+SIGNOFF_SIDE_CORES ?= 4
+.PHONY: signoff-all release-layouts release-digests release-digests-case release-digests-write
+release-layouts: gds
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory spares-gds
+	$(MAKE) --no-print-directory metal-gds
+
+signoff: release-layouts
+	status=0; \
+	$(MAKE) --no-print-directory release-digests || status=1; \
+	$(MAKE) --no-print-directory release-digests-case || status=1; \
+	$(MAKE) --no-print-directory signoff-$(NEWEST_RELEASE) SIGNOFF_CORES=$(SIGNOFF_MAIN_CORES) THREADS=$(SIGNOFF_SIDE_CORES) || status=1; \
+	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-metal/report.json RUN=$(RUN)-metal || status=1; \
+	exit $$status
+
+# Check the older releases' layouts against their committed digests
+release-digests:
+	$(PYTHON) tests/checks/release_digests.py $(foreach release,$(OLDER_RELEASES),releases/$(release).sha256)
+
+# Show that the check fails on a copy of a released DEF with one byte changed
+RELEASE_CASE := build/release_digests_case
+release-digests-case:
+	rm -rf $(RELEASE_CASE) && mkdir -p $(RELEASE_CASE)/layout
+	cp $(RESULTS)/6_final.def $(RELEASE_CASE)/layout/6_final.def
+	printf 'X' | dd of=$(RELEASE_CASE)/layout/6_final.def bs=1 seek=100 conv=notrunc status=none
+	grep '6_final.def' releases/1.0.sha256 | sed 's|  .*|  layout/6_final.def|' > $(RELEASE_CASE)/1.0.sha256
+	if $(PYTHON) tests/checks/release_digests.py --root $(RELEASE_CASE) $(RELEASE_CASE)/1.0.sha256; then \
+	  echo "release-digests-case: the changed DEF passed"; exit 1; fi
+	echo "release-digests-case: the changed DEF failed the check"
+
+# Write a release's digests from its build: make release-digests-write RELEASE=1.3 RELEASE_COMMIT=abc1234
+release-digests-write:
+	test -n "$(RELEASE_LAYOUT_$(RELEASE))" && test -n "$(RELEASE_COMMIT)"
+	$(PYTHON) tests/checks/release_digests.py releases/$(RELEASE).sha256 --release $(RELEASE) --commit $(RELEASE_COMMIT) \
+	  --write $(RELEASE_LAYOUT_$(RELEASE))/6_final.def $(RELEASE_LAYOUT_$(RELEASE))/6_final.gds
+
+# Sign every release off, each in a stream of its own, two streams side by side with SIGNOFF_STREAM_CORES cores each
+# Three sign-off runs at once needed over 47 GB, and the kernel ended one of them on a 48 GB machine. A stream's
+# output is in build/streams and is printed when all have ended.
+SIGNOFF_STREAM_CORES ?= 7
+SIGNOFF_STREAMS_AT_ONCE ?= 2
+SIGNOFF_STREAMS := signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+STREAM_LOGS := build/streams
+.PHONY: $(SIGNOFF_STREAMS)
+signoff-all: release-layouts
 	rm -rf $(STREAM_LOGS) && mkdir -p $(STREAM_LOGS)
 	start=$$(date +%s); printf '%s\n' $(SIGNOFF_STREAMS) | xargs -P $(SIGNOFF_STREAMS_AT_ONCE) -I {} sh -c \
 	  '$(MAKE) --no-print-directory {} SIGNOFF_CORES=$(SIGNOFF_STREAM_CORES) THREADS=$(SIGNOFF_STREAM_CORES) > $(STREAM_LOGS)/{}.log 2>&1; \
@@ -280,6 +327,7 @@ signoff: gds
 	$(MAKE) --no-print-directory stage-margins RUN=$(RUN) || status=1; \
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-eco/report.json RUN=$(RUN)-eco || status=1; \
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-spares/report.json RUN=$(RUN)-spares || status=1; \
+	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-metal/report.json RUN=$(RUN)-metal || status=1; \
 	exit $$status
 
 # Release 1.0
@@ -528,7 +576,7 @@ $(CI_STEPS:%=ci-step-%): ci-step-%: %
 # rebuild in build/flow, and the ECO layout is routed, repaired, filled and streamed in build/eco.
 ECO_BUILD := build/eco
 ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rotation_limit.patch
 ECO_COPIED := rtl tb model tests design.json
 ECO_KEYS := $(ECO_BUILD)/keys
 ECO_RESULTS := $(ECO_BUILD)/layout/results/sky130hd/evd/base
@@ -592,7 +640,7 @@ $(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/5_route.odb
 	$(call layout_in,$(ECO_BUILD),do-finish FILL_CONFIG=$(abspath $(KIT_DIR))/fill.json)
 $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def ;
 eco-gds: $(ECO_RESULTS)/6_final.gds
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def $(STREAM_KEY)
 	$(call layout_in,$(ECO_BUILD),do-gds KLAYOUT_TECH_FILE=$(abspath $(KIT_DIR))/sky130hd.lyt)
 	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
 eco-layout: eco-gds
@@ -729,7 +777,7 @@ $(SPARES_RESULTS)/6_final.def: $(SPARES_RESULTS)/5_route.odb
 	$(call layout_in,$(SPARES_BUILD),do-finish FILL_CONFIG=$(abspath $(KIT_DIR))/fill.json)
 $(SPARES_RESULTS)/6_final.odb: $(SPARES_RESULTS)/6_final.def ;
 spares-gds: $(SPARES_RESULTS)/6_final.gds
-$(SPARES_RESULTS)/6_final.gds: $(SPARES_RESULTS)/6_final.def
+$(SPARES_RESULTS)/6_final.gds: $(SPARES_RESULTS)/6_final.def $(STREAM_KEY)
 	$(call layout_in,$(SPARES_BUILD),do-gds KLAYOUT_TECH_FILE=$(abspath $(KIT_DIR))/sky130hd.lyt)
 	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
 
@@ -790,3 +838,144 @@ check-spares-case: $(CHECK_NETLIST)
 	! $(PYTHON) tests/checks/scan_chains.py $(CHECK_DIR)/spares_case/evd.v --liberty $(CHECK_LIBERTY) --report $(CHECK_CHAINS) \
 	  --lengths $(CHECK_DIR)/spares_case/chains.args --summary $(CHECK_DIR)/spares_case/chains.txt
 	grep 'FAIL spare' $(CHECK_DIR)/spares_case/chains.txt
+
+# Release 1.3: ROTATION_LIMIT resets to 321, in metal alone
+# Release 1.3 applies its own patch on top of release 1.1's to a copy of the sources in build/metal/src, and changes
+# release 1.2's routed database in build/metal without touching a cell: spare inverters are cut from their ties and
+# joined into the nets, and only the touched nets are routed again, on met1 to met4.
+METAL_BUILD := build/metal
+METAL_SOURCE := $(METAL_BUILD)/src
+METAL_PATCHES := $(ECO_PATCHES) eco/rotation_limit_reset.patch
+METAL_KEYS := $(METAL_BUILD)/keys
+METAL_RESULTS := $(METAL_BUILD)/layout/results/sky130hd/evd/base
+METAL_REPORTS := $(METAL_BUILD)/layout/reports/sky130hd/evd/base
+METAL_WORK := $(METAL_BUILD)/work
+METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) SOURCES=$(METAL_SOURCE)/rtl/files.f
+ifneq ($(BUILD),$(METAL_BUILD))
+.PHONY: metal-source metal-synth metal-edit metal-check metal-final metal-gds metal-picture metal-checks metal-prove \
+  metal-views metal-views-check metal-views-commit metal-bench metal-frozen-bench metal-signoff
+
+$(METAL_KEYS)/source.key: FORCE
+	$(call content_key,$(METAL_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) flow/eco_design.py)
+$(METAL_KEYS)/edit.key: FORCE
+	$(call content_key,$(SPARES_RESULTS)/5_route.odb $(SPARES_RESULTS)/5_route.sdc flow/metal.tcl tools/eco.mk)
+
+# Copy the sources and apply release 1.1's patch and release 1.3's
+metal-source: $(METAL_BUILD)/design.json
+$(METAL_BUILD)/design.json: $(METAL_KEYS)/source.key
+	rm -rf $(METAL_SOURCE) && mkdir -p $(METAL_SOURCE)
+	cp -r $(ECO_COPIED) $(METAL_SOURCE)/
+	for patch in $(METAL_PATCHES); do echo "metal-source: $$patch"; patch -d $(METAL_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) flow/eco_design.py --source $(METAL_SOURCE) --out $@
+
+# Synthesize the patched copy, for the equivalence proofs
+metal-synth: $(METAL_BUILD)/design.json
+	$(METAL_MAKE) synth
+
+# Join the spares on release 1.2's routed database
+metal-edit: $(METAL_RESULTS)/5_5_metal.odb
+$(METAL_RESULTS)/5_5_metal.odb: $(METAL_KEYS)/edit.key $(SPARES_RESULTS)/5_route.odb
+	rm -rf $(METAL_WORK) && mkdir -p $(METAL_WORK) $(METAL_RESULTS) $(METAL_REPORTS)
+	cp $(SPARES_RESULTS)/5_route.sdc $(METAL_RESULTS)/5_route.sdc
+	METAL_INPUT=$(abspath $(SPARES_RESULTS)/5_route.odb) METAL_SDC=$(abspath $(SPARES_RESULTS)/5_route.sdc) \
+	  METAL_REPORTS=$(abspath $(METAL_WORK)) METAL_OUTPUT=$(abspath $@) $(call layout_script,flow/metal.tcl,metal,$(METAL_WORK))
+	grep -h '^metal:' $(METAL_WORK)/metal.log
+
+# Extract and check the changed database, which goes on as it is
+# Repair here may use only the spares, so the check reports and the stage passes the database on unchanged.
+metal-check: $(METAL_RESULTS)/5_route.odb
+$(METAL_RESULTS)/5_route.odb: $(METAL_RESULTS)/5_5_metal.odb
+	rm -rf $(METAL_BUILD)/check && mkdir -p $(METAL_BUILD)/check
+	$(call eco_def,$<,$(METAL_BUILD)/check/layout.def)
+	$(call eco_extract,$(METAL_BUILD)/check)
+	$(call eco_session,check,$<,$(METAL_RESULTS)/5_route.sdc,$(METAL_BUILD)/check,$<)
+	grep -h '^eco:' $(METAL_BUILD)/check/check.log | tee $(METAL_BUILD)/check/report.txt
+	cp $< $@
+
+$(METAL_RESULTS)/5_5_metal.odb $(METAL_RESULTS)/5_route.odb: ECO_THREADS = $(ECO_LAYOUT_THREADS)
+$(METAL_BUILD)/kit/cells.mk:
+	$(MAKE) --no-print-directory BUILD=$(METAL_BUILD) kit
+
+# Fill the metal, write the final database and stream the GDS, as make final and make gds do
+metal-final: $(METAL_RESULTS)/6_final.def
+$(METAL_RESULTS)/6_final.def: $(METAL_RESULTS)/5_route.odb $(METAL_BUILD)/kit/cells.mk
+	$(call layout_in,$(METAL_BUILD),clean_finish)
+	$(call layout_in,$(METAL_BUILD),do-finish FILL_CONFIG=$(abspath $(KIT_DIR))/fill.json)
+$(METAL_RESULTS)/6_final.odb: $(METAL_RESULTS)/6_final.def ;
+metal-gds: $(METAL_RESULTS)/6_final.gds
+$(METAL_RESULTS)/6_final.gds: $(METAL_RESULTS)/6_final.def $(STREAM_KEY)
+	$(call layout_in,$(METAL_BUILD),do-gds KLAYOUT_TECH_FILE=$(abspath $(KIT_DIR))/sky130hd.lyt)
+	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
+
+# Picture of the layout with the used spares marked
+metal-picture: $(METAL_RESULTS)/6_final.gds
+	awk '!/^#/ { print $$4, $$5, $$6, $$7 }' $(METAL_WORK)/spares_used.txt > $(METAL_WORK)/marks.txt
+	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
+	  -rd image=doc/layout_1_3.png -rd width=$(IMAGE_WIDTH) -rd marks=$(METAL_WORK)/marks.txt -r flow/layout_image.py
+
+# Project checks on the netlist of release 1.3, with the spare flops listed apart
+metal-checks: $(METAL_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory checks check-cases check-spares-case CHECKS=$(METAL_BUILD)/checks CHECK_STAGE=final \
+	  CHECK_DATABASE=$(METAL_RESULTS)/6_final.odb CHECK_CHAINS=$(ECO_REPORTS)/scan_chains.txt XSTATE_RTL=$(METAL_SOURCE)/rtl
+
+# Prove the final netlist of release 1.3 equal to its patched RTL
+metal-prove: export EQUIV_THREADS = $(THREADS)
+metal-prove: export EQUIV_BUDGET_S = 3000
+metal-prove: SYNTH_BUILD = $(METAL_BUILD)/synth
+metal-prove: $(METAL_RESULTS)/6_final.def
+	$(METAL_MAKE) synth
+	$(call layout_netlist,$(METAL_RESULTS)/6_final.odb,$(METAL_BUILD)/equiv_netlist.v)
+	$(call prove,$(METAL_BUILD)/equiv,$(METAL_SOURCE)/rtl/files.f,$(METAL_BUILD)/equiv_netlist.v)
+
+# Hand-off views of release 1.3
+metal-views metal-views-check: $(METAL_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(@:metal-%=%) VIEWS_RESULTS=$(METAL_RESULTS) VIEWS=$(METAL_BUILD)/views
+
+# Refresh the committed timing models of release 1.3, whose abstract must equal release 1.0's
+metal-views-commit:
+	cmp views/evd.lef $(METAL_BUILD)/views/out/evd.lef
+	mkdir -p views/1.3
+	cp $(foreach corner,$(VIEWS_CORNERS),$(METAL_BUILD)/views/out/evd_$(corner).lib) views/1.3/
+	git status --short views/1.3
+
+# Testbench of the patched copy
+metal-bench: $(METAL_BUILD)/design.json
+	signoff run signoff/evd-metal.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/metal-bench
+
+# Run the release 1.0 testbench, unchanged, on release 1.3's RTL, one run a time
+METAL_FROZEN_BENCH := $(METAL_BUILD)/frozen_bench
+metal-frozen-bench: $(METAL_BUILD)/design.json
+	rm -rf $(METAL_FROZEN_BENCH) && mkdir -p $(METAL_FROZEN_BENCH)
+	verilator --binary --timing --timescale 1ns/1ps -j $(CHECK_THREADS) -Wno-fatal --top-module evd_tb -I$(METAL_SOURCE)/rtl \
+	  $$(cat $(METAL_SOURCE)/rtl/files.f) tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv tb/evd_tb.sv $(SIM_CELLS) \
+	  --Mdir $(METAL_FROZEN_BENCH)/obj > $(METAL_FROZEN_BENCH)/build.log 2>&1 || { tail -20 $(METAL_FROZEN_BENCH)/build.log; exit 1; }
+	status=0; for run in $(ECO_FROZEN_RUNS); do \
+	  timeout 120 $(METAL_FROZEN_BENCH)/obj/Vevd_tb +test=$$run +period_ns=12.5 > $(METAL_FROZEN_BENCH)/$$run.log 2>&1; \
+	  if grep -qx 'BENCH PASS' $(METAL_FROZEN_BENCH)/$$run.log && ! grep -q 'BENCH FAIL' $(METAL_FROZEN_BENCH)/$$run.log; then \
+	    echo "metal-frozen-bench: PASS $$run"; \
+	  else echo "metal-frozen-bench: FAIL $$run"; grep -m 3 -E 'BENCH FAIL|Error|error' $(METAL_FROZEN_BENCH)/$$run.log; status=1; fi; \
+	done; exit $$status
+
+# Sign release 1.3 off: the views first, since the sign-off run compares them, then the sign-off run beside the
+# project's own checks, and the RC correlation
+.PHONY: metal-signoff-run metal-own-checks
+metal-signoff: $(METAL_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory metal-views || status=1; \
+	$(MAKE) --no-print-directory -k -j2 metal-signoff-run metal-own-checks || status=1; \
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(METAL_RESULTS) RC_ESTIMATE_LAYOUT=$(RESULTS) RC_DIR=$(METAL_BUILD)/rc RUN=$(RUN)-metal RC_WRITE= || status=1; \
+	exit $$status
+metal-signoff-run:
+	signoff run signoff/evd-metal.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS)
+metal-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory metal-views-check || status=1; \
+	$(MAKE) --no-print-directory metal-checks || status=1; \
+	$(MAKE) --no-print-directory metal-frozen-bench || status=1; \
+	$(MAKE) --no-print-directory metal-prove || status=1; \
+	exit $$status
+endif
+
+# Release 1.3
+signoff-1.3:
+	$(MAKE) --no-print-directory metal-signoff

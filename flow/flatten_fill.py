@@ -15,5 +15,10 @@ for instance in list(top.each_inst()):
         moved += 1
 for fill in fills:
     layout.delete_cell(fill)
-layout.write(gds)
+
+# Write without timestamps, so that a layout always streams to the same bytes and a release's GDS can be checked
+# against its digest
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds, options)
 print("flatten_fill: %d fill instances flattened into %s" % (moved, top.name))
