@@ -550,7 +550,7 @@ cases:
 # Run the steps CI_JOBS at a time, the sign-off run and the layout first. Each step's output but the layout's is printed
 # whole when the step ends, and a step whose prerequisite failed is listed as failed.
 CI_JOBS ?= 3
-CI_STEPS := ci-bench eco-bench bounds bounds-case $(CI_FLOW_STEPS) unit
+CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case $(CI_FLOW_STEPS) unit
 CI_LOGS := build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -719,9 +719,11 @@ SPARES_WORK := $(SPARES_BUILD)/work
 SPARES_GROUPS := 64
 SPARES_FOCUS_GROUPS := 24
 SPARES_SETUP_MARGIN := 0.6
+STALL_WORKERS ?= 4
 ifneq ($(BUILD),$(SPARES_BUILD))
 .PHONY: spares-tune spares-insert spares-repair spares-final spares-gds spares-picture spares-checks spares-prove \
-  spares-views spares-views-check spares-views-commit spares-signoff check-spares-case bounds bounds-case
+  spares-views spares-views-check spares-views-commit spares-signoff check-spares-case bounds bounds-case \
+  stall-search stall-search-case
 
 # Cell names of a DEF's components
 define def_cells
@@ -829,6 +831,20 @@ bounds-case: $(ECO_BUILD)/design.json
 	    echo "bounds-case: the core with $$fault passed"; exit 1; fi; \
 	  echo "bounds-case: $$fault failed the test"; grep -m 3 -E 'FAIL|OVER' build/bounds-$$fault.log; \
 	done
+
+# Search for QR stalls from the covariance port with the patched model, and fail the self-test on a model whose
+# deflation threshold of 10 lets the known stalls converge
+STALL_CASE := build/stall_search_case
+stall-search: $(ECO_BUILD)/design.json
+	$(PYTHON) tb/bounds/stall_search.py --model $(ECO_SOURCE) --workers $(STALL_WORKERS) --out build/stall_search
+stall-search-case: $(ECO_BUILD)/design.json
+	rm -rf $(STALL_CASE) && mkdir -p $(STALL_CASE)
+	cp -r $(ECO_SOURCE)/model $(STALL_CASE)/
+	sed -i 's/^DEFLATION_THRESHOLD = 2$$/DEFLATION_THRESHOLD = 10/' $(STALL_CASE)/model/qr.py
+	! cmp -s $(ECO_SOURCE)/model/qr.py $(STALL_CASE)/model/qr.py
+	if $(PYTHON) tb/bounds/stall_search.py --model $(STALL_CASE) --self-test; then \
+	  echo "stall-search-case: the model with a threshold of 10 passed"; exit 1; fi
+	echo "stall-search-case: the model with a threshold of 10 failed the self-test"
 endif
 
 # Show that the scan check fails on a spare flop joined to a live net
