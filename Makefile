@@ -550,7 +550,7 @@ cases:
 # Run the steps CI_JOBS at a time, the sign-off run and the layout first. Each step's output but the layout's is printed
 # whole when the step ends, and a step whose prerequisite failed is listed as failed.
 CI_JOBS ?= 3
-CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case $(CI_FLOW_STEPS) unit
+CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case stall-search-case $(CI_FLOW_STEPS) unit
 CI_LOGS := build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
@@ -868,7 +868,7 @@ METAL_REPORTS := $(METAL_BUILD)/layout/reports/sky130hd/evd/base
 METAL_WORK := $(METAL_BUILD)/work
 METAL_MAKE = $(MAKE) --no-print-directory BUILD=$(METAL_BUILD) SOURCES=$(METAL_SOURCE)/rtl/files.f
 ifneq ($(BUILD),$(METAL_BUILD))
-.PHONY: metal-source metal-synth metal-edit metal-check metal-final metal-gds metal-picture metal-checks metal-prove \
+.PHONY: metal-source metal-synth metal-edit metal-check metal-final metal-gds metal-picture metal-checks metal-prove metal-layers metal-layers-case \
   metal-views metal-views-check metal-views-commit metal-bench metal-frozen-bench metal-signoff
 
 $(METAL_KEYS)/source.key: FORCE
@@ -934,6 +934,21 @@ metal-checks: $(METAL_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory checks check-cases check-spares-case CHECKS=$(METAL_BUILD)/checks CHECK_STAGE=final \
 	  CHECK_DATABASE=$(METAL_RESULTS)/6_final.odb CHECK_CHAINS=$(ECO_REPORTS)/scan_chains.txt XSTATE_RTL=$(METAL_SOURCE)/rtl
 
+# Show that li1 and every base layer of the GDS, and met5 and via4, are release 1.2's, and that the check fails on
+# release 1.1's GDS against release 1.2's, whose spares changed the base layers
+METAL_LAYERS := $(METAL_BUILD)/layers
+metal-layers: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(METAL_LAYERS)
+	klayout -zz -rd start=$(SPARES_RESULTS)/6_final.gds -rd final=$< -rd threads=$(THREADS) -r tests/checks/layer_xor.py \
+	  > $(METAL_LAYERS)/layers.txt; status=$$?; cat $(METAL_LAYERS)/layers.txt; exit $$status
+metal-layers-case: $(METAL_RESULTS)/6_final.gds
+	mkdir -p $(METAL_LAYERS)
+	if klayout -zz -rd start=$(ECO_RESULTS)/6_final.gds -rd final=$(SPARES_RESULTS)/6_final.gds -rd threads=$(THREADS) \
+	  -r tests/checks/layer_xor.py > $(METAL_LAYERS)/case.txt; then \
+	  echo "metal-layers-case: release 1.2's GDS passed against release 1.1's"; exit 1; fi
+	grep FAIL $(METAL_LAYERS)/case.txt
+	echo "metal-layers-case: release 1.2's GDS failed against release 1.1's"
+
 # Prove the final netlist of release 1.3 equal to its patched RTL
 metal-prove: export EQUIV_THREADS = $(THREADS)
 metal-prove: export EQUIV_BUDGET_S = 3000
@@ -988,6 +1003,8 @@ metal-own-checks:
 	$(MAKE) --no-print-directory metal-views-check || status=1; \
 	$(MAKE) --no-print-directory metal-checks || status=1; \
 	$(MAKE) --no-print-directory metal-frozen-bench || status=1; \
+	$(MAKE) --no-print-directory metal-layers || status=1; \
+	$(MAKE) --no-print-directory metal-layers-case || status=1; \
 	$(MAKE) --no-print-directory metal-prove || status=1; \
 	exit $$status
 endif
