@@ -987,11 +987,12 @@ metal-frozen-bench: $(METAL_BUILD)/design.json
 	  else echo "metal-frozen-bench: FAIL $$run"; grep -m 3 -E 'BENCH FAIL|Error|error' $(METAL_FROZEN_BENCH)/$$run.log; status=1; fi; \
 	done; exit $$status
 
-# Sign release 1.3 off: the views first, since the sign-off run compares them, then the sign-off run beside the
-# project's own checks, and the RC correlation
+# Sign release 1.3 off: its design file, netlist and views first, since the sign-off run reads them, then the
+# sign-off run beside the project's own checks, and the RC correlation
 .PHONY: metal-signoff-run metal-own-checks
 metal-signoff: $(METAL_RESULTS)/6_final.gds
 	status=0; \
+	$(MAKE) --no-print-directory metal-synth || status=1; \
 	$(MAKE) --no-print-directory metal-views || status=1; \
 	$(MAKE) --no-print-directory -k -j2 metal-signoff-run metal-own-checks || status=1; \
 	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(METAL_RESULTS) RC_ESTIMATE_LAYOUT=$(RESULTS) RC_DIR=$(METAL_BUILD)/rc RUN=$(RUN)-metal RC_WRITE= || status=1; \
