@@ -220,6 +220,26 @@ the stages.
 ``make check-feedthrough-case`` writes a netlist copy with an AND gate of
 ``rst_n`` ahead of the second stage of bit 5, and the check must fail.
 
+Release digests
+---------------
+
+Every release keeps building from the same checkout, and ``make signoff``
+signs off only the newest one. ``tests/checks/release_digests.py`` then
+checks that each older release's final DEF and GDS are, byte for byte, the
+files of that release. ``releases/VERSION.sha256`` lists the SHA-256 of each
+file with its path in the build folder, and ``make release-digests-write
+RELEASE=VERSION RELEASE_COMMIT=COMMIT`` writes it from a build. ``make
+release-digests`` checks the older releases. A missing file, a line that is
+neither a comment nor an entry, or a list without entries fails it, as does
+any digest that differs. ``make release-digests-case`` changes one byte of a
+copy of release 1.0's DEF and must see the check fail on it.
+
+The GDS is written without timestamps, so the same layout streams to the same
+bytes. The digests of releases 1.0 to 1.2 were committed with release 1.3.
+Their DEFs are byte for byte those that the checkout of commit 1f08c07 built
+in another folder for run signoff-8, and their GDS equal that build's once
+its timestamps are set to zero.
+
 Run record
 ----------
 

@@ -331,3 +331,91 @@ tests written for them, are below. Runs named here are recorded in ``runs/``.
      - It builds the three layouts first, then signs each release off in a
        stream of its own, side by side.
      - Run signoff-8 (time in its record)
+
+Release 1.3 review
+------------------
+
+A reading of release 1.2's records (commit 8bbdafd) found them consistent with
+the README, and the spare plan, the picture, the frozen table and the sizing
+of release 1.1's gates as the release describes them. Its findings, the
+change that release 1.3 makes, and what was found while making it are below.
+Runs named here are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RM-1
+     - At the reset value of 512 a capped matrix takes up to about 13,500
+       cycles with one lane, so a frame processed before the chip's boot
+       code has written ROTATION_LIMIT misses the bound of 12,000.
+     - Major
+     - Release 1.3 resets the limit to 321 in metal alone, with bits 0, 6, 8
+       and 9 stored inverted in the ring register and the main domain's
+       copy, and twelve spare inverters.
+     - The runs ``limit``, ``limit_reset`` and ``capped_stream`` of the
+       patched testbench, the goal ``bench_capped_cycles_per_matrix``,
+       ``make metal-prove``; run signoff-9
+   * - RM-2
+     - RS-2 left open whether the Householder phase can give the QR core a
+       tridiagonal that stalls above the deflation threshold.
+     - Major
+     - None in this release, whose change is in metal alone. ``make
+       stall-search`` ran 24,000 matrices through the model from the
+       covariance port: random ones over the input range and every block
+       exponent and shift, rank-deficient ones, ones with repeated
+       eigenvalues, inputs built from the stalls that ``make bounds`` found
+       and scaled to the port's range, and a hill climb towards long runs
+       on one coupling. None stalled (0 of 5,000 in each drawn class, a
+       95% upper bound of 6.0e-4 on the rate, and 0 of 4,000 in the
+       climb). The known stalls need a first diagonal of about 60,000,
+       where the port gives at most 8,192, and they converge when scaled
+       into range. Matrices with repeated eigenvalues came closest: one
+       coupling sat a few LSBs above the threshold for up to 23 chases and
+       then fell. This is a sample, not a proof, and the weakness stays
+       listed.
+     - ``make stall-search`` (self-test on the known stalls) and ``make
+       stall-search-case``, where a model with a deflation threshold of 10
+       fails the self-test
+   * - RM-3
+     - The specification's spare inventory did not say what each release
+       had used.
+     - Minor
+     - The Spare cells section lists the spares that each release used and
+       those left in each region.
+     - ``make metal-edit`` reports (``spares_used.txt``,
+       ``spares_inventory.txt``)
+   * - RM-4
+     - The first route of the change raised the slew at
+       ``u_ring_node.ring_out_data[8]`` from 0.744 to 0.753 ns at
+       ss_100C_1v60, over the limit of 0.75 ns, through the coupling of the
+       new wires beside its net. The net itself was not rerouted.
+     - Minor
+     - A spare ``buf_4`` drives that flop's input. The check after it found
+       nothing violated.
+     - ``make metal-check``; run metal-1
+   * - RM-5
+     - A clean ``make signoff`` of four releases would run four sign-off
+       runs, over three hours. The GDS of a release was not the same bytes
+       from one build to the next, because the stream carried the time it
+       was written, so it could not be checked against a digest.
+     - Minor
+     - ``make signoff`` signs off the newest release and checks the older
+       releases' final DEF and GDS against digests committed in
+       ``releases/``; ``make signoff-all`` signs every release off. The GDS
+       is written without timestamps.
+     - ``make release-digests``, ``make release-digests-case`` (a DEF with
+       one byte changed fails); run signoff-9
+   * - RM-6
+     - The release 1.0 testbench's ``special`` run fails on release 1.3's
+       RTL: its case 25 needs 348 rotations and now stops at 321.
+     - Note
+     - None: the new reset value changes this result on purpose. The patched
+       testbench's case files come from the model at 321. The run stays a
+       listed miss beside ``ring`` (RR-3).
+     - ``make metal-frozen-bench``

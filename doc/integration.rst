@@ -371,7 +371,10 @@ are tied low and its output is open, and a spare flop is held in reset, on
 no clock tree and on no scan chain. The spares draw only leakage, and
 nothing at the block's ports changes with them. Such a fix may change mcon,
 met1 to met4 and the vias between them, and keeps met5 and via4, so the
-block's met5 and its keep-outs stay as below.
+block's met5 and its keep-outs stay as below. Release 1.3 used 12 inverters
+and one buffer for the reset value of ROTATION_LIMIT, and 883 spares are
+left; the specification's Spare cells section lists what each release used
+and what is left where.
 
 Power
 -----
@@ -437,11 +440,13 @@ Views
 
 The abstract LEF (``views/evd.lef``) and the Liberty views at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (``views/evd_<corner>.lib``) are
-committed under ``views/``. Releases 1.1 and 1.2 keep that abstract, and
-their own Liberty views are in ``views/1.1/`` and ``views/1.2/``. ``make
-views`` rebuilds every view from the final routed database into
-``build/views/out/``, and ``make eco-views`` and ``make spares-views`` do the
-same for the later releases. Of these, the GDS, the
+committed under ``views/``. Releases 1.1 to 1.3 keep that abstract, and
+their own Liberty views are in ``views/1.1/``, ``views/1.2/`` and
+``views/1.3/``. ``make views`` rebuilds every view from the final routed
+database into ``build/views/out/``, and ``make eco-views``, ``make
+spares-views`` and ``make metal-views`` do the same for the later releases.
+Each corner's view is written in a session of its own, because with several
+corners loaded the fast view takes the slow corner's delays. Of these, the GDS, the
 netlists and the SPEF of each corner are not committed, because make rebuilds
 them from the checkout. How each view is made and what it leaves out are in
 the Erzurum-EVD specification, Hand-off views.

@@ -374,6 +374,123 @@ chain, drives a net, or has an input on anything but a tie cell, and ``make
 check-spares-case`` shows it failing on a copy with one spare's data input
 joined to ``rst_n``.
 
+Release 1.3 runs
+~~~~~~~~~~~~~~~~
+
+Release 1.3's patch changes the model's reset limit to 321 and writes the
+case files again. One matrix of the special cases now reaches the limit
+(case 25: 324 rotations at 321, 333 at 512). The design file keeps twelve
+runs, the most that the sign-off command allows, so the boundary tests of
+the new reset value stand in the three limit runs. Where the interface
+leaves the outcome free, the scoreboard accepts either expected result,
+prints which one it saw, and fails if neither matches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``limit``
+     - ROTATION_LIMIT reads 321 in the first ``ring_clk`` cycle after
+       ``ring_rst_n``. The first writes after reset are 512, 0 and 65,535,
+       each read back and applied to a matrix, then the limits 1, 321 and
+       0xF941, eight patterns and the neighbouring registers. A write while a
+       matrix is in its QR phase leaves that matrix at 321.
+   * - ``limit_reset``
+     - A ``ring_rst_n`` during a matrix at limit 1: a write inside the reset
+       is lost, 321 is read at once, and the next matrix runs at 321. A
+       ``rst_n`` alone with nothing written: the matrix offered at once runs
+       at 321. A ``ring_rst_n`` with the last beat of a matrix held until 0,
+       3 or 8 ring cycles after its end, at limit 0: the matrix runs at 0 or
+       321, and 321 is read after. A write of 0 whose first word falls in
+       the last reset cycle is lost. A write of 65,535 in the first cycle
+       after ``ring_rst_n`` is read back and applied. A ``rst_n`` in the
+       middle of a matrix and of a result keeps 65,535. A ``rst_n`` ending 4
+       and 1 cycles before, at, and 2 cycles after word 1 of a write of 0:
+       0 is read, the first matrix runs at 0 or 65,535, and later ones at 0.
+   * - ``capped_stream``
+     - Starts from both resets and never writes 0x04. It fails unless the
+       case files' bounding limit is 321, sends eight matrices that reach
+       the limit from the first ``clk`` cycle, prints ``FIGURE
+       capped_cycles_per_matrix`` and fails above 12,000, works out the
+       worst matrix from the model, and reads 321 at the end.
+
+In the held-beat step the matrix ran at 0 for 0 and 3 cycles and at 321 for
+8 cycles, on seeds 1 to 8, and in the ``rst_n`` step every offset gave the
+new value, so the other allowed outcomes were never seen. The twelve runs
+took about 18 s together in a Verilator build of the patched copy, and
+``capped_stream`` gave 10,818 cycles a matrix. On release 1.1's RTL
+(reset 512) the runs ``limit``, ``limit_reset``, ``capped_stream`` and
+``special`` fail: every read of the reset value, the matrices after each
+reset, and case 25. On a copy of release 1.3's RTL without the job
+sequencer's inversion the same four runs fail: the reads pass, but the
+matrices run at the wrong limit (0 ran at 833). ``capped_stream`` gave
+11,199 cycles a matrix on both, under the bound, so it fails those on its
+other checks. These runs on faulty RTL were made while the patch was
+written, with the copy's own build. The sign-off command runs the patched
+testbench, its coverage and its mutants on release 1.3's RTL in every whole
+sign-off run of ``signoff/evd-metal.toml``.
+
+``make metal-frozen-bench`` runs the release 1.0 testbench unchanged on
+release 1.3's RTL. Seven runs pass. ``special`` fails because its case 25
+needs 348 rotations and now stops at the reset limit of 321, with the cap
+flag set and 136 beats different, and ``ring`` fails, as on release 1.1,
+because it probes 0x04 as an unused address (design review RR-3).
+
+``make stall-search`` runs ``tb/bounds/stall_search.py`` on the patched
+model from the covariance port with a limit of 65,535, so that only the
+chase cap ends a matrix. It records every chase and calls a matrix stalled
+when it reaches the cap or its state repeats. The search starts with a
+self-test on ``full_stall`` and ``normalized_stall``, which must stall, and
+a converging input, which must not, and ``make stall-search-case`` shows the
+self-test failing on a model with a deflation threshold of 10. With seed 2
+it ran 24,000 matrices in 372 s on four workers, and none stalled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Matrices
+     - Stalls
+     - Most chases
+     - Longest run on one coupling
+   * - Random, six generators, every block exponent, shifts 0 to 5
+     - 5,000
+     - 0
+     - 31
+     - 8
+   * - Rank 1 to 15
+     - 5,000
+     - 0
+     - 23
+     - 8
+   * - Repeated eigenvalues (pairs, multiples, clusters, two levels,
+       +1 and -1 spectra)
+     - 5,000
+     - 0
+     - 36
+     - 23
+   * - The three stall tridiagonals under five similarity transforms,
+       scaled to the port's range, with and without a perturbation
+     - 5,000
+     - 0
+     - 32
+     - 14
+   * - Hill climb towards long runs on one coupling, four chains
+     - 4,000
+     - 0
+     - 30
+     - 13
+
+With no stall in 5,000 draws, the rate in each drawn class is below 6.0e-4
+with 95% confidence. The stall tridiagonals cannot come from the port as
+they are: the first diagonal element that reaches the QR core is at most
+8,192, and theirs are about 60,000. Scaled into range they converge. The
+closest case, a matrix with eigenvalues of +1 and -1 (``--case
+repeated:2450``), kept one coupling at -4 and +4 for 19 chases and
+converged after 36 of the 96. The search is a sample of the model, not a
+proof, and the RTL was not run on it.
+
 Phase timing
 ~~~~~~~~~~~~
 

@@ -496,6 +496,199 @@ cell, the clock tree and the met5 straps, and its ``[[rebuilt]]`` entries
 hold the abstract equal to release 1.0's and the timing models to
 ``views/1.2/``.
 
+Release 1.3
+^^^^^^^^^^^
+
+Release 1.3 gives ROTATION_LIMIT a reset value of 321 (see the Erzurum-EVD
+interface, Rotation limit) after the base masks of release 1.2 are
+released. It is built in ``build/metal`` from release 1.2's routed database
+by a change of met1 to met4 and their cuts alone, with release 1.2's spare
+cells, and its RTL is release 1.1's with ``eco/rotation_limit_reset.patch``
+on top.
+
+A flop cannot change its reset value in metal, and every spare flop is a
+``sdfrtp_1``, which resets to 0. 321 (0x141) and 512 (0x200) differ in bits
+0, 6, 8 and 9, so the change needs either those bits stored inverted or a
+flag flop that records the first write and a multiplexer that gives 321
+until then. Release 1.3 stores them inverted, in the ring register and in
+the main domain's configuration copy. Their flops keep their cells and their
+reset value of 512 (``sdfrtp_1`` for bits 0, 6 and 8, ``sdfstp_1`` for bit
+9), which now means 321. Inverters complete the change in three places:
+
+* in the write data of the ring register's hold multiplexer,
+* between the ring register and the read multiplexer,
+* between the configuration copy and the job sequencer's copy at matrix
+  start, which holds the limit true for the QR core.
+
+The held word of the crossing and the scan path carry the stored form
+unchanged. The flag would need a spare flop in each clock domain, joined to
+a clock leaf, a reset and a scan chain, and four multiplexers for each of
+the two registers. The inversion needs twelve inverters, of which every
+spare group holds two, changes no clock, reset or scan connection, and
+leaves the clock tree as it is. The RTL has the netlist's structure: the
+registers keep their names and reset values and hold the value XOR
+``ROTATION_LIMIT_INVERTED`` (0x0341), so the equivalence proofs pair them
+one for one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Step
+   * - ``make metal-source``, ``make metal-synth``
+     - Applies release 1.1's patch and release 1.3's to a copy of the
+       sources in ``build/metal/src`` and synthesizes it, for the
+       equivalence proofs
+   * - ``make metal-edit``
+     - Cuts spares from their ties, joins them into the nets, and routes the
+       touched nets on met1 to met4 (``flow/metal.tcl``)
+   * - ``make metal-check``
+     - Extracts the changed block and checks timing, limits, routing and
+       antennas with the frozen ECO stage, which passes the database on
+       unchanged
+   * - ``make metal-final``, ``make metal-gds``
+     - Metal fill, final database and GDS, as ``make final`` and ``make gds``
+
+``flow/metal.tcl`` lists each pin that takes an inverted net, and the one
+pin that takes its net through a spare buffer. For each pin it takes the
+free spare of the kind needed that gives the shortest path from the net's
+driver through the spare to the pin, cuts the spare's input from its tie
+net, and joins the input to the net and the output to the pin. It then
+deletes the wires of the nets whose pins changed and routes them again,
+incrementally and on met1 to met4 alone. The step stops if a cell was
+added, removed, resized or moved, or a supply net changed. Timing and hold
+may be repaired only with spares and by routing, so no repair runs.
+
+The first route left one pin over the slew limit, because the new wires
+beside it raised its coupling (see the run record of release 1.3). A spare
+``buf_4`` now drives that pin, and the check after it found nothing
+violated. The filler cells stay as release 1.2 has them. The finishing step
+writes the metal fill of met1 to met4 again, as for every release, so it
+differs from release 1.2's only beside the changed wires: 73 fill shapes of
+met2, 37 of met3 and 95 of met4, all within x = 1,782 to 1,879 um and
+y = 496 to 711 um, and none of met1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Place
+     - Pin
+     - Spare
+     - At (um)
+     - From driver (um)
+     - To pin (um)
+   * - 0
+     - Write
+     - ``eco_cell_53/A1``
+     - ``spare_12_inv_2_0``
+     - 1818.4, 495.0
+     - 65.8
+     - 47.0
+   * - 6
+     - Write
+     - ``eco_cell_58/B2``
+     - ``spare_05_inv_2_0``
+     - 1811.0, 291.0
+     - 295.4
+     - 195.1
+   * - 8
+     - Write
+     - ``eco_cell_60/B2``
+     - ``spare_12_inv_2_1``
+     - 1821.6, 500.5
+     - 47.3
+     - 51.2
+   * - 9
+     - Write
+     - ``eco_cell_410/B1``
+     - ``spare_05_inv_2_1``
+     - 1812.9, 304.6
+     - 301.0
+     - 173.2
+   * - 0
+     - Read
+     - ``eco_cell_117/B2``
+     - ``spare_11_inv_2_0``
+     - 1780.7, 503.2
+     - 56.9
+     - 68.0
+   * - 6
+     - Read
+     - ``eco_cell_160/B2``
+     - ``spare_11_inv_2_1``
+     - 1789.9, 492.3
+     - 40.0
+     - 75.5
+   * - 8
+     - Read
+     - ``eco_cell_254/B2``
+     - ``spare_13_inv_2_0``
+     - 1857.9, 508.6
+     - 54.5
+     - 122.5
+   * - 9
+     - Read
+     - ``eco_cell_170/B2``
+     - ``spare_22_inv_2_0``
+     - 1788.9, 625.6
+     - 138.4
+     - 44.8
+   * - 0
+     - Copy
+     - ``u_job_sequencer.rotation_limit[0]`` D
+     - ``spare_23_inv_2_1``
+     - 1844.1, 641.9
+     - 52.2
+     - 10.6
+   * - 6
+     - Copy
+     - ``u_job_sequencer.rotation_limit[6]`` D
+     - ``spare_23_inv_2_0``
+     - 1843.7, 658.2
+     - 62.2
+     - 37.1
+   * - 8
+     - Copy
+     - ``u_job_sequencer.rotation_limit[8]`` D
+     - ``spare_22_inv_2_1``
+     - 1790.8, 636.5
+     - 32.2
+     - 53.2
+   * - 9
+     - Copy
+     - ``u_job_sequencer.rotation_limit[9]`` D
+     - ``spare_21_inv_2_0``
+     - 1752.6, 655.5
+     - 110.8
+     - 67.4
+   * - Slew
+     - Read
+     - ``u_ring_node.ring_out_data[8]`` D
+     - ``spare_12_buf_4_0``
+     - 1811.0, 489.6
+     - 12.8
+     - 53.1
+
+Distances are Manhattan, between pin centres. The write data of bits 6 and 9
+comes from the ring input's buffers near the south edge, so those two
+spares stand about halfway, in group 5. ``build/metal/work`` holds the table
+(``spares_used.txt``) and every spare with its place and state
+(``spares_inventory.txt``).
+
+``signoff/evd-metal.toml`` signs release 1.3 off. It names release 1.3's
+patched sources and netlist and its layout. Its ``[frozen]`` table compares
+the final DEF with release 1.2's and keeps the ports, pin shapes and order,
+outline, the place of every cell, the base layers with the filler cells,
+and the clock tree, and holds met5 and via4. It needs no ``except`` entry,
+since no spare flop is used. Its goal holds the cycles of a capped matrix
+from reset to 12,000. li1 is left out of the table, because the sign-off
+command counts a new mcon contact on a li1 pin as a change of li1. ``make
+metal-layers`` compares the GDS with release 1.2's instead, layer by layer:
+every layer but met1 to met4, their fill and mcon to via3 must be the same
+shapes, li1 included, and ``make metal-layers-case`` shows the comparison
+failing on release 1.2's GDS against release 1.1's.
+
 Spare cells
 ^^^^^^^^^^^
 
@@ -591,6 +784,61 @@ on no clock tree and on no scan chain. The spares and tie nets are
 ``dont_touch``, so that no repair uses them. Global route takes the tie nets
 on met1 and met2 alone, and the detailed router leaves most of their wire
 there (see the run record of release 1.2).
+
+Each release that uses spares lists them here, and the spare stage's and
+metal stage's reports list every spare with its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Spares used
+     - Spares left
+   * - 1.2
+     - None. It places the 896 spares.
+     - 896
+   * - 1.3
+     - 12 ``inv_2`` (groups 05, 11, 12, 13, 21, 22 and 23) and 1 ``buf_4``
+       (group 12), for the reset value of ROTATION_LIMIT (see Release 1.3)
+     - 883: 116 ``inv_2``, 63 ``buf_4`` and every other cell
+
+The spares left after release 1.3 stand in four of eight regions, each a
+quarter of the core's width (about 760 um) and half its height. The outer
+quarters, which hold the macros, have none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x, y in um)
+     - ``inv_2``
+     - ``buf_4``
+     - ``nand2_2``, ``nor2_2``
+     - ``a21oi_2``, ``o21ai_2``, ``xnor2_2``, ``mux2_2``
+     - ``sdfrtp_1``
+   * - 771 to 1531, 11 to 771
+     - 20
+     - 10
+     - 20 each
+     - 10 each
+     - 20
+   * - 1531 to 2292, 11 to 771
+     - 20
+     - 15
+     - 32 each
+     - 16 each
+     - 32
+   * - 771 to 1531, 771 to 1531
+     - 52
+     - 26
+     - 52 each
+     - 26 each
+     - 52
+   * - 1531 to 2292, 771 to 1531
+     - 24
+     - 12
+     - 24 each
+     - 12 each
+     - 24
 
 A metal-only change uses a spare as follows.
 
