@@ -51,3 +51,7 @@ signoff-8,met1,0.915,0.1724,0.1659,0.1558,0.8929,1.7651,58.7,100.0
 signoff-8,met2,0.579,0.1362,0.1501,0.1530,0.8929,3.4967,58.7,100.0
 signoff-8,met3,0.953,0.2150,0.1712,0.1830,0.1567,0.2279,58.7,100.0
 signoff-8,met4,0.520,0.1481,0.1728,0.1693,0.1567,0.2589,58.7,100.0
+signoff-9-metal,met1,0.916,0.1724,0.1659,0.1561,0.8929,1.7640,57.8,100.0
+signoff-9-metal,met2,0.582,0.1362,0.1501,0.1533,0.8929,3.5012,57.8,100.0
+signoff-9-metal,met3,0.956,0.2150,0.1712,0.1836,0.1567,0.2257,57.8,100.0
+signoff-9-metal,met4,0.522,0.1481,0.1728,0.1695,0.1567,0.2586,57.8,100.0

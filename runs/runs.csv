@@ -26,3 +26,5 @@ signoff-7,889d3d8 (clean make signoff of release 1.1),signoff (both configuratio
 release-2,889d3d8 (clean clone, after signoff-7),signoff --release (evd-eco),0.181,0.000,0.097,"630 tracks on 594 edges over the adjusted capacity in route-7, none short",0,790817,72480
 spares-1,c942e61 (release 1.2 on release 1.1's routed database),spares,0.557 (ECO stage),0.000,0.099,"none run, the steps reroute 1,106 nets on route-7's guides",0,800520,73378
 signoff-8,1f08c07 (clean make signoff of releases 1.0 to 1.2),signoff (three configurations),0.559,0.000,0.097,"630 tracks on 594 edges over the adjusted capacity in route-7, none short",0,800520,73378
+metal-1,98f8280 (release 1.3 on release 1.2's routed database),metal,0.557 (ECO stage),0.000,0.099,"none run, the change reroutes 114 nets on met1 to met4",0,800520,73378
+signoff-9,04ef9fd (clean make signoff: four layouts built, releases 1.0 to 1.2 checked against their digests, release 1.3 signed off),signoff (evd-metal),0.559,0.000,0.098,"630 tracks on 594 edges over the adjusted capacity in route-7, none short",0,800520,73378

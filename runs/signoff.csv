@@ -32,6 +32,23 @@ evd-eco,setup_slack_ns,0.181467
 evd-eco,synth_cells,60505
 evd-eco,timed_endpoints,50688
 evd-eco,wire_length_um,4.1815e+06
+evd-metal,bench_capped_cycles_per_matrix,10818
+evd-metal,bench_cycles_per_matrix,8737
+evd-metal,bench_rotation_interval,8
+evd-metal,bench_sweep_gap,24
+evd-metal,cell_area_um2,800520
+evd-metal,core_area_um2,4.62597e+06
+evd-metal,die_area_um2,4.72339e+06
+evd-metal,excepted_endpoints,2856
+evd-metal,exceptions,10
+evd-metal,hold_slack_ns,0.09791
+evd-metal,max_delays_ns,12.5
+evd-metal,period_ns,12.5
+evd-metal,power_mw,150.208
+evd-metal,setup_slack_ns,0.558868
+evd-metal,synth_cells,60704
+evd-metal,timed_endpoints,50688
+evd-metal,wire_length_um,4.19071e+06
 evd-spares,bench_capped_cycles_per_matrix,10801
 evd-spares,bench_cycles_per_matrix,8737
 evd-spares,bench_rotation_interval,8

@@ -39,3 +39,7 @@ signoff-8-spares,placement,0.616,0.000,0.559,0.000,0.057
 signoff-8-spares,clock tree,0.626,0.000,0.559,0.000,0.067
 signoff-8-spares,global route,0.537,0.000,0.559,0.000,-0.022
 signoff-8-spares,detailed route,0.530,0.000,0.559,0.000,-0.029
+signoff-9-metal,placement,0.616,0.000,0.559,0.000,0.057
+signoff-9-metal,clock tree,0.626,0.000,0.559,0.000,0.067
+signoff-9-metal,global route,0.537,0.000,0.559,0.000,-0.022
+signoff-9-metal,detailed route,0.530,0.000,0.559,0.000,-0.029
