@@ -108,9 +108,10 @@ Open items:
   Householder phase turns into such an input (`make stall-search`, design
   review RM-2), but that is a sample, not a proof.
 * The sign-off command counts a new mcon contact on a li1 pin as a change of
-  li1, so release 1.3's `[frozen]` table holds met5 and via4 but not li1;
-  `make metal-layers` shows li1 and every base layer of the GDS unchanged
-  instead. The metal fill of met2 to met4 is written again beside the
+  li1, so release 1.3's `[frozen]` table holds met5 and via4 but not li1.
+  The item stays open as a `tool:` row in `signoff/pending`, and `make
+  metal-layers` stands in: it shows li1 and every base layer of the GDS
+  unchanged. The metal fill of met2 to met4 is written again beside the
   changed wires (205 shapes), as the finishing step does for every release.
 * No lane count reaches the planned 38,000 cells. One lane synthesizes to
   about 60,500 cells, and the specification's Implementation size gives the
