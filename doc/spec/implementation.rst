@@ -687,7 +687,8 @@ command counts a new mcon contact on a li1 pin as a change of li1. ``make
 metal-layers`` compares the GDS with release 1.2's instead, layer by layer:
 every layer but met1 to met4, their fill and mcon to via3 must be the same
 shapes, li1 included, and ``make metal-layers-case`` shows the comparison
-failing on release 1.2's GDS against release 1.1's.
+failing on release 1.2's GDS against release 1.1's. The hold of li1 by the
+sign-off command stays open in ``signoff/pending`` as a ``tool:`` row.
 
 Spare cells
 ^^^^^^^^^^^
