@@ -33,15 +33,20 @@ if {$case_script ne ""} {
   source $case_script
 }
 
-# Read the flow's settings
+# Read the flow's settings, from each settings file in turn, a later one setting a value again
 set settings [dict create]
-foreach {line name value} [regexp -all -inline -line {^export\s+(\w+)\s*\??=\s*(.*)$} [read_file $config]] {
-  dict set settings $name [string trim $value]
+foreach path $config {
+  foreach {line name value} [regexp -all -inline -line {^export\s+(\w+)\s*\??=\s*(.*)$} [read_file $path]] {
+    dict set settings $name [string trim $value]
+  }
 }
 proc setting {name} { dict get $::settings $name }
 
+# The starting utilization of the outline: 46% for releases 1.0 to 1.3, 60% for release 2.0
+set utilization [expr {[info exists ::env(CHECK_UTILIZATION)] ? $::env(CHECK_UTILIZATION) : 46}]
+
 # Hold the settings to the targets
-check {[setting CORE_UTILIZATION_TARGET] == 46} "starting utilization set to 46%"
+check {[setting CORE_UTILIZATION_TARGET] == $::utilization} "starting utilization set to $utilization%"
 check {[setting CORE_ASPECT] == 2} "core aspect set to 2:1"
 check {[setting MIN_ROUTING_LAYER] eq "met1" && [setting MAX_ROUTING_LAYER] eq "met4"} "signals routed on met1 to met4"
 check {[setting MACRO_CHANNEL] >= 55 && [setting MACRO_CHANNEL] <= 70} "macro channels of about 60 um ([setting MACRO_CHANNEL])"
@@ -60,7 +65,7 @@ set height [expr {$core_top - $core_bottom}]
 regexp -line {^area\s+(\S+)} [read_file $synth_results] -> synth_area
 set start [expr {100.0 * $synth_area / ($width * $height)}]
 check {abs($width / $height - 2.0) < 0.01} [format "core %.1f x %.1f um, long east-west" $width $height]
-check {abs($start - 46.0) < 0.5} [format "starting utilization %.2f%% of cells and macros" $start]
+check {abs($start - $utilization) < 0.5} [format "starting utilization %.2f%% of cells and macros" $start]
 
 # Check each macro
 set macros {}
