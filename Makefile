@@ -3,6 +3,7 @@
 include tools/tools.mk
 include tools/eco.mk
 include tools/flow_in.mk
+include tools/compact.mk
 
 LANES ?= 1
 PYTHON ?= /usr/bin/python3
@@ -260,12 +261,13 @@ ci-flow: $(CI_FLOW_STEPS)
 # the digests committed at its release, and runs the whole sign-off of the newest release alone: its sign-off run on
 # most of the cores beside the project's own checks, its RC correlation and its stage margins. make signoff-all signs
 # every release off instead. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
-NEWEST_RELEASE := 1.3
-OLDER_RELEASES := 1.0 1.1 1.2
+NEWEST_RELEASE := 2.0
+OLDER_RELEASES := 1.0 1.1 1.2 1.3
 RELEASE_LAYOUT_1.0 = $(RESULTS)
 RELEASE_LAYOUT_1.1 = $(ECO_RESULTS)
 RELEASE_LAYOUT_1.2 = $(SPARES_RESULTS)
 RELEASE_LAYOUT_1.3 = $(METAL_RESULTS)
+RELEASE_LAYOUT_2.0 = $(COMPACT_RESULTS)
 SIGNOFF_MAIN_CORES ?= 11
 SIGNOFF_SIDE_CORES ?= 4
 .PHONY: signoff-all release-layouts release-digests release-digests-case release-digests-write
@@ -273,13 +275,14 @@ release-layouts: gds
 	$(MAKE) --no-print-directory eco-gds
 	$(MAKE) --no-print-directory spares-gds
 	$(MAKE) --no-print-directory metal-gds
+	$(MAKE) --no-print-directory compact-gds
 
 signoff: release-layouts
 	status=0; \
 	$(MAKE) --no-print-directory release-digests || status=1; \
 	$(MAKE) --no-print-directory release-digests-case || status=1; \
 	$(MAKE) --no-print-directory signoff-$(NEWEST_RELEASE) SIGNOFF_CORES=$(SIGNOFF_MAIN_CORES) THREADS=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-metal/report.json RUN=$(RUN)-metal || status=1; \
+	$(MAKE) --no-print-directory compact-stage-margins RUN=$(RUN)-compact || status=1; \
 	exit $$status
 
 # Check the older releases' layouts against their committed digests
@@ -308,7 +311,7 @@ release-digests-write:
 # output is in build/streams and is printed when all have ended.
 SIGNOFF_STREAM_CORES ?= 7
 SIGNOFF_STREAMS_AT_ONCE ?= 2
-SIGNOFF_STREAMS := signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+SIGNOFF_STREAMS := signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 STREAM_LOGS := build/streams
 .PHONY: $(SIGNOFF_STREAMS)
 signoff-all: release-layouts
@@ -328,6 +331,7 @@ signoff-all: release-layouts
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-eco/report.json RUN=$(RUN)-eco || status=1; \
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-spares/report.json RUN=$(RUN)-spares || status=1; \
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-metal/report.json RUN=$(RUN)-metal || status=1; \
+	$(MAKE) --no-print-directory compact-stage-margins RUN=$(RUN)-compact || status=1; \
 	exit $$status
 
 # Release 1.0
@@ -550,14 +554,15 @@ cases:
 # Run the steps CI_JOBS at a time, the sign-off run and the layout first. Each step's output but the layout's is printed
 # whole when the step ends, and a step whose prerequisite failed is listed as failed.
 CI_JOBS ?= 3
-CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case stall-search-case $(CI_FLOW_STEPS) unit
+COMPACT_CI_STEPS := compact-check-floorplan compact-check-floorplan-case compact-early
+CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case stall-search-case $(CI_FLOW_STEPS) $(COMPACT_CI_STEPS) unit
 CI_LOGS := build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time; sign-off on $(SIGNOFF_CORES) cores, layout on $(THREADS) threads," \
 	  "simulation checks on $(CHECK_THREADS), $(UNIT_JOBS) unit tests at a time"
 	@CI_START=$$(date +%s); export CI_START; \
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place COMPACT_THREADS=$(THREADS) \
 	  CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb $(CI_STEPS:%=ci-step-%); \
 	status=$$?; echo "ci: results after $$(( $$(date +%s) - CI_START )) s"; \
 	for step in $(CI_STEPS); do \
@@ -1013,3 +1018,203 @@ endif
 # Release 1.3
 signoff-1.3:
 	$(MAKE) --no-print-directory metal-signoff
+
+# Release 2.0: release 1.3's function laid out again, from synthesis, in the compact outline
+# Release 2.0 synthesizes release 1.3's patched copy of the sources (build/metal/src) in build/compact and lays it out
+# with the settings of flow/compact/config.mk, which takes release 1.0's settings and sets the outline, the floorplan
+# and the placement again. Every file that releases 1.0 to 1.3 read stays as it is.
+COMPACT_BUILD ?= build/compact
+COMPACT_KEYS := $(COMPACT_BUILD)/keys
+COMPACT_RESULTS := $(COMPACT_BUILD)/layout/results/sky130hd/evd/base
+COMPACT_REPORTS := $(COMPACT_BUILD)/layout/reports/sky130hd/evd/base
+COMPACT_LOGS := $(COMPACT_BUILD)/layout/logs/sky130hd/evd/base
+COMPACT_WORK := $(COMPACT_BUILD)/work
+COMPACT_THREADS := 8
+COMPACT_SPARE_GROUPS := 64
+COMPACT_SPARE_FOCUS_GROUPS := 24
+COMPACT_MAKE = $(MAKE) --no-print-directory BUILD=$(COMPACT_BUILD) SOURCES=$(METAL_SOURCE)/rtl/files.f
+COMPACT_FILES := flow/compact/config.mk flow/compact/floorplan.tcl tools/compact.mk
+COMPACT_FLOORPLAN_INPUTS = $(filter-out $(KEYS)/%,$(FLOORPLAN_INPUTS)) $(COMPACT_FILES)
+COMPACT_PLACE_INPUTS = $(filter-out $(KEYS)/%,$(PLACE_INPUTS))
+COMPACT_CTS_INPUTS = $(filter-out $(KEYS)/%,$(CTS_INPUTS))
+COMPACT_ROUTE_INPUTS = $(filter-out $(KEYS)/%,$(ROUTE_INPUTS))
+ifneq ($(BUILD),$(COMPACT_BUILD))
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-spares compact-repair \
+  compact-final compact-gds compact-picture compact-congestion
+
+$(COMPACT_KEYS)/floorplan.key: compact-synth FORCE
+	$(call content_key,$(COMPACT_KEYS)/synth.key $(COMPACT_FLOORPLAN_INPUTS))
+$(COMPACT_KEYS)/place.key: $(COMPACT_KEYS)/floorplan.key FORCE
+	$(call content_key,$(COMPACT_KEYS)/floorplan.key $(COMPACT_PLACE_INPUTS))
+$(COMPACT_KEYS)/cts.key: $(COMPACT_KEYS)/place.key FORCE
+	$(call content_key,$(COMPACT_KEYS)/place.key $(COMPACT_CTS_INPUTS))
+$(COMPACT_KEYS)/route.key: $(COMPACT_KEYS)/cts.key FORCE
+	$(call content_key,$(COMPACT_KEYS)/cts.key $(COMPACT_ROUTE_INPUTS))
+$(COMPACT_KEYS)/spares.key: $(COMPACT_KEYS)/route.key FORCE
+	$(call content_key,$(COMPACT_KEYS)/route.key flow/spares.tcl,groups=$(COMPACT_SPARE_GROUPS) focus=$(COMPACT_SPARE_FOCUS_GROUPS))
+$(COMPACT_KEYS)/eco.key: $(COMPACT_KEYS)/spares.key FORCE
+	$(call content_key,$(COMPACT_KEYS)/spares.key tools/eco.mk flow/eco.tcl flow/views.tcl)
+
+# Synthesize release 1.3's patched copy with the flow's settings
+compact-synth: $(METAL_BUILD)/design.json
+	$(COMPACT_MAKE) synth
+
+# Floorplan, placement and clock tree, as make floorplan, place and cts do
+compact-floorplan: $(COMPACT_RESULTS)/2_floorplan.odb
+$(COMPACT_RESULTS)/2_floorplan.odb: $(COMPACT_KEYS)/floorplan.key
+	$(call layout_compact,$(COMPACT_BUILD),clean_synth clean_floorplan)
+	$(call layout_compact,$(COMPACT_BUILD),do-yosys do-1_synth do-floorplan)
+compact-place: $(COMPACT_RESULTS)/3_6_place_repair_timing.odb
+$(COMPACT_RESULTS)/3_6_place_repair_timing.odb: $(COMPACT_KEYS)/place.key $(COMPACT_RESULTS)/2_floorplan.odb
+	$(call layout_compact,$(COMPACT_BUILD),clean_place)
+	$(call layout_compact,$(COMPACT_BUILD),do-place do-3_6_place_repair_timing)
+compact-cts: $(COMPACT_RESULTS)/4_cts.odb
+$(COMPACT_RESULTS)/4_cts.odb: $(COMPACT_KEYS)/cts.key $(COMPACT_RESULTS)/3_6_place_repair_timing.odb
+	$(call layout_compact,$(COMPACT_BUILD),clean_cts)
+	cp $(COMPACT_RESULTS)/3_6_place_repair_timing.odb $(COMPACT_RESULTS)/3_place.odb
+	$(call layout_compact,$(COMPACT_BUILD),do-cts)
+
+# Global route with its repair, judged before detailed routing starts; then detailed route and filler cells
+compact-grt: $(COMPACT_RESULTS)/5_1_grt.odb
+$(COMPACT_RESULTS)/5_1_grt.odb: $(COMPACT_KEYS)/route.key $(COMPACT_RESULTS)/4_cts.odb
+	$(call layout_compact,$(COMPACT_BUILD),clean_route)
+	$(call layout_compact,$(COMPACT_BUILD),do-5_1_grt)
+compact-route: $(COMPACT_RESULTS)/5_3_fillcell.odb
+$(COMPACT_RESULTS)/5_3_fillcell.odb: $(COMPACT_RESULTS)/5_1_grt.odb
+	$(call layout_compact,$(COMPACT_BUILD),do-5_2_route do-5_3_fillcell do-5_route.sdc)
+
+# Map the gcell edges that the first global route of the clock-tree database leaves over their adjusted capacity
+COMPACT_CONGESTION := $(COMPACT_BUILD)/congestion
+compact-congestion: $(COMPACT_RESULTS)/4_cts.odb
+	rm -rf $(COMPACT_CONGESTION) && mkdir -p $(COMPACT_CONGESTION)
+	CONGESTION_RESULTS=$(COMPACT_RESULTS) CONGESTION_OUT=$(COMPACT_CONGESTION) KIT_DIR=$(COMPACT_BUILD)/kit PROJECT_DIR=$(CURDIR) \
+	  $(PNR_TOOL) -no_splash -threads $(COMPACT_THREADS) -exit flow/congestion_route.tcl > $(COMPACT_CONGESTION)/route.log 2>&1
+	$(PYTHON) flow/congestion_map.py --def $(COMPACT_CONGESTION)/4_cts.def --report $(COMPACT_CONGESTION)/congestion.rpt \
+	  --segments $(COMPACT_CONGESTION)/segments.txt --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(COMPACT_BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef --image runs/$(RUN)-congestion.png --width 1000
+
+# Spare groups in free sites of the routed block, by release 1.2's plan, their ties routed, and filled again
+# The focus cells are the flops of the QR core, the job sequencer, the configuration crossing and the ring node; no
+# cell is listed as changed, since the layout is new.
+compact-spares: $(COMPACT_RESULTS)/5_4_spares.odb
+$(COMPACT_RESULTS)/5_4_spares.odb: $(COMPACT_KEYS)/spares.key $(COMPACT_RESULTS)/5_3_fillcell.odb
+	rm -rf $(COMPACT_WORK)/spares && mkdir -p $(COMPACT_WORK)/spares && : > $(COMPACT_WORK)/spares/changed.txt
+	SPARES_INPUT=$(abspath $(COMPACT_RESULTS)/5_3_fillcell.odb) SPARES_SDC=$(abspath $(COMPACT_RESULTS)/5_route.sdc) \
+	  SPARES_REPORTS=$(abspath $(COMPACT_WORK)/spares) SPARES_GROUPS=$(COMPACT_SPARE_GROUPS) SPARES_FOCUS_GROUPS=$(COMPACT_SPARE_FOCUS_GROUPS) \
+	  SPARES_CHANGED=$(abspath $(COMPACT_WORK)/spares/changed.txt) SPARES_OUTPUT=$(abspath $@) \
+	  $(call layout_compact_script,$(COMPACT_BUILD),flow/spares.tcl,spares,$(COMPACT_WORK)/spares)
+	grep -h -E '^spares:' $(COMPACT_WORK)/spares/spares.log
+
+# Repair what the extracted routed block violates with the ECO stage, or pass it on unchanged
+compact-repair: $(COMPACT_RESULTS)/5_route.odb
+$(COMPACT_RESULTS)/5_route.odb: $(COMPACT_KEYS)/eco.key $(COMPACT_RESULTS)/5_4_spares.odb
+	$(call eco_stage,$(COMPACT_RESULTS)/5_4_spares.odb,$(COMPACT_RESULTS)/5_route.sdc,$@,$(COMPACT_BUILD)/eco)
+$(COMPACT_RESULTS)/5_4_spares.odb $(COMPACT_RESULTS)/5_route.odb: ECO_THREADS = $(ECO_LAYOUT_THREADS)
+
+# Fill, write the final database and stream the GDS, as make final and make gds do
+compact-final: $(COMPACT_RESULTS)/6_final.def
+$(COMPACT_RESULTS)/6_final.def: $(COMPACT_RESULTS)/5_route.odb
+	$(call layout_compact,$(COMPACT_BUILD),clean_finish)
+	$(call layout_compact,$(COMPACT_BUILD),do-finish FILL_CONFIG=$(abspath $(COMPACT_BUILD))/kit/fill.json)
+$(COMPACT_RESULTS)/6_final.odb: $(COMPACT_RESULTS)/6_final.def ;
+compact-gds: $(COMPACT_RESULTS)/6_final.gds
+$(COMPACT_RESULTS)/6_final.gds: $(COMPACT_RESULTS)/6_final.def $(STREAM_KEY)
+	$(call layout_compact,$(COMPACT_BUILD),do-gds KLAYOUT_TECH_FILE=$(abspath $(COMPACT_BUILD))/kit/sky130hd.lyt)
+	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
+
+# Picture of release 2.0's layout
+compact-picture: $(COMPACT_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
+	  -rd image=doc/layout_2_0.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
+
+# Picture of a placed DEF of release 2.0, with the registers coloured by unit: make compact-place-picture RUN=compact-2
+COMPACT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(COMPACT_BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+compact-place-picture: $(COMPACT_RESULTS)/3_6_place_repair_timing.odb
+	klayout -zz -rd def=$(COMPACT_RESULTS)/3_6_place.def -rd lefs="$(COMPACT_LEFS)" -rd image=runs/$(RUN)-placement.png \
+	  -rd width=$(IMAGE_WIDTH) -r flow/place_image.py
+
+# Supply feeds of release 2.0's sign-off configuration, from its placed DEF
+compact-feeds: $(COMPACT_RESULTS)/3_6_place_repair_timing.odb
+	$(PYTHON) flow/supply_feeds.py $(COMPACT_RESULTS)/3_6_place.def
+
+# Pin tables of release 2.0's integration notes
+compact-pin-tables: $(COMPACT_RESULTS)/6_final.def
+	mkdir -p doc/2.0 && tclsh flow/pin_table.tcl $< doc/2.0
+
+# Check the placed design of release 2.0 against its floorplan, and show that the check refuses a rotated macro
+compact-check-floorplan: $(COMPACT_RESULTS)/3_6_place_repair_timing.odb
+	$(call check_floorplan_compact,$<,$(COMPACT_BUILD)/synth/results.txt) > $(COMPACT_BUILD)/check_floorplan.log 2>&1 \
+	  || { grep -E 'FAIL|Error' $(COMPACT_BUILD)/check_floorplan.log; exit 1; }
+	grep -c 'pass:' $(COMPACT_BUILD)/check_floorplan.log
+# Each faulty case is one of utilization, keep-outs, pin sides, macro orientation, chains and layers.
+COMPACT_FLOORPLAN_CASES := small_core cell_in_halo pin_east rotated_macro cut_chain met5_signals
+compact-check-floorplan-case: $(COMPACT_RESULTS)/3_6_place_repair_timing.odb
+	for fault in $(COMPACT_FLOORPLAN_CASES); do \
+	  if CHECK_CASE=tests/cases/floorplan_$$fault.tcl $(call check_floorplan_compact,$<,$(COMPACT_BUILD)/synth/results.txt) \
+	    > $(COMPACT_BUILD)/check_floorplan_$$fault.log 2>&1; then echo "compact-check-floorplan-case: $$fault passed the check"; exit 1; fi; \
+	  echo "compact-check-floorplan-case: $$fault"; grep -m 2 'FAIL' $(COMPACT_BUILD)/check_floorplan_$$fault.log || exit 1; \
+	done
+
+# Early sign-off run on release 2.0's placed DEF
+compact-early: $(COMPACT_RESULTS)/3_6_place_repair_timing.odb
+	signoff run signoff/evd-compact.toml --early $(COMPACT_RESULTS)/3_6_place.def -j $(SIGNOFF_CORES) --out build/signoff/compact-early
+
+# Project checks on release 2.0's netlist, with the spare flops listed apart
+compact-checks: $(COMPACT_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory checks check-cases check-spares-case CHECKS=$(COMPACT_BUILD)/checks CHECK_STAGE=final \
+	  CHECK_DATABASE=$(COMPACT_RESULTS)/6_final.odb CHECK_CHAINS=$(COMPACT_REPORTS)/scan_chains.txt XSTATE_RTL=$(METAL_SOURCE)/rtl
+
+# Prove release 2.0's final netlist equal to release 1.3's patched RTL
+compact-prove: export EQUIV_THREADS = $(THREADS)
+compact-prove: export EQUIV_BUDGET_S = 3000
+compact-prove: SYNTH_BUILD = $(COMPACT_BUILD)/synth
+compact-prove: $(COMPACT_RESULTS)/6_final.def
+	$(call layout_netlist,$(COMPACT_RESULTS)/6_final.odb,$(COMPACT_BUILD)/equiv_netlist.v)
+	$(call prove,$(COMPACT_BUILD)/equiv,$(METAL_SOURCE)/rtl/files.f,$(COMPACT_BUILD)/equiv_netlist.v)
+
+# Hand-off views of release 2.0, their checks and the checks' faulty inputs
+compact-views compact-views-check compact-views-check-case: $(COMPACT_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(@:compact-%=%) VIEWS_RESULTS=$(COMPACT_RESULTS) VIEWS=$(COMPACT_BUILD)/views
+
+# Refresh the committed abstract and timing models of release 2.0
+compact-views-commit:
+	mkdir -p views/2.0
+	cp $(COMPACT_BUILD)/views/out/evd.lef $(foreach corner,$(VIEWS_CORNERS),$(COMPACT_BUILD)/views/out/evd_$(corner).lib) views/2.0/
+	git status --short views/2.0
+
+# Testbench, coverage and mutants on release 2.0's configuration
+compact-bench: $(METAL_BUILD)/design.json
+	signoff run signoff/evd-compact.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/compact-bench
+
+# Sign release 2.0 off: its netlist and views first, since the sign-off run reads them, then the sign-off run beside the
+# project's own checks, and the RC correlation with release 1.0's per-layer table on release 2.0's layout
+.PHONY: compact-signoff-run compact-own-checks compact-rc compact-stage-margins signoff-2.0
+compact-signoff: $(COMPACT_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory compact-synth || status=1; \
+	$(MAKE) --no-print-directory compact-views || status=1; \
+	$(MAKE) --no-print-directory -k -j2 compact-signoff-run compact-own-checks || status=1; \
+	$(MAKE) --no-print-directory compact-rc || status=1; \
+	exit $$status
+compact-signoff-run:
+	signoff run signoff/evd-compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS)
+compact-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory compact-views-check || status=1; \
+	$(MAKE) --no-print-directory compact-views-check-case || status=1; \
+	$(MAKE) --no-print-directory compact-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory compact-check-floorplan-case || status=1; \
+	$(MAKE) --no-print-directory compact-checks || status=1; \
+	$(MAKE) --no-print-directory compact-prove || status=1; \
+	exit $$status
+compact-stage-margins:
+	$(MAKE) --no-print-directory stage-margins REPORTS=$(COMPACT_REPORTS) STAGE_SIGNOFF=build/signoff/evd-compact/report.json RUN=$(RUN)
+compact-rc:
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(COMPACT_RESULTS) RC_DIR=$(COMPACT_BUILD)/rc RUN=$(RUN)-compact RC_WRITE=
+	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(COMPACT_RESULTS) RC_DIR=$(COMPACT_BUILD)/rc
+endif
+
+# Release 2.0
+signoff-2.0:
+	$(MAKE) --no-print-directory compact-signoff
