@@ -28,3 +28,8 @@ spares-1,c942e61 (release 1.2 on release 1.1's routed database),spares,0.557 (EC
 signoff-8,1f08c07 (clean make signoff of releases 1.0 to 1.2),signoff (three configurations),0.559,0.000,0.097,"630 tracks on 594 edges over the adjusted capacity in route-7, none short",0,800520,73378
 metal-1,98f8280 (release 1.3 on release 1.2's routed database),metal,0.557 (ECO stage),0.000,0.099,"none run, the change reroutes 114 nets on met1 to met4",0,800520,73378
 signoff-9,04ef9fd (clean make signoff: four layouts built, releases 1.0 to 1.2 checked against their digests, release 1.3 signed off),signoff (evd-metal),0.559,0.000,0.098,"630 tracks on 594 edges over the adjusted capacity in route-7, none short",0,800520,73378
+compact-1,5970b08 (trial of the compact outline at placement density 0.60; run from the working tree before the commit),route,0.019 (global route),0.000,0.077,"16,382 tracks on 11,615 edges over the adjusted capacity, none short",not run,n/a,n/a
+compact-2,5970b08 (placement density 0.50; also 0.45 and 0.55 with padding),route,0.288 (global route),0.000,0.098,"7,985 tracks on 6,014 edges over the adjusted capacity, 126 short",0 (probe),n/a,n/a
+compact-3,5970b08 (channels kept out of placement),route,0.415 (global route),0.000,0.092,"14,351 tracks on 9,473 edges over the adjusted capacity, 57 short",not run,n/a,n/a
+compact-4,5970b08 (band held to 40% of cells; density 0.50),cts,0.446 (clock tree),0.000,0.051,"37,728 tracks on 17,939 edges, 4,297 short; global route stopped",not run,n/a,n/a
+compact-5,5970b08 (unit regions by the data flow),cts,0.369 (clock tree),0.000,0.064,"136,950 tracks on 61,959 edges, 26,408 short; global route stopped",not run,n/a,n/a
