@@ -1039,7 +1039,7 @@ COMPACT_PLACE_INPUTS = $(filter-out $(KEYS)/%,$(PLACE_INPUTS))
 COMPACT_CTS_INPUTS = $(filter-out $(KEYS)/%,$(CTS_INPUTS))
 COMPACT_ROUTE_INPUTS = $(filter-out $(KEYS)/%,$(ROUTE_INPUTS))
 ifneq ($(BUILD),$(COMPACT_BUILD))
-.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-spares compact-repair \
+.PHONY: compact-synth compact-floorplan compact-place compact-cts compact-grt compact-route compact-tune compact-spares compact-repair \
   compact-final compact-gds compact-picture compact-congestion
 
 $(COMPACT_KEYS)/floorplan.key: compact-synth FORCE
@@ -1050,8 +1050,10 @@ $(COMPACT_KEYS)/cts.key: $(COMPACT_KEYS)/place.key FORCE
 	$(call content_key,$(COMPACT_KEYS)/place.key $(COMPACT_CTS_INPUTS))
 $(COMPACT_KEYS)/route.key: $(COMPACT_KEYS)/cts.key FORCE
 	$(call content_key,$(COMPACT_KEYS)/cts.key $(COMPACT_ROUTE_INPUTS))
-$(COMPACT_KEYS)/spares.key: $(COMPACT_KEYS)/route.key FORCE
-	$(call content_key,$(COMPACT_KEYS)/route.key flow/spares.tcl,groups=$(COMPACT_SPARE_GROUPS) focus=$(COMPACT_SPARE_FOCUS_GROUPS))
+$(COMPACT_KEYS)/tune.key: $(COMPACT_KEYS)/route.key FORCE
+	$(call content_key,$(COMPACT_KEYS)/route.key flow/eco_tune.tcl tools/eco.mk,margin=$(COMPACT_SETUP_MARGIN))
+$(COMPACT_KEYS)/spares.key: $(COMPACT_KEYS)/tune.key FORCE
+	$(call content_key,$(COMPACT_KEYS)/tune.key flow/spares.tcl,groups=$(COMPACT_SPARE_GROUPS) focus=$(COMPACT_SPARE_FOCUS_GROUPS))
 $(COMPACT_KEYS)/eco.key: $(COMPACT_KEYS)/spares.key FORCE
 	$(call content_key,$(COMPACT_KEYS)/spares.key tools/eco.mk flow/eco.tcl flow/views.tcl)
 
@@ -1093,13 +1095,33 @@ compact-congestion: $(COMPACT_RESULTS)/4_cts.odb
 	  --segments $(COMPACT_CONGESTION)/segments.txt --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	  --lef $(COMPACT_BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef --image runs/$(RUN)-congestion.png --width 1000
 
+# Size the gates and buffers of the routed block for a setup margin at the slow corner, on its extracted wires
+# Detours around the crowded band cost the routed block 0.285 ns of setup against placement, over the placement
+# stage's margin of 0.25 ns (run compact-6). Flops, clock-tree cells, clock gates, delay cells and ties are held.
+COMPACT_SETUP_MARGIN := 0.40
+compact-tune: $(COMPACT_RESULTS)/5_4_tuned.odb
+$(COMPACT_RESULTS)/5_4_tuned.odb: $(COMPACT_KEYS)/tune.key $(COMPACT_RESULTS)/5_3_fillcell.odb
+	rm -rf $(COMPACT_WORK)/tune && mkdir -p $(COMPACT_WORK)/tune/before
+	$(call eco_def,$(COMPACT_RESULTS)/5_3_fillcell.odb,$(COMPACT_WORK)/tune/before/layout.def)
+	awk '/^COMPONENTS/ { listed = 1; next } /^END COMPONENTS/ { listed = 0 } listed && $$1 == "-" { print $$2, $$3 }' \
+	  $(COMPACT_WORK)/tune/before/layout.def | sed 's/\\//g' \
+	  | grep -v -E ' sky130_(fd_sc_hd__(s?df|s?dl|tap|fill|decap|conb|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal|diode)|sram)|^(clkbuf|clkload|clknet)' \
+	  | cut -d' ' -f1 | sort > $(COMPACT_WORK)/tune/movable.txt
+	echo "compact-tune: $$(wc -l < $(COMPACT_WORK)/tune/movable.txt) gates and buffers may change size"
+	$(call eco_extract,$(COMPACT_WORK)/tune/before)
+	TUNE_INPUT=$(abspath $(COMPACT_RESULTS)/5_3_fillcell.odb) TUNE_SDC=$(abspath $(COMPACT_RESULTS)/5_route.sdc) \
+	  TUNE_SPEF_DIR=$(abspath $(COMPACT_WORK)/tune/before) TUNE_REPORTS=$(abspath $(COMPACT_WORK)/tune) TUNE_SETUP_MARGIN=$(COMPACT_SETUP_MARGIN) \
+	  TUNE_CHANGED=$(abspath $(COMPACT_WORK)/tune/movable.txt) TUNE_OUTPUT=$(abspath $@) \
+	  $(call layout_compact_script,$(COMPACT_BUILD),flow/eco_tune.tcl,tune,$(COMPACT_WORK)/tune)
+	grep -h '^eco_tune:' $(COMPACT_WORK)/tune/tune.log | grep -v -E '^eco_tune: (resized|added|moved)'
+
 # Spare groups in free sites of the routed block, by release 1.2's plan, their ties routed, and filled again
 # The focus cells are the flops of the QR core, the job sequencer, the configuration crossing and the ring node; no
 # cell is listed as changed, since the layout is new.
-compact-spares: $(COMPACT_RESULTS)/5_4_spares.odb
-$(COMPACT_RESULTS)/5_4_spares.odb: $(COMPACT_KEYS)/spares.key $(COMPACT_RESULTS)/5_3_fillcell.odb
+compact-spares: $(COMPACT_RESULTS)/5_5_spares.odb
+$(COMPACT_RESULTS)/5_5_spares.odb: $(COMPACT_KEYS)/spares.key $(COMPACT_RESULTS)/5_4_tuned.odb
 	rm -rf $(COMPACT_WORK)/spares && mkdir -p $(COMPACT_WORK)/spares && : > $(COMPACT_WORK)/spares/changed.txt
-	SPARES_INPUT=$(abspath $(COMPACT_RESULTS)/5_3_fillcell.odb) SPARES_SDC=$(abspath $(COMPACT_RESULTS)/5_route.sdc) \
+	SPARES_INPUT=$(abspath $(COMPACT_RESULTS)/5_4_tuned.odb) SPARES_SDC=$(abspath $(COMPACT_RESULTS)/5_route.sdc) \
 	  SPARES_REPORTS=$(abspath $(COMPACT_WORK)/spares) SPARES_GROUPS=$(COMPACT_SPARE_GROUPS) SPARES_FOCUS_GROUPS=$(COMPACT_SPARE_FOCUS_GROUPS) \
 	  SPARES_CHANGED=$(abspath $(COMPACT_WORK)/spares/changed.txt) SPARES_OUTPUT=$(abspath $@) \
 	  $(call layout_compact_script,$(COMPACT_BUILD),flow/spares.tcl,spares,$(COMPACT_WORK)/spares)
@@ -1107,9 +1129,9 @@ $(COMPACT_RESULTS)/5_4_spares.odb: $(COMPACT_KEYS)/spares.key $(COMPACT_RESULTS)
 
 # Repair what the extracted routed block violates with the ECO stage, or pass it on unchanged
 compact-repair: $(COMPACT_RESULTS)/5_route.odb
-$(COMPACT_RESULTS)/5_route.odb: $(COMPACT_KEYS)/eco.key $(COMPACT_RESULTS)/5_4_spares.odb
-	$(call eco_stage,$(COMPACT_RESULTS)/5_4_spares.odb,$(COMPACT_RESULTS)/5_route.sdc,$@,$(COMPACT_BUILD)/eco)
-$(COMPACT_RESULTS)/5_4_spares.odb $(COMPACT_RESULTS)/5_route.odb: ECO_THREADS = $(ECO_LAYOUT_THREADS)
+$(COMPACT_RESULTS)/5_route.odb: $(COMPACT_KEYS)/eco.key $(COMPACT_RESULTS)/5_5_spares.odb
+	$(call eco_stage,$(COMPACT_RESULTS)/5_5_spares.odb,$(COMPACT_RESULTS)/5_route.sdc,$@,$(COMPACT_BUILD)/eco)
+$(COMPACT_RESULTS)/5_4_tuned.odb $(COMPACT_RESULTS)/5_5_spares.odb $(COMPACT_RESULTS)/5_route.odb: ECO_THREADS = $(ECO_LAYOUT_THREADS)
 
 # Fill, write the final database and stream the GDS, as make final and make gds do
 compact-final: $(COMPACT_RESULTS)/6_final.def
