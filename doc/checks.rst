@@ -45,6 +45,40 @@ database at every landing, together with the floorplan check and its
 rotated-macro case (``make check-floorplan`` and ``make check-floorplan-case``).
 Each check is therefore seen to fail on its faulty input in every CI run.
 
+Release 2.0's floorplan check (``make compact-check-floorplan``) runs the same
+script on release 2.0's placed database, against release 1.0's settings and
+``flow/compact/config.mk`` and an outline of 60%. ``make
+compact-check-floorplan-case`` runs it on six faulty copies, one for each
+kind of item, and each must fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Items that fail
+   * - ``small_core``
+     - 300 um taken off the east side of the core
+     - Aspect, starting utilization (67.6%), the east banks' place in the core
+   * - ``cell_in_halo``
+     - A logic cell moved 2 um beside a queue bank
+     - Macro halos
+   * - ``pin_east``
+     - ``cov_data[0]`` moved to the east edge
+     - Pin edges
+   * - ``rotated_macro``
+     - A queue bank turned to R180
+     - Orientation, place in the core and channel of that bank
+   * - ``cut_chain``
+     - The scan input of the flop ahead of ``scan_out[3]`` cut
+     - Chain 3 from its input to its output, flops on the chains
+   * - ``met5_signals``
+     - Settings that let signals route on met5
+     - Routing layers
+
+CI runs both on every landing, with release 2.0's flow through placement and
+its early sign-off run (``make compact-early``).
+
 Reset to known outputs
 ----------------------
 
@@ -235,7 +269,9 @@ any digest that differs. ``make release-digests-case`` changes one byte of a
 copy of release 1.0's DEF and must see the check fail on it.
 
 The GDS is written without timestamps, so the same layout streams to the same
-bytes. The digests of releases 1.0 to 1.2 were committed with release 1.3.
+bytes. The digests of releases 1.0 to 1.2 were committed with release 1.3, and
+those of release 1.3 after its clean run signoff-9. With release 2.0, ``make
+signoff`` checks releases 1.0 to 1.3, eight files.
 Their DEFs are byte for byte those that the checkout of commit 1f08c07 built
 in another folder for run signoff-8, and their GDS equal that build's once
 its timestamps are set to zero.

@@ -419,3 +419,88 @@ Runs named here are recorded in ``runs/``.
        testbench's case files come from the model at 321. The run stays a
        listed miss beside ``ring`` (RR-3).
      - ``make metal-frozen-bench``
+
+Release 2.0 review
+------------------
+
+The design review of the compact derivative's plan found CD-1 to CD-5
+before release 2.0's layout was started. A reading of main at b38d53b found
+release 1.3's records consistent with its README, and nothing to fix. CD-6
+was found while the outline was derived. Runs named here are recorded in
+``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - At 60% the band between the snapped macro rows is 289.8 um by 2,665
+       um, and the units that release 1.x kept there would fill 72% of it.
+       The middle column falls from 883.3 um to 506.1 um. Every release 1.x
+       layout left 363 to 1,062 overflowed gcell edges at 46%.
+     - Serious
+     - The floorplan was set from a trial placement and global route of the
+       outline and four floorplans after it, each judged at global route.
+       Placement density 0.50 spread the cells over the whole band and
+       halved the trial's overflow; keeping the channels free, relieving the
+       band and unit regions by the data flow each raised it. Release 2.0
+       keeps density 0.50. Global route leaves 7,985 tracks over on 6,014
+       edges, in the band above and below the banks' read ports, and
+       detailed route is clean, so the die-area goal is met and the
+       overflow is listed with its cause in ``signoff/pending``.
+     - Runs compact-1 (trial, with congestion map and pictures) to
+       compact-5; run compact-6 (detailed route, 0 violations); sign-off's
+       routing check on release 2.0 in signoff-10
+   * - CD-2
+     - The RC correlation of nets reached 57.8% at 46%, and is likely to fall
+       at 60%, where the cells take 40% of the free core instead of 27%.
+       Refitting the per-layer values in the shared flow file would change
+       releases 1.0 to 1.3's layouts and break their digests.
+     - Serious
+     - Release 2.0 uses release 1.0's per-layer table unchanged and measures
+       both figures on its own layout, with rc-1's diagnosis repeated on it.
+       The net figure stays a pending row with release 2.0's own figure.
+       Every flow file that releases 1.0 to 1.3 read is unchanged, and
+       release 2.0's settings live in ``flow/compact/``.
+     - ``make compact-rc`` in signoff-10; the digest check of releases 1.0
+       to 1.3 in signoff-10
+   * - CD-3
+     - With each macro top edge 0.8 um above a multiple of 6.9 um and the
+       core top at y 1,343.68 um, the vector row lands at y 879.8 um and the
+       queue row at y 72.5 um, so the band is 289.8 um, not 298 um.
+     - Minor
+     - The specification derives the snapped rows, band and middle column
+       from the frozen outline (Implementation, Release 2.0).
+     - The floorplan check of release 2.0 in CI
+       (``make compact-check-floorplan`` and its six faulty cases)
+   * - CD-4
+     - The pin script lets the pin placer choose the order within each span
+       from the placement, so a new placement gives a new order. Release
+       1.0 has 68 north pins with ``res_first``, not 67.
+     - Minor
+     - Release 2.0 keeps the edges and groups, and its pin tables give the
+       order that its placement chose, beside release 1.0's.
+     - Pin sides in the floorplan check; the integration notes' tables
+       (``make compact-pin-tables``)
+   * - CD-5
+     - The requirements fix the outline from 46% starting utilization, and
+       the plan claimed every target of the requirements while using 60%.
+     - Minor
+     - Release 2.0's outline and its die-area goal replace that one target;
+       every other target stands.
+     - The goal ``die_area_um2`` of ``signoff/evd-compact.limits.toml`` in
+       signoff-10
+   * - CD-6
+     - The plan's worked outline, 5,792 sites, starts from 603,830 um2, the
+       synthesized cell area of the unpatched commit 915df17. Release 1.3's
+       patched RTL synthesizes to 605,361 um2.
+     - Note
+     - The outline is derived from release 1.3's own synthesis: 5,794 sites
+       by 490 rows, a die of 3,637,644 um2. Rows, macro rows and band are
+       the same.
+     - The floorplan check's utilization items (59.99%)

@@ -315,6 +315,20 @@ so that sign-off still meets setup if the stage loses its whole margin. Once the
 block has three signed-off runs of its own, set its margins from them the same
 way.
 
+A derivative's settings
+-----------------------
+
+Release 2.0 shows how a derivative takes the flow. ``flow/compact/config.mk``
+includes ``flow/config.mk`` and sets again only what differs: the starting
+utilization of 60%, its own outline script with the frozen sites and rows,
+and a placement density of 0.50. Everything else, hooks and per-layer values
+included, is read from release 1.0's files, which stay unchanged, so that the
+older releases still build to their digests. ``tools/compact.mk`` runs the
+open flow with that settings file in ``build/compact``. A derivative whose
+outline changes should run a trial placement and global route first and read
+the congestion map before it changes anything else (runs compact-1 to
+compact-5 show how).
+
 Settings and hooks by stage
 ---------------------------
 

@@ -503,3 +503,73 @@ slack (0.099 ns at ff_n40C_1v95) and its hold slack at ss_100C_1v60
 view, and neither do the clock insertion delays above and the port paths.
 The static drop takes each macro's power from the same typical view, at the
 typical corner it describes.
+
+Release 2.0
+-----------
+
+Release 2.0 is release 1.3's function in a smaller outline, with its own
+abstract. Everything above holds for it except the figures of this section,
+and each of its figures comes from run signoff-10 unless another run is named.
+
+The die is 2,685.48 um by 1,354.56 um (3,637,644 um2, 77.0% of release
+1.0's), with its core of 2,665.24 um by 1,332.80 um inset by 10.12 um on the
+west and east and by 10.88 um on the south and north, as before. The macro
+rows stand at y 72.50 um and 879.80 um, and the middle column runs from x
+1,089.7 um to 1,595.8 um. Place it unrotated, with the same neighbours on each
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span, release 2.0
+     - Span, release 1.0
+   * - West
+     - 201
+     - met3
+     - y from 410.0 um to 939.8 um
+     - y from 410.0 um to 1,133.0 um
+   * - East
+     - 128
+     - met3
+     - y from 410.0 um to 939.8 um
+     - y from 410.0 um to 1,133.0 um
+   * - North
+     - 68
+     - met2
+     - x from 1,089.7 um to 1,596.2 um
+     - x from 1,089.7 um to 1,973.4 um
+   * - South
+     - 58
+     - met2
+     - x from 1,089.7 um to 1,596.2 um
+     - x from 1,089.7 um to 1,973.4 um
+
+The order of the bits within each span follows release 2.0's placement, so
+it differs from release 1.0's. The tables below were generated from release
+2.0's final DEF by ``make compact-pin-tables``, and the views check holds the
+abstract ``views/2.0/evd.lef`` to that DEF. Set them beside release 1.0's
+tables above.
+
+.. csv-table:: Ports of release 2.0, from its final DEF
+   :file: 2.0/pin_groups.csv
+   :header-rows: 1
+
+.. csv-table:: Signal pins of release 2.0, from its final DEF
+   :file: 2.0/pins.csv
+   :header-rows: 1
+
+The met5 straps keep release 1.x's width and pitch: 32 of ``VDD``, from y
+51.68 um to 1,316.48 um, and 33 of ``VSS``, from y 31.28 um to 1,336.88 um,
+each running from the core's west edge at x 10.12 um to its east edge at x
+2,675.36 um. Join them to the chip's grid at both ends. The sign-off
+configuration feeds each strap at x 11.0 um and 2,674.3 um. The keep-outs
+are those of release 1.x over the new outline: no chip cells or wires on li1
+to met4 over the block, and met5 only between the straps, parallel to them.
+
+The abstract and the Liberty views of release 2.0 are in ``views/2.0/``, and
+``make compact-views`` rebuilds them in ``build/compact/views/out/``, one
+corner a session. Integrate release 2.0 with these views alone; release
+1.x's abstract does not fit its outline.

@@ -491,6 +491,21 @@ repeated:2450``), kept one coupling at -4 and +4 for 19 chases and
 converged after 36 of the 96. The search is a sample of the model, not a
 proof, and the RTL was not run on it.
 
+Release 2.0 runs
+~~~~~~~~~~~~~~~~
+
+Release 2.0 lays release 1.3's RTL out again, so release 1.3's patched
+testbench judges it unchanged, through the sign-off command's bench,
+gatesim, coverage and mutants on release 2.0's configuration
+(``signoff/evd-compact.toml``). The twelve runs, the case files and the
+design file are locked for this release and were copied in as they are. In
+signoff-10 every run passed, with ``bench_cycles_per_matrix`` 8,737,
+``bench_capped_cycles_per_matrix`` 10,818, a rotation interval of 8 cycles,
+99.19% of lines and 98.28% of branches covered, and 29 of 30 mutants and 16
+of 20 control mutants killed, as on release 1.3. The gate-level runs used
+release 2.0's final netlist. ``make compact-bench`` runs the lock, design and
+testbench alone.
+
 Phase timing
 ~~~~~~~~~~~~
 

@@ -690,6 +690,214 @@ shapes, li1 included, and ``make metal-layers-case`` shows the comparison
 failing on release 1.2's GDS against release 1.1's. The hold of li1 by the
 sign-off command stays open in ``signoff/pending`` as a ``tool:`` row.
 
+Release 2.0: the compact derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 is release 1.3's function laid out again, from synthesis, in a
+smaller outline for the follow-on radar part. Its RTL is commit 915df17 with
+``eco/rotation_limit.patch`` and ``eco/rotation_limit_reset.patch``, the
+patched copy of release 1.3 in ``build/metal/src``, with no change. It is a
+new layout with a new abstract, not an ECO, and releases 1.0 to 1.3 stay as
+released. The outline below replaces the requirements' outline from 46%
+starting utilization for this release alone. Every other target of the
+requirements, the stage margins of release 1.0, the spare-cell plan of
+release 1.2 and the goal ``bench_capped_cycles_per_matrix`` of release 1.3
+stand.
+
+Release 2.0 builds in ``build/compact`` with the settings of
+``flow/compact/config.mk``, which reads release 1.0's settings and sets the
+outline and the placement density again. Every flow file that releases 1.0
+to 1.3 read stays as it is, so their layouts still equal their committed
+digests. Only the outline (``flow/compact/floorplan.tcl``) is new; macro
+rows, fences, pins, taps, power grid, scan, clock tree, global-route
+adjustments and the per-layer RC table are release 1.0's scripts, which
+take the outline from the core they are given.
+
+Outline
+"""""""
+
+The outline is derived as release 1.0's was, from the one-lane synthesis of
+release 1.3's patched copy (60,712 cells, 11,724 registers), and frozen with
+this release in ``flow/compact/floorplan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Cell area
+     - Sum over the synthesized netlist
+     - 605,361 um2
+   * - Macro area
+     - 8 x 190,713 um2
+     - 1,525,700 um2
+   * - Core area at 60%
+     - (605,361 + 1,525,700) um2 / 0.60
+     - 3,551,768 um2
+   * - Core width and height
+     - sqrt(2 x 3,551,768 um2), and half of it
+     - 2,665.2 um by 1,332.6 um
+   * - Frozen core
+     - 5,794 sites of 0.46 um by 490 rows of 2.72 um
+     - 2,665.24 um by 1,332.80 um, 59.99% full
+   * - Die
+     - Release 1.0's margins of 10.12 um and 10.88 um
+     - 2,685.48 um by 1,354.56 um, 3,637,644 um2, 77.0% of release 1.0's
+   * - Macro rows
+     - Queue row at y 72.50 um and vector row at y 879.80 um, each top edge
+       0.8 um above a multiple of 6.9 um and 60 um or more from the core edge
+     - 409.8 um between the rows
+   * - Central band
+     - 409.8 um less the two inner channels of 60 um
+     - 289.8 um of cells, y 530.0 to 819.8 um
+   * - Macro columns and side channels
+     - 4 x (479.78 + 60) um
+     - 2,159.1 um
+   * - Middle column
+     - 2,665.24 um less 2,159.1 um
+     - 506.1 um, x 1,089.7 to 1,595.8 um
+
+The die meets the derivative's goal of 3,650,000 um2 or less. The plan's
+worked figures (5,792 sites, a middle column of 505.2 um) start from 603,830
+um2, the synthesized cell area of the unpatched commit 915df17. Release
+1.3's patches add 1,530 um2, which rounds to two more sites; rows, macro
+rows and band are the same. The floorplan check holds the synthesized area
+to this outline at 60% within half a point.
+
+Floorplan
+"""""""""
+
+The banks stand as in release 1.x: the queue as the south row in R0 and the
+vector store as the north row in MX, two banks on each side of the middle
+column, read ports facing the band, every macro edge facing a channel of 60
+um or more. The feed-through stages are fenced at one and two thirds of the
+width, at x 898.5 um and 1,786.9 um, about 888 um a cycle. The placed cells
+take about 0.82 mm2, 40% of the 2.04 mm2 left beside the macros, against
+27% in release 1.x, and the band holds 289.8 um instead of 483.0 um.
+
+The floorplan was set from a trial placement and global route of this
+outline and four floorplans after it, each judged at global route (runs
+compact-1 to compact-5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Floorplan
+     - Overflow, tracks on gcell edges
+     - Die above detailed-route capacity
+   * - compact-1
+     - Release 1.x's, placement density 0.60
+     - 16,382 on 11,615
+     - 9.9%
+   * - compact-2
+     - Placement density 0.50
+     - 7,985 on 6,014
+     - 4.9%
+   * - compact-3
+     - Density 0.50, the channels around the banks kept out of placement
+     - 14,351 on 9,473
+     - 7.5%
+   * - compact-4
+     - Density 0.50 and 0.60, the band held to 40% of cells
+     - 37,728 and 22,498; global route stopped
+     - 10.5% and 7.5%
+   * - compact-5
+     - Density 0.50, one region for each group of units by the data flow
+     - 136,950; global route stopped
+     - 30.0%
+
+The trial showed where the outline binds. The band is the only way east and
+west past the macro columns below met4, and 59% of the trial's overflow lay
+there on met1 and met3, with most of the rest on met2 in the middle column.
+The placer had packed the cells at 0.60 into the middle of the band and the
+middle column and left both ends of the band empty. At a density of 0.50
+the cells reach the whole band and the overflow halves, and lower densities
+only lengthen the wires. Keeping the channels free of cells, or holding the
+band to 40% of cells, moved cells into the band or into the channels, and
+both raised the overflow. The channels need their 66,000 um2 of cells, at
+about 0.14 of density, but no more.
+
+Placing the units by the data flow failed worst. Run compact-5 put the
+Householder engine, which reads and writes the queue banks and writes the
+vector banks, in the middle column's south half and the middle of the band,
+the rotation pipeline, which reads and writes four vector banks a cycle, in
+the middle column's north half, the QR core and phase normalizer, which hold
+the tridiagonal matrix, at the band's east end, and the receiver, result
+sender, sorter and MDL estimator at its west end, next to the covariance
+pins. Each unit then packed to the placement density, and the wide buses
+between units crossed the middle column, where 3,878 nets met 2,550 tracks.
+The units share those buses with more than one neighbour, so fencing them
+apart costs more tracks than it saves.
+
+Release 2.0 therefore keeps release 1.x's macro frame and fences, places
+the units freely at a density of 0.50 (``PLACE_DENSITY`` in
+``flow/compact/config.mk``), and lets the channels hold what the placer puts
+there. The placer arranges the units by the data flow on its own. The
+Householder engine's reflector set-up and its vector write port sit in the
+middle column's south half, next to the queue's read ports, and its lane and y register file in the band west of it. The
+rotation pipeline fills the middle column's north half, under the vector
+banks' write ports. The result sender, phase normalizer and sorter hold the
+middle of the band, the QR core its east half with the MDL estimator at the
+east end, and the covariance receiver sits at the west edge, in the channels
+beside its pins and the queue's write ports. The ring node, the crossings
+and the job sequencer stand at the south edge under the middle column, by
+the ring pins.
+
+Global route leaves 7,985 tracks over their adjusted capacity on 6,014
+gcell edges, in five upright stripes of the band above and below the banks'
+read ports and read-address pins, where the capture registers' wires run
+east and west through logic at 0.47 of density. Detailed route ends with no
+violation. The overflow stays open with its cause (see the design review,
+CD-1), and the die-area goal is met.
+
+Pins, power and keep-outs
+"""""""""""""""""""""""""
+
+The pins keep release 1.0's edges and groups: 201 on the west edge and 128
+on the east edge, over the band widened by two channels each way (y 410.0
+to 939.8 um), 68 on the north edge and 58 on the south edge, over the middle
+column (x 1,089.7 to 1,596.2 um). Their order within each group follows the
+placement, so it differs from release 1.0's, and the integration notes give
+both tables.
+
+The power grid is release 1.x's: met1 rails, met4 straps of 1.6 um at a
+27.14 um pitch, and met5 straps of 3.2 um at 40.8 um, 32 of VDD and 33 of
+VSS, which end at the core's west and east edges (x 10.12 and 2,675.36 um).
+The sign-off configuration feeds each strap at both ends, at x 11.0 and
+2,674.3 um, from a table that ``flow/supply_feeds.py`` writes from the placed
+DEF (``make compact-feeds``). A strap is 2,665 um long, 12% shorter than in
+release 1.x, and carries the same current over fewer straps, so the drop
+estimate stays near release 1.x's: the plan's estimate is about 7.7 mV, a
+seventh of the limit.
+
+Rows are cut 5 um back from every macro, and met5 holds only the straps, as
+in release 1.x. The keep-outs of the abstract follow the new outline.
+
+Spares and repair
+"""""""""""""""""
+
+Release 2.0 places its own 64 groups of spare cells by release 1.2's plan,
+in free sites of the routed block, with the same cells, ties, names and
+rules (see Spare cells). The tiles are 16 by 8 of about 167 by 167 um, and
+the focus cells are the flops of the QR core, the job sequencer, the
+configuration crossing and the ring node, since no cell of this layout is a
+change. The legalizer moved 30 spares, the farthest by 54.1 um, and each
+group lies within 52.4 by 70.7 um. The routed block then goes through the
+repair stage of release 1.0, which added one buffer and resized two cells
+for two slew violations and found nothing violated after (see run
+compact-6).
+
+Before the spares go in, the gates and buffers of the routed block are sized
+for 0.40 ns of setup at ss_100C_1v60 on its extracted wires (``make
+compact-tune``, with release 1.2's sizing script). The first routed layout
+had 0.317 ns at sign-off against 0.602 ns after placement, a loss of 0.285
+ns over the placement stage's margin of 0.25 ns, because the wires of the
+crowded band detour. Flops, clock-tree cells, clock gates, delay cells and
+ties are held. The sizing resized 18 cells and added 3, rerouted 532 nets,
+and raised the slack to 0.416 ns on the same extraction.
+
 Spare cells
 ^^^^^^^^^^^
 
@@ -802,6 +1010,9 @@ metal stage's reports list every spare with its place.
      - 12 ``inv_2`` (groups 05, 11, 12, 13, 21, 22 and 23) and 1 ``buf_4``
        (group 12), for the reset value of ROTATION_LIMIT (see Release 1.3)
      - 883: 116 ``inv_2``, 63 ``buf_4`` and every other cell
+   * - 2.0
+     - None. It is a new layout and places 896 spares of its own.
+     - 896
 
 The spares left after release 1.3 stand in four of eight regions, each a
 quarter of the core's width (about 760 um) and half its height. The outer
@@ -841,10 +1052,38 @@ quarters, which hold the macros, have none.
      - 12 each
      - 24
 
+Release 2.0's groups stand across the whole core, in all eight regions of
+a quarter of its width (about 666 um) and half its height (about 666 um),
+because its logic fills the band from end to end. Each group holds the 14
+cells of the table above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region (x, y in um)
+     - Groups
+   * - 10 to 676, 11 to 677
+     - 3
+   * - 676 to 1343, 11 to 677
+     - 6
+   * - 1343 to 2009, 11 to 677
+     - 16
+   * - 2009 to 2675, 11 to 677
+     - 9
+   * - 10 to 676, 677 to 1344
+     - 3
+   * - 676 to 1343, 677 to 1344
+     - 8
+   * - 1343 to 2009, 677 to 1344
+     - 12
+   * - 2009 to 2675, 677 to 1344
+     - 7
+
 A metal-only change uses a spare as follows.
 
 #. Choose the nearest group with the cells needed. The spare stage's report
-   (``build/spares/work/spares.txt``) lists every spare with its place.
+   (``build/spares/work/spares.txt``, and ``build/compact/work/spares/spares.txt``
+   for release 2.0) lists every spare with its place.
 #. Cut each input that the change uses from its tie net, and join it and
    the output to the logic. Inputs left unused stay tied.
 #. For a flop, join the clock pin to the nearest clock leaf net of its
