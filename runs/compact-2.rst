@@ -71,5 +71,6 @@ wires cross the west stripes.
 .. image:: compact-2-congestion.png
 
 Detailed route of this placement, as a probe before the other floorplans were
-tried, ended in 2 min with no violation (``DRT-0199 Number of violations =
-0``); 38.8% of the wire lies off the tracks, against 9.7% in route-7.
+tried, ended in 2 min with no violation; 38.8% of the wire lies off the
+tracks, against 9.7% in route-7. The router's lines of each trial are in
+``tools/logs/compact.txt``.

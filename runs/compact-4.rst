@@ -31,7 +31,8 @@ densities of 0.50 and 0.60:
      - 22,498 on 11,252, 1,146 short
      - 7.5%
 
-Global route stopped with the flow's error on congestion (GRT-0116) in both.
+Global route stopped on its congestion in both, as the flow does when
+overflow remains after the router's last round (``tools/logs/compact.txt``).
 The band did empty to 0.34 of density, but the cells went into the channels
 (0.41 to 0.48), where the wires to the banks' write ports run, and the wire
 grew by a fifth (7.52 m against 6.32 m):

@@ -52,7 +52,8 @@ feed-through stages stayed free. Density 0.50.
      - 136,950 on 61,959, 26,408 short
      - 30.0%
 
-Global route stopped with GRT-0116. The router found that 3,878 nets must
+Global route stopped on its congestion (``tools/logs/compact.txt``). The
+router found that 3,878 nets must
 cross the edges of the middle column, where it counts 2,550 tracks. Each
 region packed its cells to the placement density and left the channels
 empty, and the buses between the regions, which the free placement had kept
