@@ -1217,7 +1217,7 @@ compact-signoff: $(COMPACT_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory compact-synth || status=1; \
 	$(MAKE) --no-print-directory compact-views || status=1; \
 	$(MAKE) --no-print-directory -k -j2 compact-signoff-run compact-own-checks || status=1; \
-	$(MAKE) --no-print-directory compact-rc || status=1; \
+	$(MAKE) --no-print-directory compact-rc RUN=$(RUN)-compact || status=1; \
 	exit $$status
 compact-signoff-run:
 	signoff run signoff/evd-compact.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS)
@@ -1232,9 +1232,12 @@ compact-own-checks:
 	exit $$status
 compact-stage-margins:
 	$(MAKE) --no-print-directory stage-margins REPORTS=$(COMPACT_REPORTS) STAGE_SIGNOFF=build/signoff/evd-compact/report.json RUN=$(RUN)
+# The diagnosis runs whether or not the correlation holds, since it explains a miss.
 compact-rc:
-	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(COMPACT_RESULTS) RC_DIR=$(COMPACT_BUILD)/rc RUN=$(RUN)-compact RC_WRITE=
-	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(COMPACT_RESULTS) RC_DIR=$(COMPACT_BUILD)/rc
+	status=0; \
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(COMPACT_RESULTS) RC_DIR=$(COMPACT_BUILD)/rc RUN=$(RUN) RC_WRITE= || status=1; \
+	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(COMPACT_RESULTS) RC_DIR=$(COMPACT_BUILD)/rc || status=1; \
+	exit $$status
 endif
 
 # Release 2.0
