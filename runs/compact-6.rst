@@ -50,7 +50,9 @@ ss_100C_1v60, hold +0.056 ns at ff_n40C_1v95, DRC 0, LVS clean, IR drop
 0.39%, a die of 3,637,644 um2 against the goal of 3,650,000 um2, and
 ``bench_capped_cycles_per_matrix`` 10,818. The project's checks passed with
 each faulty input failing, and ``make compact-prove`` found the final
-netlist equivalent to release 1.3's patched RTL.
+netlist equivalent to release 1.3's patched RTL. The RC correlation of that
+layout, with release 1.0's table, was 58.1% of the nets within 10% and 100
+of 100 paths within 5% (``runs/rc.csv``, compact-try-compact).
 
 The stage margins did not hold:
 

@@ -55,3 +55,11 @@ signoff-9-metal,met1,0.916,0.1724,0.1659,0.1561,0.8929,1.7640,57.8,100.0
 signoff-9-metal,met2,0.582,0.1362,0.1501,0.1533,0.8929,3.5012,57.8,100.0
 signoff-9-metal,met3,0.956,0.2150,0.1712,0.1836,0.1567,0.2257,57.8,100.0
 signoff-9-metal,met4,0.522,0.1481,0.1728,0.1695,0.1567,0.2586,57.8,100.0
+compact-try-compact,met1,1.071,0.1724,0.1659,0.1734,0.8929,1.7643,58.1,100.0
+compact-try-compact,met2,0.710,0.1362,0.1501,0.1530,0.8929,3.0804,58.1,100.0
+compact-try-compact,met3,1.095,0.2150,0.1712,0.1710,0.1567,0.2802,58.1,100.0
+compact-try-compact,met4,0.591,0.1481,0.1728,0.1533,0.1567,0.2417,58.1,100.0
+signoff-10-compact,met1,1.072,0.1724,0.1659,0.1734,0.8929,1.7641,58.2,100.0
+signoff-10-compact,met2,0.710,0.1362,0.1501,0.1528,0.8929,3.0801,58.2,100.0
+signoff-10-compact,met3,1.095,0.2150,0.1712,0.1710,0.1567,0.2803,58.2,100.0
+signoff-10-compact,met4,0.591,0.1481,0.1728,0.1533,0.1567,0.2418,58.2,100.0

@@ -33,3 +33,5 @@ compact-2,5970b08 (placement density 0.50; also 0.45 and 0.55 with padding),rout
 compact-3,5970b08 (channels kept out of placement),route,0.415 (global route),0.000,0.092,"14,351 tracks on 9,473 edges over the adjusted capacity, 57 short",not run,n/a,n/a
 compact-4,5970b08 (band held to 40% of cells; density 0.50),cts,0.446 (clock tree),0.000,0.051,"37,728 tracks on 17,939 edges, 4,297 short; global route stopped",not run,n/a,n/a
 compact-5,5970b08 (unit regions by the data flow),cts,0.369 (clock tree),0.000,0.064,"136,950 tracks on 61,959 edges, 26,408 short; global route stopped",not run,n/a,n/a
+compact-6,3bc7043 (release 2.0's layout: density 0.50, sized for setup margin; first layout at a82eae9),signoff (evd-compact),0.411 (first layout 0.317),0.000,0.056,"7,985 tracks on 6,014 edges over the adjusted capacity, 126 short",0,824299,79224
+signoff-10,c28ce47 (clean make signoff: five layouts built, releases 1.0 to 1.3 checked against their digests, release 2.0 signed off),signoff (evd-compact),0.411,0.000,0.056,"7,985 tracks on 6,014 edges over the adjusted capacity in compact-6, 126 short",0,824299,79224

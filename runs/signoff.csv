@@ -15,6 +15,23 @@ evd,setup_slack_ns,0.568151
 evd,synth_cells,60474
 evd,timed_endpoints,50368
 evd,wire_length_um,4.14557e+06
+evd-compact,bench_capped_cycles_per_matrix,10818
+evd-compact,bench_cycles_per_matrix,8737
+evd-compact,bench_rotation_interval,8
+evd-compact,bench_sweep_gap,24
+evd-compact,cell_area_um2,824299
+evd-compact,core_area_um2,3.55223e+06
+evd-compact,die_area_um2,3.63764e+06
+evd-compact,excepted_endpoints,2856
+evd-compact,exceptions,10
+evd-compact,hold_slack_ns,0.056268
+evd-compact,max_delays_ns,12.5
+evd-compact,period_ns,12.5
+evd-compact,power_mw,154.037
+evd-compact,setup_slack_ns,0.411294
+evd-compact,synth_cells,60704
+evd-compact,timed_endpoints,50688
+evd-compact,wire_length_um,4.78049e+06
 evd-eco,bench_capped_cycles_per_matrix,10801
 evd-eco,bench_cycles_per_matrix,8737
 evd-eco,bench_rotation_interval,8

@@ -43,3 +43,7 @@ signoff-9-metal,placement,0.616,0.000,0.559,0.000,0.057
 signoff-9-metal,clock tree,0.626,0.000,0.559,0.000,0.067
 signoff-9-metal,global route,0.537,0.000,0.559,0.000,-0.022
 signoff-9-metal,detailed route,0.530,0.000,0.559,0.000,-0.029
+signoff-10-compact,placement,0.602,0.000,0.411,0.000,0.191
+signoff-10-compact,clock tree,0.470,0.000,0.411,0.000,0.059
+signoff-10-compact,global route,0.288,0.000,0.411,0.000,-0.123
+signoff-10-compact,detailed route,0.250,0.000,0.411,0.000,-0.161
