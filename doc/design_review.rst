@@ -467,8 +467,9 @@ was found while the outline was derived. Runs named here are recorded in
        The net figure stays a pending row with release 2.0's own figure.
        Every flow file that releases 1.0 to 1.3 read is unchanged, and
        release 2.0's settings live in ``flow/compact/``.
-     - ``make compact-rc`` in signoff-10; the digest check of releases 1.0
-       to 1.3 in signoff-10
+     - ``make compact-rc``: the correlation in signoff-10 (58.2% of 13,301
+       nets), the diagnosis on signoff-10's build after it; the digest check
+       of releases 1.0 to 1.3 in signoff-10
    * - CD-3
      - With each macro top edge 0.8 um above a multiple of 6.9 um and the
        core top at y 1,343.68 um, the vector row lands at y 879.8 um and the
