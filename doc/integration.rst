@@ -508,8 +508,12 @@ Release 2.0
 -----------
 
 Release 2.0 is release 1.3's function in a smaller outline, with its own
-abstract. Everything above holds for it except the figures of this section,
-and each of its figures comes from run signoff-10 unless another run is named.
+abstract. The interfaces, clocks, port budgets, resets, scan, power rules and
+views above hold for it. The figures of its own layout are given here, each
+from run signoff-10 unless another run is named: at ss_100C_1v60 ``clk`` has a
+latency of 4.148 ns, a skew of 0.416 ns and a port skew of 0.164 ns, with a
+clock slew of 143.1 ps at the typical corner, and the static drop is 0.39%
+(7.08 mV) at 154.0 mW.
 
 The die is 2,685.48 um by 1,354.56 um (3,637,644 um2, 77.0% of release
 1.0's), with its core of 2,665.24 um by 1,332.80 um inset by 10.12 um on the
