@@ -1,0 +1,53 @@
+# Clock tree preparation of release 3.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep tie cells a site clear of their neighbours
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# Cluster the sinks and buffer long clock wires
+if {[lsearch -exact $::env(CTS_ARGS) -sink_clustering_enable] < 0} {
+  set ::env(CTS_ARGS) [concat -sink_clustering_enable -repair_clock_nets $::env(CTS_ARGS)]
+}
+
+# Take the memory clock gates off the clock net
+# The tree builder would balance each gate's clock pin as a sink and clock the macro a gate's delay after the
+# registers at its ports. The gates join the register tree once it is built.
+set ::detached_memory_gates {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {clk0 clk1} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { utl::error FLW 962 "[$inst getName]/$pin has no clock" }
+    set gate ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set gate [$iterm getInst] }
+    }
+    if {$gate eq "" || [[$gate getMaster] getName] ni $::env(CLOCK_GATE_CELLS) || [llength [$net getITerms]] != 2} {
+      utl::error FLW 963 "[$inst getName]/$pin is not driven by a clock gate of its own"
+    }
+    lappend ::detached_memory_gates [list [$gate getName] [$inst getName] $pin]
+    [$gate findITerm CLK] disconnect
+
+    # Move the gate beside the pin, outside the macro's halo, on the edge that the pin lies on
+    # The placer left some gates by their enable logic, up to 430 um from the pin, which added 0.25 ns to the gate's
+    # delay at the slow corner and skewed the macro against the registers at its port.
+    set box [$inst getBBox]
+    lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
+    set halo [expr {int(($::env(MACRO_HALO) + 2) * $dbu)}]
+    set width [[$gate getMaster] getWidth]
+    set height [[$gate getMaster] getHeight]
+    set edges [list \
+      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $halo - $width}] [expr {$pin_y - $height / 2}]] \
+      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $halo}] [expr {$pin_y - $height / 2}]] \
+      [expr {$pin_y - [$box yMin]}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $halo - $height}]] \
+      [expr {[$box yMax] - $pin_y}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $halo}]]]
+    set place [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
+    $gate setLocation {*}$place
+  }
+}
+utl::info FLW 964 "[llength $::detached_memory_gates] memory clock gates taken off the tree and placed beside their pins"
+
+# Legalize the moved gates
+detailed_placement
