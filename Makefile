@@ -4,6 +4,7 @@ include tools/tools.mk
 include tools/eco.mk
 include tools/flow_in.mk
 include tools/compact.mk
+include tools/low_power.mk
 
 LANES ?= 1
 PYTHON ?= /usr/bin/python3
@@ -261,13 +262,14 @@ ci-flow: $(CI_FLOW_STEPS)
 # the digests committed at its release, and runs the whole sign-off of the newest release alone: its sign-off run on
 # most of the cores beside the project's own checks, its RC correlation and its stage margins. make signoff-all signs
 # every release off instead. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
-NEWEST_RELEASE := 2.0
-OLDER_RELEASES := 1.0 1.1 1.2 1.3
+NEWEST_RELEASE := 3.0
+OLDER_RELEASES := 1.0 1.1 1.2 1.3 2.0
 RELEASE_LAYOUT_1.0 = $(RESULTS)
 RELEASE_LAYOUT_1.1 = $(ECO_RESULTS)
 RELEASE_LAYOUT_1.2 = $(SPARES_RESULTS)
 RELEASE_LAYOUT_1.3 = $(METAL_RESULTS)
 RELEASE_LAYOUT_2.0 = $(COMPACT_RESULTS)
+RELEASE_LAYOUT_3.0 = $(LOW_POWER_RESULTS)
 SIGNOFF_MAIN_CORES ?= 11
 SIGNOFF_SIDE_CORES ?= 4
 .PHONY: signoff-all release-layouts release-digests release-digests-case release-digests-write
@@ -276,13 +278,14 @@ release-layouts: gds
 	$(MAKE) --no-print-directory spares-gds
 	$(MAKE) --no-print-directory metal-gds
 	$(MAKE) --no-print-directory compact-gds
+	$(MAKE) --no-print-directory low-power-gds
 
 signoff: release-layouts
 	status=0; \
 	$(MAKE) --no-print-directory release-digests || status=1; \
 	$(MAKE) --no-print-directory release-digests-case || status=1; \
 	$(MAKE) --no-print-directory signoff-$(NEWEST_RELEASE) SIGNOFF_CORES=$(SIGNOFF_MAIN_CORES) THREADS=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) --no-print-directory compact-stage-margins RUN=$(RUN)-compact || status=1; \
+	$(MAKE) --no-print-directory low-power-stage-margins RUN=$(RUN)-low-power || status=1; \
 	exit $$status
 
 # Check the older releases' layouts against their committed digests
@@ -311,7 +314,7 @@ release-digests-write:
 # output is in build/streams and is printed when all have ended.
 SIGNOFF_STREAM_CORES ?= 7
 SIGNOFF_STREAMS_AT_ONCE ?= 2
-SIGNOFF_STREAMS := signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+SIGNOFF_STREAMS := signoff-3.0 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 STREAM_LOGS := build/streams
 .PHONY: $(SIGNOFF_STREAMS)
 signoff-all: release-layouts
@@ -332,6 +335,7 @@ signoff-all: release-layouts
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-spares/report.json RUN=$(RUN)-spares || status=1; \
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-metal/report.json RUN=$(RUN)-metal || status=1; \
 	$(MAKE) --no-print-directory compact-stage-margins RUN=$(RUN)-compact || status=1; \
+	$(MAKE) --no-print-directory low-power-stage-margins RUN=$(RUN)-low-power || status=1; \
 	exit $$status
 
 # Release 1.0
@@ -555,14 +559,15 @@ cases:
 # whole when the step ends, and a step whose prerequisite failed is listed as failed.
 CI_JOBS ?= 3
 COMPACT_CI_STEPS := compact-check-floorplan compact-check-floorplan-case compact-early
-CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case stall-search-case $(CI_FLOW_STEPS) $(COMPACT_CI_STEPS) unit
+LOW_POWER_CI_STEPS := low-power-check-floorplan low-power-check-floorplan-case low-power-early low-power-wrapper low-power-wrapper-case
+CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case stall-search-case $(CI_FLOW_STEPS) $(COMPACT_CI_STEPS) $(LOW_POWER_CI_STEPS) unit
 CI_LOGS := build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time; sign-off on $(SIGNOFF_CORES) cores, layout on $(THREADS) threads," \
 	  "simulation checks on $(CHECK_THREADS), $(UNIT_JOBS) unit tests at a time"
 	@CI_START=$$(date +%s); export CI_START; \
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place COMPACT_THREADS=$(THREADS) \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place COMPACT_THREADS=$(THREADS) LOW_POWER_THREADS=$(THREADS) \
 	  CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb $(CI_STEPS:%=ci-step-%); \
 	status=$$?; echo "ci: results after $$(( $$(date +%s) - CI_START )) s"; \
 	for step in $(CI_STEPS); do \
@@ -1243,3 +1248,265 @@ endif
 # Release 2.0
 signoff-2.0:
 	$(MAKE) --no-print-directory compact-signoff
+
+# Release 3.0: release 1.3's function with gated memory clocks and recovered logic power, in release 1.0's outline
+# Release 3.0 applies its own patch on top of release 1.3's two to a copy of the sources in build/low_power/src,
+# synthesizes it and lays it out in build/low_power with the settings of flow/low_power/config.mk, which takes release
+# 1.0's settings and replaces the clock-tree hooks. Every file that releases 1.0 to 2.0 read stays as it is.
+LOW_POWER_BUILD ?= build/low_power
+LOW_POWER_SOURCE := $(LOW_POWER_BUILD)/src
+LOW_POWER_PATCHES := $(METAL_PATCHES) eco/low_power.patch
+LOW_POWER_KEYS := $(LOW_POWER_BUILD)/keys
+LOW_POWER_RESULTS := $(LOW_POWER_BUILD)/layout/results/sky130hd/evd/base
+LOW_POWER_REPORTS := $(LOW_POWER_BUILD)/layout/reports/sky130hd/evd/base
+LOW_POWER_LOGS := $(LOW_POWER_BUILD)/layout/logs/sky130hd/evd/base
+LOW_POWER_WORK := $(LOW_POWER_BUILD)/work
+LOW_POWER_THREADS := 8
+LOW_POWER_SPARE_GROUPS := 64
+LOW_POWER_SPARE_FOCUS_GROUPS := 24
+LOW_POWER_MAKE = $(MAKE) --no-print-directory BUILD=$(LOW_POWER_BUILD) SOURCES=$(LOW_POWER_SOURCE)/rtl/files.f
+LOW_POWER_FILES := flow/low_power/config.mk tools/low_power.mk
+LOW_POWER_FLOORPLAN_INPUTS = $(filter-out $(KEYS)/%,$(FLOORPLAN_INPUTS)) $(LOW_POWER_FILES)
+LOW_POWER_PLACE_INPUTS = $(filter-out $(KEYS)/%,$(PLACE_INPUTS))
+LOW_POWER_CTS_INPUTS = $(filter-out $(KEYS)/% flow/clock_tree.tcl flow/clock_tree_repair.tcl,$(CTS_INPUTS)) \
+  flow/low_power/clock_tree.tcl flow/low_power/clock_tree_repair.tcl flow/low_power/memory_clock_report.tcl
+LOW_POWER_ROUTE_INPUTS = $(filter-out $(KEYS)/%,$(ROUTE_INPUTS))
+ifneq ($(BUILD),$(LOW_POWER_BUILD))
+.PHONY: low-power-source low-power-synth low-power-floorplan low-power-place low-power-cts low-power-grt low-power-route \
+  low-power-tune low-power-spares low-power-repair low-power-final low-power-gds low-power-picture low-power-place-picture \
+  low-power-congestion low-power-check-floorplan low-power-check-floorplan-case low-power-early low-power-checks \
+  low-power-prove low-power-views low-power-views-check low-power-views-check-case low-power-views-commit low-power-bench \
+  low-power-wrapper low-power-wrapper-case low-power-traces low-power-traces-case low-power-power low-power-power-case
+
+$(LOW_POWER_KEYS)/source.key: FORCE
+	$(call content_key,$(LOW_POWER_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) flow/eco_design.py)
+$(LOW_POWER_KEYS)/floorplan.key: low-power-synth FORCE
+	$(call content_key,$(LOW_POWER_KEYS)/synth.key $(LOW_POWER_FLOORPLAN_INPUTS))
+$(LOW_POWER_KEYS)/place.key: $(LOW_POWER_KEYS)/floorplan.key FORCE
+	$(call content_key,$(LOW_POWER_KEYS)/floorplan.key $(LOW_POWER_PLACE_INPUTS))
+$(LOW_POWER_KEYS)/cts.key: $(LOW_POWER_KEYS)/place.key FORCE
+	$(call content_key,$(LOW_POWER_KEYS)/place.key $(LOW_POWER_CTS_INPUTS))
+$(LOW_POWER_KEYS)/route.key: $(LOW_POWER_KEYS)/cts.key FORCE
+	$(call content_key,$(LOW_POWER_KEYS)/cts.key $(LOW_POWER_ROUTE_INPUTS))
+$(LOW_POWER_KEYS)/tune.key: $(LOW_POWER_KEYS)/route.key FORCE
+	$(call content_key,$(LOW_POWER_KEYS)/route.key flow/eco_tune.tcl tools/eco.mk,margin=$(LOW_POWER_SETUP_MARGIN))
+$(LOW_POWER_KEYS)/spares.key: $(LOW_POWER_KEYS)/tune.key FORCE
+	$(call content_key,$(LOW_POWER_KEYS)/tune.key flow/spares.tcl,groups=$(LOW_POWER_SPARE_GROUPS) focus=$(LOW_POWER_SPARE_FOCUS_GROUPS))
+$(LOW_POWER_KEYS)/eco.key: $(LOW_POWER_KEYS)/spares.key FORCE
+	$(call content_key,$(LOW_POWER_KEYS)/spares.key tools/eco.mk flow/eco.tcl flow/views.tcl)
+
+# Copy the sources and apply release 1.1's patch, release 1.3's and release 3.0's
+low-power-source: $(LOW_POWER_BUILD)/design.json
+$(LOW_POWER_BUILD)/design.json: $(LOW_POWER_KEYS)/source.key
+	rm -rf $(LOW_POWER_SOURCE) && mkdir -p $(LOW_POWER_SOURCE)
+	cp -r $(ECO_COPIED) $(LOW_POWER_SOURCE)/
+	for patch in $(LOW_POWER_PATCHES); do echo "low-power-source: $$patch"; patch -d $(LOW_POWER_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) flow/eco_design.py --source $(LOW_POWER_SOURCE) --out $@
+
+# Synthesize release 3.0's patched copy with the flow's settings
+low-power-synth: $(LOW_POWER_BUILD)/design.json
+	$(LOW_POWER_MAKE) synth
+
+# Floorplan, placement and clock tree, as make floorplan, place and cts do
+low-power-floorplan: $(LOW_POWER_RESULTS)/2_floorplan.odb
+$(LOW_POWER_RESULTS)/2_floorplan.odb: $(LOW_POWER_KEYS)/floorplan.key
+	$(call layout_low_power,$(LOW_POWER_BUILD),clean_synth clean_floorplan)
+	$(call layout_low_power,$(LOW_POWER_BUILD),do-yosys do-1_synth do-floorplan)
+low-power-place: $(LOW_POWER_RESULTS)/3_6_place_repair_timing.odb
+$(LOW_POWER_RESULTS)/3_6_place_repair_timing.odb: $(LOW_POWER_KEYS)/place.key $(LOW_POWER_RESULTS)/2_floorplan.odb
+	$(call layout_low_power,$(LOW_POWER_BUILD),clean_place)
+	$(call layout_low_power,$(LOW_POWER_BUILD),do-place do-3_6_place_repair_timing)
+low-power-cts: $(LOW_POWER_RESULTS)/4_cts.odb
+$(LOW_POWER_RESULTS)/4_cts.odb: $(LOW_POWER_KEYS)/cts.key $(LOW_POWER_RESULTS)/3_6_place_repair_timing.odb
+	$(call layout_low_power,$(LOW_POWER_BUILD),clean_cts)
+	cp $(LOW_POWER_RESULTS)/3_6_place_repair_timing.odb $(LOW_POWER_RESULTS)/3_place.odb
+	$(call layout_low_power,$(LOW_POWER_BUILD),do-cts)
+
+# Global route with its repair, judged before detailed routing starts; then detailed route and filler cells
+low-power-grt: $(LOW_POWER_RESULTS)/5_1_grt.odb
+$(LOW_POWER_RESULTS)/5_1_grt.odb: $(LOW_POWER_KEYS)/route.key $(LOW_POWER_RESULTS)/4_cts.odb
+	$(call layout_low_power,$(LOW_POWER_BUILD),clean_route)
+	$(call layout_low_power,$(LOW_POWER_BUILD),do-5_1_grt)
+low-power-route: $(LOW_POWER_RESULTS)/5_3_fillcell.odb
+$(LOW_POWER_RESULTS)/5_3_fillcell.odb: $(LOW_POWER_RESULTS)/5_1_grt.odb
+	$(call layout_low_power,$(LOW_POWER_BUILD),do-5_2_route do-5_3_fillcell do-5_route.sdc)
+
+# Map the gcell edges that the first global route of the clock-tree database leaves over their adjusted capacity
+LOW_POWER_CONGESTION := $(LOW_POWER_BUILD)/congestion
+low-power-congestion: $(LOW_POWER_RESULTS)/4_cts.odb
+	rm -rf $(LOW_POWER_CONGESTION) && mkdir -p $(LOW_POWER_CONGESTION)
+	CONGESTION_RESULTS=$(LOW_POWER_RESULTS) CONGESTION_OUT=$(LOW_POWER_CONGESTION) KIT_DIR=$(LOW_POWER_BUILD)/kit PROJECT_DIR=$(CURDIR) \
+	  $(PNR_TOOL) -no_splash -threads $(LOW_POWER_THREADS) -exit flow/congestion_route.tcl > $(LOW_POWER_CONGESTION)/route.log 2>&1
+	$(PYTHON) flow/congestion_map.py --def $(LOW_POWER_CONGESTION)/4_cts.def --report $(LOW_POWER_CONGESTION)/congestion.rpt \
+	  --segments $(LOW_POWER_CONGESTION)/segments.txt --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(LOW_POWER_BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef --image runs/$(RUN)-congestion.png --width 1000
+
+# Size the gates and buffers of the routed block for a setup margin at the slow corner, on its extracted wires
+# Flops, clock-tree cells, clock gates, delay cells and ties are held.
+LOW_POWER_SETUP_MARGIN := 0.40
+low-power-tune: $(LOW_POWER_RESULTS)/5_4_tuned.odb
+$(LOW_POWER_RESULTS)/5_4_tuned.odb: $(LOW_POWER_KEYS)/tune.key $(LOW_POWER_RESULTS)/5_3_fillcell.odb
+	rm -rf $(LOW_POWER_WORK)/tune && mkdir -p $(LOW_POWER_WORK)/tune/before
+	$(call eco_def,$(LOW_POWER_RESULTS)/5_3_fillcell.odb,$(LOW_POWER_WORK)/tune/before/layout.def)
+	awk '/^COMPONENTS/ { listed = 1; next } /^END COMPONENTS/ { listed = 0 } listed && $$1 == "-" { print $$2, $$3 }' \
+	  $(LOW_POWER_WORK)/tune/before/layout.def | sed 's/\\//g' \
+	  | grep -v -E ' sky130_(fd_sc_hd__(s?df|s?dl|tap|fill|decap|conb|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal|diode)|sram)|^(clkbuf|clkload|clknet)' \
+	  | cut -d' ' -f1 | sort > $(LOW_POWER_WORK)/tune/movable.txt
+	echo "low-power-tune: $$(wc -l < $(LOW_POWER_WORK)/tune/movable.txt) gates and buffers may change size"
+	$(call eco_extract,$(LOW_POWER_WORK)/tune/before)
+	TUNE_INPUT=$(abspath $(LOW_POWER_RESULTS)/5_3_fillcell.odb) TUNE_SDC=$(abspath $(LOW_POWER_RESULTS)/5_route.sdc) \
+	  TUNE_SPEF_DIR=$(abspath $(LOW_POWER_WORK)/tune/before) TUNE_REPORTS=$(abspath $(LOW_POWER_WORK)/tune) TUNE_SETUP_MARGIN=$(LOW_POWER_SETUP_MARGIN) \
+	  TUNE_CHANGED=$(abspath $(LOW_POWER_WORK)/tune/movable.txt) TUNE_OUTPUT=$(abspath $@) \
+	  $(call layout_low_power_script,$(LOW_POWER_BUILD),flow/eco_tune.tcl,tune,$(LOW_POWER_WORK)/tune)
+	grep -h '^eco_tune:' $(LOW_POWER_WORK)/tune/tune.log | grep -v -E '^eco_tune: (resized|added|moved)'
+
+# Spare groups in free sites of the routed block, by release 1.2's plan, their ties routed, and filled again
+# The focus cells are the flops of the QR core, the job sequencer, the configuration crossing and the ring node; no
+# cell is listed as changed, since the layout is new.
+low-power-spares: $(LOW_POWER_RESULTS)/5_5_spares.odb
+$(LOW_POWER_RESULTS)/5_5_spares.odb: $(LOW_POWER_KEYS)/spares.key $(LOW_POWER_RESULTS)/5_4_tuned.odb
+	rm -rf $(LOW_POWER_WORK)/spares && mkdir -p $(LOW_POWER_WORK)/spares && : > $(LOW_POWER_WORK)/spares/changed.txt
+	SPARES_INPUT=$(abspath $(LOW_POWER_RESULTS)/5_4_tuned.odb) SPARES_SDC=$(abspath $(LOW_POWER_RESULTS)/5_route.sdc) \
+	  SPARES_REPORTS=$(abspath $(LOW_POWER_WORK)/spares) SPARES_GROUPS=$(LOW_POWER_SPARE_GROUPS) SPARES_FOCUS_GROUPS=$(LOW_POWER_SPARE_FOCUS_GROUPS) \
+	  SPARES_CHANGED=$(abspath $(LOW_POWER_WORK)/spares/changed.txt) SPARES_OUTPUT=$(abspath $@) \
+	  $(call layout_low_power_script,$(LOW_POWER_BUILD),flow/spares.tcl,spares,$(LOW_POWER_WORK)/spares)
+	grep -h -E '^spares:' $(LOW_POWER_WORK)/spares/spares.log
+
+# Repair what the extracted routed block violates with the ECO stage, or pass it on unchanged
+low-power-repair: $(LOW_POWER_RESULTS)/5_route.odb
+$(LOW_POWER_RESULTS)/5_route.odb: $(LOW_POWER_KEYS)/eco.key $(LOW_POWER_RESULTS)/5_5_spares.odb
+	$(call eco_stage,$(LOW_POWER_RESULTS)/5_5_spares.odb,$(LOW_POWER_RESULTS)/5_route.sdc,$@,$(LOW_POWER_BUILD)/eco)
+$(LOW_POWER_RESULTS)/5_4_tuned.odb $(LOW_POWER_RESULTS)/5_5_spares.odb $(LOW_POWER_RESULTS)/5_route.odb: ECO_THREADS = $(ECO_LAYOUT_THREADS)
+
+# Fill, write the final database and stream the GDS, as make final and make gds do
+low-power-final: $(LOW_POWER_RESULTS)/6_final.def
+$(LOW_POWER_RESULTS)/6_final.def: $(LOW_POWER_RESULTS)/5_route.odb
+	$(call layout_low_power,$(LOW_POWER_BUILD),clean_finish)
+	$(call layout_low_power,$(LOW_POWER_BUILD),do-finish FILL_CONFIG=$(abspath $(LOW_POWER_BUILD))/kit/fill.json)
+$(LOW_POWER_RESULTS)/6_final.odb: $(LOW_POWER_RESULTS)/6_final.def ;
+low-power-gds: $(LOW_POWER_RESULTS)/6_final.gds
+$(LOW_POWER_RESULTS)/6_final.gds: $(LOW_POWER_RESULTS)/6_final.def $(STREAM_KEY)
+	$(call layout_low_power,$(LOW_POWER_BUILD),do-gds KLAYOUT_TECH_FILE=$(abspath $(LOW_POWER_BUILD))/kit/sky130hd.lyt)
+	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
+
+# Picture of release 3.0's layout
+low-power-picture: $(LOW_POWER_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
+	  -rd image=doc/layout_3_0.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
+
+# Picture of a placed DEF of release 3.0, with the registers coloured by unit: make low-power-place-picture RUN=low-power-1
+LOW_POWER_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(LOW_POWER_BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+low-power-place-picture: $(LOW_POWER_RESULTS)/3_6_place_repair_timing.odb
+	klayout -zz -rd def=$(LOW_POWER_RESULTS)/3_6_place.def -rd lefs="$(LOW_POWER_LEFS)" -rd image=runs/$(RUN)-placement.png \
+	  -rd width=$(IMAGE_WIDTH) -r flow/place_image.py
+
+# Check the placed design of release 3.0 against release 1.0's floorplan, and its faulty cases
+low-power-check-floorplan: $(LOW_POWER_RESULTS)/3_6_place_repair_timing.odb
+	$(call check_floorplan_low_power,$<,$(LOW_POWER_BUILD)/synth/results.txt) > $(LOW_POWER_BUILD)/check_floorplan.log 2>&1 \
+	  || { grep -E 'FAIL|Error' $(LOW_POWER_BUILD)/check_floorplan.log; exit 1; }
+	grep -c 'pass:' $(LOW_POWER_BUILD)/check_floorplan.log
+LOW_POWER_FLOORPLAN_CASES := small_core cell_in_halo pin_east rotated_macro cut_chain met5_signals
+low-power-check-floorplan-case: $(LOW_POWER_RESULTS)/3_6_place_repair_timing.odb
+	for fault in $(LOW_POWER_FLOORPLAN_CASES); do \
+	  if CHECK_CASE=tests/cases/floorplan_$$fault.tcl $(call check_floorplan_low_power,$<,$(LOW_POWER_BUILD)/synth/results.txt) \
+	    > $(LOW_POWER_BUILD)/check_floorplan_$$fault.log 2>&1; then echo "low-power-check-floorplan-case: $$fault passed the check"; exit 1; fi; \
+	  echo "low-power-check-floorplan-case: $$fault"; grep -m 2 'FAIL' $(LOW_POWER_BUILD)/check_floorplan_$$fault.log || exit 1; \
+	done
+
+# Early sign-off run on release 3.0's placed DEF
+low-power-early: $(LOW_POWER_RESULTS)/3_6_place_repair_timing.odb
+	signoff run signoff/evd-low-power.toml --early $(LOW_POWER_RESULTS)/3_6_place.def -j $(SIGNOFF_CORES) --out build/signoff/low-power-early
+
+# Project checks on release 3.0's netlist, with the spare flops listed apart
+low-power-checks: $(LOW_POWER_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory checks check-cases check-spares-case CHECKS=$(LOW_POWER_BUILD)/checks CHECK_STAGE=final \
+	  CHECK_DATABASE=$(LOW_POWER_RESULTS)/6_final.odb CHECK_CHAINS=$(LOW_POWER_REPORTS)/scan_chains.txt XSTATE_RTL=$(LOW_POWER_SOURCE)/rtl
+
+# Prove release 3.0's final netlist equal to its own patched RTL
+low-power-prove: export EQUIV_THREADS = $(THREADS)
+low-power-prove: export EQUIV_BUDGET_S = 3000
+low-power-prove: SYNTH_BUILD = $(LOW_POWER_BUILD)/synth
+low-power-prove: $(LOW_POWER_RESULTS)/6_final.def
+	$(call layout_netlist,$(LOW_POWER_RESULTS)/6_final.odb,$(LOW_POWER_BUILD)/equiv_netlist.v)
+	$(call prove,$(LOW_POWER_BUILD)/equiv,$(LOW_POWER_SOURCE)/rtl/files.f,$(LOW_POWER_BUILD)/equiv_netlist.v)
+
+# Hand-off views of release 3.0, their checks and the checks' faulty inputs
+low-power-views low-power-views-check low-power-views-check-case: $(LOW_POWER_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(@:low-power-%=%) VIEWS_RESULTS=$(LOW_POWER_RESULTS) VIEWS=$(LOW_POWER_BUILD)/views
+
+# Refresh the committed timing models of release 3.0; its abstract must equal release 1.0's
+low-power-views-commit:
+	mkdir -p views/3.0
+	cmp $(LOW_POWER_BUILD)/views/out/evd.lef views/evd.lef
+	cp $(foreach corner,$(VIEWS_CORNERS),$(LOW_POWER_BUILD)/views/out/evd_$(corner).lib) views/3.0/
+	git status --short views/3.0
+
+# Testbench, coverage and mutants on release 3.0's configuration
+low-power-bench: $(LOW_POWER_BUILD)/design.json
+	signoff run signoff/evd-low-power.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/low-power-bench
+
+# Unit test of the SRAM bank wrapper with its memory clock gates, and the same test on a gate without the closing edge
+low-power-wrapper: $(LOW_POWER_BUILD)/design.json
+	tests/wrapper/run.sh $(LOW_POWER_SOURCE)/rtl $(LOW_POWER_BUILD)/wrapper
+low-power-wrapper-case: $(LOW_POWER_BUILD)/design.json
+	tests/wrapper/run.sh --case $(LOW_POWER_SOURCE)/rtl $(LOW_POWER_BUILD)/wrapper_case
+
+# Compare release 3.0's port traces with release 1.3's on every run of the testbench, and show that a delayed output fails
+low-power-traces: $(LOW_POWER_BUILD)/design.json $(METAL_BUILD)/design.json
+	$(PYTHON) tests/checks/port_traces.py --reference $(METAL_SOURCE) --test $(LOW_POWER_SOURCE) --out $(LOW_POWER_BUILD)/traces \
+	  --jobs $(CHECK_THREADS) --build-threads 2
+low-power-traces-case: $(LOW_POWER_BUILD)/design.json $(METAL_BUILD)/design.json
+	$(PYTHON) tests/checks/port_traces.py --reference $(METAL_SOURCE) --test $(LOW_POWER_SOURCE) --out $(LOW_POWER_BUILD)/traces_case \
+	  --fault tests/checks/delayed_output.patch --jobs $(CHECK_THREADS) --build-threads 2
+
+# Power by unit and kind, with the memory ports' activity, from a sign-off run's per-instance table:
+# make low-power-power POWER_RUN=build/signoff/evd-low-power POWER_RTL=build/low_power/src/rtl POWER_OUT=build/low_power/power
+POWER_RUN ?= build/signoff/evd-low-power
+POWER_RTL ?= $(LOW_POWER_SOURCE)/rtl
+POWER_OUT ?= $(LOW_POWER_BUILD)/power
+low-power-power:
+	PDK_ROOT=$(PDK_ROOT) $(PYTHON) flow/power_breakdown.py $(POWER_RUN) --rtl $(POWER_RTL) --out $(POWER_OUT) --ports
+low-power-power-case:
+	PDK_ROOT=$(PDK_ROOT) PYTHON=$(PYTHON) tests/checks/power_breakdown_case.sh $(POWER_RUN) $(POWER_RTL) $(LOW_POWER_BUILD)/power_case
+
+# Sign release 3.0 off: its netlist and views first, since the sign-off run reads them, then the sign-off run beside the
+# project's own checks, the power breakdown, and the RC correlation with release 1.0's per-layer table on its layout
+.PHONY: low-power-signoff low-power-signoff-run low-power-own-checks low-power-rc low-power-stage-margins signoff-3.0
+low-power-signoff: $(LOW_POWER_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory low-power-synth || status=1; \
+	$(MAKE) --no-print-directory low-power-views || status=1; \
+	$(MAKE) --no-print-directory -k -j2 low-power-signoff-run low-power-own-checks || status=1; \
+	$(MAKE) --no-print-directory low-power-power || status=1; \
+	$(MAKE) --no-print-directory low-power-power-case || status=1; \
+	$(MAKE) --no-print-directory low-power-rc RUN=$(RUN)-low-power || status=1; \
+	exit $$status
+low-power-signoff-run:
+	signoff run signoff/evd-low-power.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS)
+low-power-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory low-power-views-check || status=1; \
+	$(MAKE) --no-print-directory low-power-views-check-case || status=1; \
+	$(MAKE) --no-print-directory low-power-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory low-power-check-floorplan-case || status=1; \
+	$(MAKE) --no-print-directory low-power-checks || status=1; \
+	$(MAKE) --no-print-directory low-power-wrapper || status=1; \
+	$(MAKE) --no-print-directory low-power-wrapper-case || status=1; \
+	$(MAKE) --no-print-directory low-power-traces || status=1; \
+	$(MAKE) --no-print-directory low-power-traces-case || status=1; \
+	$(MAKE) --no-print-directory low-power-prove || status=1; \
+	exit $$status
+low-power-stage-margins:
+	$(MAKE) --no-print-directory stage-margins REPORTS=$(LOW_POWER_REPORTS) STAGE_SIGNOFF=build/signoff/evd-low-power/report.json RUN=$(RUN)
+# The diagnosis runs whether or not the correlation holds, since it explains a miss.
+low-power-rc:
+	status=0; \
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(LOW_POWER_RESULTS) RC_DIR=$(LOW_POWER_BUILD)/rc RUN=$(RUN) RC_WRITE= || status=1; \
+	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(LOW_POWER_RESULTS) RC_DIR=$(LOW_POWER_BUILD)/rc || status=1; \
+	exit $$status
+endif
+
+# Release 3.0
+signoff-3.0:
+	$(MAKE) --no-print-directory low-power-signoff

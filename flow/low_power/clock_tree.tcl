@@ -1,7 +1,6 @@
 # Clock tree preparation of release 3.0
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Keep tie cells a site clear of their neighbours
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -29,25 +28,6 @@ foreach inst [$block getInsts] {
     }
     lappend ::detached_memory_gates [list [$gate getName] [$inst getName] $pin]
     [$gate findITerm CLK] disconnect
-
-    # Move the gate beside the pin, outside the macro's halo, on the edge that the pin lies on
-    # The placer left some gates by their enable logic, up to 430 um from the pin, which added 0.25 ns to the gate's
-    # delay at the slow corner and skewed the macro against the registers at its port.
-    set box [$inst getBBox]
-    lassign [[$inst findITerm $pin] getAvgXY] found pin_x pin_y
-    set halo [expr {int(($::env(MACRO_HALO) + 2) * $dbu)}]
-    set width [[$gate getMaster] getWidth]
-    set height [[$gate getMaster] getHeight]
-    set edges [list \
-      [expr {$pin_x - [$box xMin]}] [list [expr {[$box xMin] - $halo - $width}] [expr {$pin_y - $height / 2}]] \
-      [expr {[$box xMax] - $pin_x}] [list [expr {[$box xMax] + $halo}] [expr {$pin_y - $height / 2}]] \
-      [expr {$pin_y - [$box yMin]}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMin] - $halo - $height}]] \
-      [expr {[$box yMax] - $pin_y}] [list [expr {$pin_x - $width / 2}] [expr {[$box yMax] + $halo}]]]
-    set place [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
-    $gate setLocation {*}$place
   }
 }
-utl::info FLW 964 "[llength $::detached_memory_gates] memory clock gates taken off the tree and placed beside their pins"
-
-# Legalize the moved gates
-detailed_placement
+utl::info FLW 964 "[llength $::detached_memory_gates] memory clock gates taken off the tree"

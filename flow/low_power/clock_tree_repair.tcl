@@ -25,25 +25,47 @@ foreach inst [$block getInsts] {
   if {$net ne "NULL" && [[lindex [$net getBTerms] 0] getName] eq "clk"} { lappend leaves $inst }
 }
 
-# Put each memory clock gate on the input net of the nearest leaf buffer
-# The gate stays beside its macro's clock pin and takes the place of release 1.0's macro clock buffer, so the macro
-# is clocked with the registers of the tree and no leaf net grows.
+# Put each memory clock gate beside the leaf buffer nearest its macro pin, on that buffer's input net
+# The gate takes the place of release 1.0's macro clock buffer, so the macro is clocked with the registers of the tree
+# and no leaf net grows. The nearest leaf whose registers are not gated can lie 1 mm from the pin: a gate left at the
+# pin hung that length of wire on the leaf's input net, whose slew then reached 1.12 ns at the slow corner.
+set index 0
 foreach entry $::detached_memory_gates {
   lassign $entry name macro pin
   set gate [$block findInst $name]
-  lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+  lassign [[[$block findInst $macro] findITerm $pin] getAvgXY] found pin_x pin_y
   set leaf_buffer ""
   set nearest 0
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$leaf_buffer eq "" || $distance < $nearest} {
       set leaf_buffer $leaf
       set nearest $distance
     }
   }
+  lassign [$leaf_buffer getLocation] x y
+  $gate setLocation $x $y
   [$gate findITerm CLK] connect [[$leaf_buffer findITerm A] getNet]
-  utl::info FLW 965 [format "%s/%s on %s, from the input of %s, %.0f um away" $macro $pin $name [$leaf_buffer getName] [expr {double($nearest) / $dbu}]]
+
+  # Drive a long wire to the pin from a clock buffer behind the gate
+  # The gate's output stage is weaker than the clock buffers', so over 300 um a buffer of release 1.0's size drives it.
+  set driven_by $name
+  if {$nearest > 300 * $dbu} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)] clkbuf_memory_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_memory_$index]
+    $net setSigType CLOCK
+    set pin_net [[$gate findITerm GCLK] getNet]
+    [$gate findITerm GCLK] disconnect
+    [$gate findITerm GCLK] connect $net
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $pin_net
+    set driven_by "$name and [$buffer getName]"
+    incr index
+  }
+  utl::info FLW 965 [format "%s/%s on %s, beside %s, %.0f um from the pin" $macro $pin $driven_by [$leaf_buffer getName] [expr {double($nearest) / $dbu}]]
 }
 
 # Buffer any long clock wire and legalize
