@@ -167,7 +167,9 @@ guides of the global route came to 0.977 of it. The capacitance
 per micrometre of routed wire also follows the track use around each wire,
 which one value per layer cannot follow. With the routed lengths themselves,
 per-layer values bring 72% of the nets of route-3 within 10%, and a second
-value per layer for the track use brings 87.8%. ``make rc-diagnosis``, run
+value per layer for the track use brings 87.8%. Those figures need the routed
+length of each net, which no estimate before routing has; with the global
+route's own lengths no per-layer set tried passed 63%. ``make rc-diagnosis``, run
 after ``make rc-correlation``, splits the error of a layout by length, layer,
 track use and region.
 
@@ -314,6 +316,13 @@ In a next block, close each stage with at least its margin of setup slack,
 so that sign-off still meets setup if the stage loses its whole margin. Once the
 block has three signed-off runs of its own, set its margins from them the same
 way.
+
+The table assumes a sizing step after detailed routing where the routed wires
+detour. Release 2.0 met its placement margin only with such a step: its first
+layout lost 0.285 ns from placement to sign-off, over the margin of 0.25 ns,
+and ``make compact-tune`` sized the routed block's gates and buffers for a
+setup margin of 0.40 ns before its sign-off passed (run compact-6). Keep the
+step in a next block's flow, and give it a margin of its own.
 
 A derivative's settings
 -----------------------

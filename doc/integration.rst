@@ -396,9 +396,11 @@ on met5.
 Sign-off analyses the static drop with ideal sources at those 74 strap ends
 for each net and the power of the testbench's workload run at tt_025C_1v80.
 In signoff-6 the block drew 150.1 mW, of which the eight macros took
-104.6 mW (13.1 mW each on average, against the 10 mW that the requirements
-assume). The macros' power comes from their typical view, so the power and
-the drop are estimates. The activity comes from a simulation without cell
+104.6 mW, 13.1 mW each on average. That is the 10 mW a macro that the
+requirements assume, which sign-off adds to each macro, and 3.07 mW a macro
+of clock-pin energy from the macro's typical view, which charges every edge
+of both clock pins. The macros' power comes from their typical view, so the
+power and the drop are estimates. The activity comes from a simulation without cell
 delays, which leaves out glitch power.
 
 .. list-table:: Static drop, signoff-6 (estimate)

@@ -170,7 +170,7 @@ Against rc-1's diagnosis of route-3:
    * - Within 10%, values fitted to the routed lengths
      - 72.0%
      - 70.6%
-   * - Within 10%, with a second value per layer for track use
+   * - Within 10%, routed lengths, with a second value per layer for track use
      - 87.8%
      - 90.6%
 

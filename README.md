@@ -83,8 +83,10 @@ Open items of release 2.0:
   against 90% (57.8% on release 1.3's, 58.7% on route-7). rc-1's diagnosis,
   repeated on it, finds the nets in fuller tiles, where the estimate runs
   longer than the wire and the wire takes more capacitance a micrometre; the
-  two still cancel near the median, and a second value per layer for track
-  use would bring 90.6% (`runs/signoff-10.rst`). The table is
+  two still cancel near the median. A second value per layer for track use
+  brings 90.6% only with the routed lengths of each net, which no pre-route
+  estimate has; with the estimate's own lengths no per-layer set tried
+  passed 63% (`runs/signoff-10.rst`, `runs/rc-1.rst`). The table is
   release 1.0's, unchanged, because it is what the next blocks get, and the
   figure stays open with release 2.0's own value (design review CD-2).
 * Global route: 7,985 tracks over their adjusted capacity on 6,014 gcell
