@@ -1435,11 +1435,21 @@ low-power-prove: $(LOW_POWER_RESULTS)/6_final.def
 low-power-views low-power-views-check low-power-views-check-case: $(LOW_POWER_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory $(@:low-power-%=%) VIEWS_RESULTS=$(LOW_POWER_RESULTS) VIEWS=$(LOW_POWER_BUILD)/views
 
-# Refresh the committed timing models of release 3.0; its abstract must equal release 1.0's
-low-power-views-commit:
+# Compare release 3.0's abstract with release 1.0's pin for pin, leaving out the antenna figures of its own wires, and
+# show that the comparison fails on a pin moved by one site
+low-power-abstract: $(LOW_POWER_RESULTS)/6_final.def
+	$(PYTHON) tests/checks/abstract_pins.py --released views/evd.lef --abstract $(LOW_POWER_BUILD)/views/out/evd.lef
+low-power-abstract-case:
+	mkdir -p $(LOW_POWER_BUILD)/abstract_case
+	sed -f tests/cases/views_lef_pin_moved.sed views/evd.lef > $(LOW_POWER_BUILD)/abstract_case/evd.lef
+	if $(PYTHON) tests/checks/abstract_pins.py --released views/evd.lef --abstract $(LOW_POWER_BUILD)/abstract_case/evd.lef \
+	  > $(LOW_POWER_BUILD)/abstract_case/check.log; then echo "low-power-abstract-case: the moved pin passed"; exit 1; fi
+	grep -m 2 'FAIL' $(LOW_POWER_BUILD)/abstract_case/check.log
+
+# Refresh the committed views of release 3.0, once its abstract is seen to equal release 1.0's pin for pin
+low-power-views-commit: low-power-abstract
 	mkdir -p views/3.0
-	cmp $(LOW_POWER_BUILD)/views/out/evd.lef views/evd.lef
-	cp $(foreach corner,$(VIEWS_CORNERS),$(LOW_POWER_BUILD)/views/out/evd_$(corner).lib) views/3.0/
+	cp $(LOW_POWER_BUILD)/views/out/evd.lef $(foreach corner,$(VIEWS_CORNERS),$(LOW_POWER_BUILD)/views/out/evd_$(corner).lib) views/3.0/
 	git status --short views/3.0
 
 # Testbench, coverage and mutants on release 3.0's configuration
@@ -1488,6 +1498,8 @@ low-power-own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory low-power-views-check || status=1; \
 	$(MAKE) --no-print-directory low-power-views-check-case || status=1; \
+	$(MAKE) --no-print-directory low-power-abstract || status=1; \
+	$(MAKE) --no-print-directory low-power-abstract-case || status=1; \
 	$(MAKE) --no-print-directory low-power-check-floorplan || status=1; \
 	$(MAKE) --no-print-directory low-power-check-floorplan-case || status=1; \
 	$(MAKE) --no-print-directory low-power-checks || status=1; \

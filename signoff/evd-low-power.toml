@@ -145,9 +145,10 @@ gds = "build/low_power/layout/results/sky130hd/evd/base/6_final.gds"
 figure = "bench_capped_cycles_per_matrix"
 max = 12000
 
-# Hand-off views of release 3.0: the abstract is release 1.0's, the timing models are release 3.0's own
+# Hand-off views of release 3.0: release 1.0's pins and obstructions (make low-power-abstract), with the antenna
+# figures of its own wires, and timing models of its own
 [[rebuilt]]
-committed = "views/evd.lef"
+committed = "views/3.0/evd.lef"
 built = "build/low_power/views/out/evd.lef"
 
 [[rebuilt]]

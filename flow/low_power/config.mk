@@ -10,3 +10,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../config.mk
 # nearest leaf buffer, in the place of the macro's clock buffer.
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/low_power/clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/low_power/clock_tree_repair.tcl
+
+# Pins
+# Release 3.0's abstract must equal release 1.0's pin for pin, so each pin takes its shape from release 1.0's abstract
+# instead of a place that the pin placer chooses from this netlist.
+export PINS_TCL = $(PROJECT_DIR)/flow/low_power/pins.tcl
