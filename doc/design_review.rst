@@ -505,3 +505,101 @@ was found while the outline was derived. Runs named here are recorded in
        by 490 rows, a die of 3,637,644 um2. Rows, macro rows and band are
        the same.
      - The floorplan check's utilization items (59.99%)
+
+Release 3.0 review
+------------------
+
+The design review of the low-power version's plan found LP-1 to LP-5 before
+release 3.0's RTL was written. LP-6 and LP-7 were found while the layout was
+built. Runs named here are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - Each macro port latches its select at the rising edge and keeps its
+       word line, and port 0 its write drivers, on while its clock is low. A
+       clock gate that passes only the selected edges rests low and leaves
+       the port open on its last word, which the Householder update then
+       writes back: a same-word read and write that the macro does not
+       define. The kit's Verilog model shows no open state.
+     - Serious
+     - Each gate passes one closing edge after every burst, with the port
+       deselected, and every edge of reset. The wrapper asserts that a gate
+       never stops in the cycle after a selected edge and that both gates
+       pass every edge of reset. The specification says what the macro's
+       netlist does (Implementation, Release 3.0).
+     - ``make low-power-wrapper`` (edges checked at the macro's pins, with
+       the assertions on) and ``make low-power-wrapper-case`` (fails on a
+       wrapper without the closing edge and on one without the reset
+       edges); the assertions in every run of the testbench in sign-off's
+       bench; the measured clock-pin activity in run power-2
+   * - LP-2
+     - Release 1.x's hooks take every macro clock pin off the tree and give
+       it a buffer of its own, which would leave the gates driving nothing
+       and the macros at 104.6 mW.
+     - Serious
+     - Release 3.0 has hooks of its own in ``flow/low_power/``. Each gate
+       takes the place of release 1.x's macro clock buffer, beside the
+       nearest ungated leaf buffer on its input net, with a ``clkbuf_16``
+       behind it where the wire to the pin runs over 300 um.
+     - ``4_cts_memory_clocks.txt`` of each layout (pin, gate, buffers,
+       latency); sign-off's equivalence and ``make low-power-prove``;
+       ``macro_power_mw`` in sign-off's goals
+   * - LP-3
+     - Nothing held the mean ``clk`` latency that the chip balances its tree
+       to.
+     - Serious
+     - The integration notes give release 3.0's latencies beside release
+       1.3's. The latency was not held within 0.10 ns: see LP-7.
+     - Sign-off's clock figures; the integration notes, Clocks, Release 3.0;
+       ``signoff/pending`` (low_power_clock_latency)
+   * - LP-4
+     - The plan's worked power figures did not add up, and gave one select
+       rate for all ports.
+     - Minor
+     - The measured activity replaces the estimates: the ports are selected
+       in 2.5% to 4.0% of the cycles on the queue and 14% to 20% on the
+       vector store, and the breakdowns give each unit's power.
+     - Runs power-1 and power-2 (``make low-power-power`` and its faulty
+       inputs, ``make low-power-power-case``)
+   * - LP-5
+     - A gate adds 0.32 to 0.41 ns at ss_100C_1v60 and 0.11 to 0.14 ns at
+       ff_n40C_1v95, which, left unbalanced, takes the slow corner's hold at
+       the macro inputs down to 0.06 to 0.15 ns.
+     - Minor
+     - The gate takes the place of release 1.x's macro clock buffer, so the
+       macro is clocked with its port registers where the leaf buffer is
+       near; where it is far the macro is clocked up to 0.5 ns later, which
+       adds hold at its inputs and takes time from the half-period read.
+     - Sign-off's setup and hold at every corner in both modes; the memory
+       clock report
+   * - LP-6
+     - Release 1.x's pin script lets the pin placer choose the order within
+       each span from the netlist, so a new synthesis moved 447 of release
+       1.0's 457 pins, and pins placed from the pin table's rounded centres
+       stood off the manufacturing grid (256 router markers).
+     - Serious
+     - Release 3.0's pin script gives each port its shape from release 1.0's
+       abstract, exactly. ``make low-power-abstract`` compares the abstract
+       with release 1.0's, pin for pin, without the antenna figures of the
+       block's own wires, which a new layout changes.
+     - ``make low-power-abstract`` and its faulty input (a pin moved by one
+       site); sign-off's rebuilt views
+   * - LP-7
+     - The new gates put most registers behind gates whose branches the tree
+       builder must reach 1.4 to 1.6 ns before their registers, and it
+       balances the free registers to them, so the mean latency rose.
+     - Serious
+     - The deepest gates were split by register stage, which took the
+       latency estimate after the tree from 3.71 to 3.50 ns. No setting of
+       the tree builder held it within 0.10 ns of release 1.3's (run
+       low-power-1). The chip must balance its tree again to release 3.0's
+       latency, as the integration notes say.
+     - Run low-power-1; ``signoff/pending`` (low_power_clock_latency)

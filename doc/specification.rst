@@ -107,6 +107,13 @@ request made in cycle t behaves as follows:
   forbidden, because the macro leaves the read data undefined. The testbench
   asserts that it never happens.
 
+From release 3.0 the wrapper also gates each macro clock pin, so that the
+macro is clocked only in the cycles in which a port is selected, one cycle
+after each burst and throughout reset, and loads its address, write-data and
+read-data registers only with a request. It takes ``rst_n`` and
+``test_enable`` for that. Seen from a client it behaves as above, cycle for
+cycle (see Implementation, Release 3.0).
+
 .. list-table:: Address maps
    :header-rows: 1
 

@@ -898,6 +898,218 @@ crowded band detour. Flops, clock-tree cells, clock gates, delay cells and
 ties are held. The sizing resized 18 cells and added 3, rerouted 532 nets,
 and raised the slack to 0.416 ns on the same extraction.
 
+Release 3.0: the low-power version
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 3.0 is release 1.3's function with its memory clocks gated and its
+logic power recovered, laid out again from synthesis in release 1.0's outline,
+with release 1.0's macro places, fences, pins, straps and supply feeds, so that
+its abstract equals release 1.0's pin for pin. Its timing models are its own
+(``views/3.0``). The RTL is release 1.3's patched copy with one more patch,
+``eco/low_power.patch``, which make applies to a copy in
+``build/low_power/src``. The layout builds in ``build/low_power`` with
+``flow/low_power/config.mk``, which reads release 1.0's settings and replaces
+the clock-tree hooks. Every file that releases 1.0 to 2.0 read stays as it is.
+
+At the ports and registers the function is release 1.3's, cycle for cycle:
+every output and every ring register read gives the same value in the same
+cycle. Registers inside the block that now load only when their value is used
+hold where release 1.3's loaded a value that nothing read. The port-trace
+comparison (``make low-power-traces``) runs every run of release 1.3's
+testbench on both copies and compares every output at every edge of ``clk``
+and ``ring_clk``.
+
+Pins and abstract
+"""""""""""""""""
+
+Release 1.0's pin script lets the pin placer choose the order within each
+span from the netlist, and a new synthesis moved 447 of the 457 pins. Release
+3.0's pin script (``flow/low_power/pins.tcl``) gives every signal port the
+layer and shape that release 1.0's abstract ``views/evd.lef`` gives it,
+exactly, and stops on a port that the abstract lacks. An earlier form placed
+each pin at its centre from the pin table of the integration notes, whose
+figures are rounded to 1 nm, and 128 pins stood off the manufacturing grid
+(run low-power-1).
+
+The abstract ``views/3.0/evd.lef`` then has release 1.0's size, pins and
+obstructions. Its antenna figures differ, because they describe the block's
+own wires at each pin, which are new; use release 3.0's abstract for the
+chip's antenna check. ``make low-power-abstract`` compares the two abstracts
+pin for pin without those figures, and fails on a pin moved by one site.
+
+Memory clocks
+"""""""""""""
+
+Each macro clock pin has a clock gate of its own, an instance of
+``clock_gate`` inside ``sram_256x32``, 16 in all. The wrapper gains the inputs
+``rst_n`` and ``test_enable`` (``scan_en``), as every unit with clock gates
+has.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Pin
+     - Enable
+   * - ``u_read_clock_gate``
+     - ``clk1``, read port
+     - ``read_enable_reg | read_pending | !rst_n``
+   * - ``u_write_clock_gate``
+     - ``clk0``, write port
+     - ``write_enable_reg | write_closing | !rst_n``
+
+``read_enable_reg`` and ``write_enable_reg`` are the selects that the macro
+latches at the edge, and ``read_pending`` and ``write_closing`` are the same
+selects one cycle later. A gate therefore passes the edge of every cycle in
+which its port is selected and one more edge after the last of a burst, with
+the port deselected. While ``rst_n`` is low both gates pass every edge. In scan
+shift ``test_enable`` opens every gate.
+
+The closing edge is needed because of how the macro's ports work. In the
+kit's netlist of ``sky130_sram_1kbyte_1rw1r_32x256_8`` each port's control
+block (``control_logic_rw`` for port 0, ``control_logic_r`` for port 1)
+latches ``csb`` (and on port 0 ``web``) in flops on the rising edge of the
+port's clock. It then forms ``gated_clk_bar``, the inverted clock ANDed with
+the latched select, and drives the word-line enable ``wl_en`` from it, and on
+port 0 the write-driver enable ``w_en`` from it as well. A selected port thus
+holds its word line, and port 0 its write drivers, on for as long as its clock
+is low, and closes only at the next rising edge, which latches the select
+again. A clock gate rests low when it stops, so a gate that passed only the
+selected edges would leave the port open on its last word until its next
+access. In the Householder update a bank is read at the end of a column and
+the update writes the same word back on port 0 about ten cycles later, and
+the rotation pipeline does the same at the end of every chase. That is a read
+and a write of one word at once, which the macro does not define. The reset
+term closes a port whose select powered up low: the requesting units hold
+their requests low during reset, so every edge of reset finds the port
+deselected, and a reset of three cycles or more, which the reset
+synchronizers need anyway, closes it by its second edge.
+
+The kit's Verilog model has no open state: it reads and writes at the falling
+edge of a selected cycle only, so no simulation with it shows a port left open.
+The wrapper therefore asserts that a gate never stops in the cycle after a
+selected edge (``read_port_closed``, ``write_port_closed``) and that both gates
+pass every edge of reset (``ports_clocked_in_reset``). The unit test of the
+wrapper (``make low-power-wrapper``, ``tests/wrapper``) checks the edges at the
+macro's pins apart from these assertions, and fails on a wrapper without the
+closing edge and on one without the reset edges (``make
+low-power-wrapper-case``).
+
+Logic power
+"""""""""""
+
+The changes below were chosen from the breakdown of release 1.3's power by
+unit and kind (run power-1), and each is measured in the same breakdown of
+release 3.0 (run power-2). Both come from sign-off's power check at
+tt_025C_1v80 on the workload, summed by ``flow/power_breakdown.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Change
+     - Release 1.3 (mW)
+     - Release 3.0 (mW)
+   * - Macro clock pins clocked in every cycle
+     - The memory clock gates above
+     - 24.64 (macros' own power)
+     - 4.09
+   * - Registers loaded without need: the banks' addresses and write data load
+       in every cycle, and the read data is held by a multiplexer in front of
+       clocked flops
+     - ``read_address_reg`` loads through a gate enabled by ``read_enable``,
+       ``write_address_reg`` and ``write_data_reg`` through one enabled by
+       ``write_enable``, ``read_data`` through one enabled by
+       ``read_pending``
+     - 5.11 (queue and vector store, clock, registers and logic)
+     - 2.43
+   * - Registers loaded without need and operands that toggle while their
+       result is unused: the rotation pipeline's delay line, products and write
+       request are clocked in every cycle, also between chases
+     - The delay line is clocked only while a rotation is in it, each stage by
+       a gate of its own; the products of each bank and half only for a row
+       pair in stage 4; each bank's write request for a row pair and once after
+       it, to clear it
+     - 5.00 (rotation pipeline)
+     - 2.40
+   * - Clock-tree structure: one gate clocked each lane, the estimator's and
+       the phase unit's datapaths, the u file, each half of the result buffer
+       and the QR products, up to 753 registers, and the tree had to reach
+       these gates 1.6 ns before their registers
+     - A gate for each register stage or group, at most 229 registers, and
+       every gate held at ``sdlclkp_4`` through the tree (see Clock tree)
+     - 12.47 (clock network, all units)
+     - 11.63
+
+In all, the standard cells draw 40.36 mW against 45.57 mW, and the block
+124.45 mW against 150.21 mW. The split and held gates cost the clock network
+of the Householder engine 1.08 mW and saved the shared tree 1.68 mW; their
+purpose is the latency below.
+
+The gates of the rotation pipeline's delay line and write request replace
+loads of zeros into registers that already hold zeros, so those registers
+keep release 1.3's values in every cycle. Those of the banks, the products and
+the split gates leave registers holding a value where release 1.3's loaded one
+that nothing read. Cells larger than timing needs were not a cause of their
+own: the breakdown's largest logic cells are the feed-through's repeaters on
+the 3 mm bus, whose power is the bus wires' switching at the workload's data
+rate, and no sizing step was added for power.
+
+Clock tree
+""""""""""
+
+Release 1.0's hooks take every macro clock pin off the clock net and give it a
+``clkbuf_16`` of its own, which would leave the gates driving nothing.
+Release 3.0's hooks (``flow/low_power/clock_tree.tcl`` and
+``clock_tree_repair.tcl``) take the 16 gates' clock pins off the net instead.
+Once the tree is built, each gate takes the place of release 1.0's macro clock
+buffer: it stands beside the leaf buffer nearest its macro pin that has no
+clock gate above it, on that buffer's input net. Where the pin lies more than
+300 um away, a ``clkbuf_16`` behind the gate drives the wire, because the
+gate's output stage is weaker than a clock buffer's. The report
+``4_cts_memory_clocks.txt`` gives each macro pin's gate, buffers, wire and
+latency at both corners.
+
+The plan had each gate stand beside its macro's pin. The first layout did so,
+and put the gate on the leaf buffer's input net from there. Once the banks'
+address and data registers were gated, the nearest leaf buffer without a gate
+above it lay up to 1 mm from the pin, and the 14 gates furthest away had up to
+1.12 ns of slew on their clock pins against 0.75 ns (run low-power-1).
+
+The gate's own delay from its clock pin to the macro pin is 0.32 to 0.41 ns at
+ss_100C_1v60 where the pin is near, and up to 0.83 ns with the buffer and 1
+mm of wire. The macro is clocked within 0.1 ns of the registers at its port
+where the leaf buffer is near, and up to 0.5 ns after them where it is far,
+which leaves the macro inputs more hold and the half-period read less time.
+Sign-off's slack holds both.
+
+The tree keeps release 1.0's settings, with one change. The tree builder
+sizes the clock gates for their load, and it had sized 144 of the 201 gates
+in the tree down to ``sdlclkp_1``, which slowed each gated branch, while it
+balances every free register to the slowest branch. With the gated branches
+of release 3.0 the mean ``clk`` latency came out 0.31 ns over release 1.3's
+at sign-off. ``flow/low_power/clock_tree.tcl`` therefore holds every gate
+but the memory gates at ``sdlclkp_4``, the size that ``clock_gate`` gives,
+through the tree. Splitting the largest gates took the tree's estimate from
+3.71 to 3.50 ns, the held sizes from 3.45 to 3.23 ns, and sign-off reads
+3.503 ns against release 1.3's 3.465 ns (run low-power-1 and the integration
+notes, Release 3.0). The tree builder's own settings moved the latency by up
+to 0.3 ns either way and held nothing (run low-power-1).
+
+Spares, repair and sign-off
+"""""""""""""""""""""""""""
+
+Release 3.0 places its own 64 groups of spare cells by release 1.2's plan,
+with the focus cells of release 2.0, in free sites of the routed block: the
+legalizer moved 24 spares, the farthest by 65.3 um, each group lies within
+57.0 by 73.4 um, and 604 nets were routed again around them. The sizing step
+of release 2.0 runs with a margin of 0.40 ns and found 0.419 ns, so it
+changed nothing, and the repair stage found nothing violated. No post-route
+sizing was needed. Release 3.0 is signed off with
+``signoff/evd-low-power.toml``, which includes the locked limits of the
+low-power version and adds the goal ``bench_capped_cycles_per_matrix`` and
+release 3.0's views.
+
 Spare cells
 ^^^^^^^^^^^
 
