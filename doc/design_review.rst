@@ -557,9 +557,11 @@ built. Runs named here are recorded in ``runs/``.
        to.
      - Serious
      - The integration notes give release 3.0's latencies beside release
-       1.3's. The latency was not held within 0.10 ns: see LP-7.
-     - Sign-off's clock figures; the integration notes, Clocks, Release 3.0;
-       ``signoff/pending`` (low_power_clock_latency)
+       1.3's at every corner. The latency was held by splitting the deepest
+       gates and holding the gates' size through the tree (LP-7): 3.503 ns
+       at ss_100C_1v60 against release 1.3's 3.465 ns.
+     - Sign-off's clock figures on release 3.0 (run power-2 and the whole
+       sign-off); the integration notes, Release 3.0
    * - LP-4
      - The plan's worked power figures did not add up, and gave one select
        rate for all ports.
@@ -594,12 +596,14 @@ built. Runs named here are recorded in ``runs/``.
        site); sign-off's rebuilt views
    * - LP-7
      - The new gates put most registers behind gates whose branches the tree
-       builder must reach 1.4 to 1.6 ns before their registers, and it
-       balances the free registers to them, so the mean latency rose.
+       builder reached 1.4 to 1.6 ns before their registers, and it sized
+       144 of 201 gates down to ``sdlclkp_1`` for their load and balanced
+       the free registers to the slowest branch, so the mean latency at
+       sign-off rose to 3.81 ns.
      - Serious
-     - The deepest gates were split by register stage, which took the
-       latency estimate after the tree from 3.71 to 3.50 ns. No setting of
-       the tree builder held it within 0.10 ns of release 1.3's (run
-       low-power-1). The chip must balance its tree again to release 3.0's
-       latency, as the integration notes say.
-     - Run low-power-1; ``signoff/pending`` (low_power_clock_latency)
+     - The deepest gates were split by register stage, and release 3.0's
+       tree hook holds every gate at ``sdlclkp_4`` through the tree. The
+       tree's estimate fell from 3.71 to 3.23 ns and sign-off reads 3.503
+       ns. Twenty settings of the tree builder were tried first and held
+       nothing.
+     - Run low-power-1; sign-off's clock figures

@@ -579,3 +579,217 @@ The abstract and the Liberty views of release 2.0 are in ``views/2.0/``, and
 ``make compact-views`` rebuilds them in ``build/compact/views/out/``, one
 corner a session. Integrate release 2.0 with these views alone; release
 1.x's abstract does not fit its outline.
+
+Release 3.0
+-----------
+
+Release 3.0 is release 1.3's function with its memory clocks gated and its
+logic power recovered, in release 1.0's outline. The interfaces, port
+budgets, resets, scan, pins, straps, supply feeds and keep-outs above hold
+for it unchanged. Its abstract ``views/3.0/evd.lef`` has release 1.0's size,
+pins and obstructions, pin for pin (``make low-power-abstract``), so it
+takes release 1.x's place in the chip's floorplan. Its antenna figures are
+its own, because they describe the block's wires at each pin: read them from
+``views/3.0/evd.lef`` for the chip's antenna check. Its Liberty views are in
+``views/3.0/``, one corner a session, and the chip must be timed again with
+them. Each figure below comes from run power-2 (sign-off's power, clocks,
+slack, electrical, routing and antenna checks on the layout of record);
+release 1.3's clock figures come from sign-off's clocks check on release
+1.3's layout, and its power from run power-1.
+
+Clocks of release 3.0
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Mean clock insertion delay, release 3.0 beside release 1.3
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 3.0 (ns)
+     - Release 1.3 (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 3.503
+     - 3.465
+   * - ``clk``
+     - tt_025C_1v80
+     - 1.921
+     - 1.918
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.270
+     - 1.282
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 1.712
+     - 2.758
+   * - ``ring_clk``
+     - tt_025C_1v80
+     - 0.938
+     - 1.495
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 0.627
+     - 0.992
+
+The mean ``clk`` latency lies 0.038 ns above release 1.3's at ss_100C_1v60,
+within 0.10 ns, so a chip tree balanced to release 1.3 needs no change for
+``clk``. The spread of the ``clk`` tree at the slow corner is 0.472 ns
+(release 1.3: 0.297 ns) and the port registers lie within 0.186 ns of the
+mean (release 1.3: 0.157 ns). ``ring_clk`` reaches the block's registers
+1.05 ns earlier than in release 1.3 at ss_100C_1v60, because its new tree is
+shallower. Balance the chip's ``ring_clk`` tree to release 3.0's figures: a
+ring neighbour balanced to release 1.3 sees the block's ring registers
+clocked 1.05 ns early, which the ring's budgets of 16 ns of the 40 ns period
+absorb, but which the chip's hold analysis must include.
+
+Each SRAM clock pin is now driven by a clock gate inside the block, which
+stands where release 1.x's ``clkbuf_16`` stood, beside a leaf buffer of the
+``clk`` tree. Where that leaf buffer is near the pin, the macro is clocked
+with the registers at its port; where it is far, a ``clkbuf_16`` behind the
+gate drives the wire, and the macro is clocked up to 0.5 ns later. The
+Liberty views carry the result.
+
+Power of release 3.0
+~~~~~~~~~~~~~~~~~~~~
+
+The block draws 124.45 mW on the workload at tt_025C_1v80 (release 1.3:
+150.21 mW), against the low-power version's goal of 130 mW, and its macros
+84.09 mW (release 1.3: 104.64 mW) against 90 mW. Both figures hold the
+requirements' assumed 10 mW a macro, 80 mW in all, which sign-off adds to
+each macro's typical view. The views' own clock-pin energy fell from 3.07 mW
+a macro to 0.20 to 0.84 mW, by the macro's activity.
+
+.. list-table:: Power by unit and kind at tt_025C_1v80 (mW), release 3.0 (power-2) and release 1.3 (power-1)
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Registers
+     - Logic
+     - Macros
+     - Total, 3.0
+     - Total, 1.3
+   * - Householder engine
+     - 3.442
+     - 6.969
+     - 5.588
+     - 
+     - 15.999
+     - 14.695
+   * - Feed-through
+     - 0.345
+     - 1.341
+     - 5.590
+     - 
+     - 7.276
+     - 7.106
+   * - Vector store
+     - 0.383
+     - 0.342
+     - 0.813
+     - 3.243
+     - 4.781
+     - 15.201
+   * - Rotation pipeline
+     - 0.409
+     - 0.647
+     - 1.345
+     - 
+     - 2.401
+     - 5.000
+   * - QR core
+     - 0.605
+     - 1.029
+     - 0.602
+     - 
+     - 2.236
+     - 2.077
+   * - Matrix queue
+     - 0.335
+     - 0.286
+     - 0.267
+     - 0.847
+     - 1.736
+     - 14.548
+   * - Other units
+     - 1.341
+     - 3.300
+     - 0.610
+     - 
+     - 5.251
+     - 5.126
+   * - Shared clock tree
+     - 4.770
+     - 
+     - 
+     - 
+     - 4.770
+     - 6.454
+   * - Assumed macro power
+     - 
+     - 
+     - 
+     - 80.000
+     - 80.000
+     - 80.000
+   * - Total
+     - 11.630
+     - 13.915
+     - 14.815
+     - 84.091
+     - 124.451
+     - 150.208
+
+.. list-table:: Memory port activity on the workload, share of ``clk`` cycles (power-2)
+   :header-rows: 1
+
+   * - Macro
+     - Port 0 (write) selected
+     - Port 0 clock edges
+     - Port 1 (read) selected
+     - Port 1 clock edges
+   * - Queue bank 0
+     - 2.5%
+     - 5.1%
+     - 3.8%
+     - 7.5%
+   * - Queue bank 1
+     - 2.7%
+     - 5.4%
+     - 3.9%
+     - 7.9%
+   * - Queue bank 2
+     - 2.7%
+     - 5.5%
+     - 4.0%
+     - 8.0%
+   * - Queue bank 3
+     - 2.7%
+     - 5.4%
+     - 3.9%
+     - 7.8%
+   * - Vector bank 0
+     - 14.3%
+     - 20.0%
+     - 19.1%
+     - 30.3%
+   * - Vector bank 1
+     - 15.0%
+     - 21.3%
+     - 20.4%
+     - 32.7%
+   * - Vector bank 2
+     - 14.3%
+     - 19.8%
+     - 19.0%
+     - 29.9%
+   * - Vector bank 3
+     - 15.0%
+     - 21.3%
+     - 20.4%
+     - 32.8%
+
+In release 1.3 every clock pin took an edge in every cycle. The selects are
+the same in both releases; the clock edges of release 3.0 are the selected
+cycles, one closing edge after each burst, and the edges of reset.
