@@ -335,3 +335,52 @@ not give. The Erzurum-EVD specification, Implementation, describes them.
 
 CI does not run ``make stage-margins-case``, because it reads the report of a
 whole sign-off run on the routed layout. You run it after ``make signoff``.
+
+Release 3.0 checks
+------------------
+
+Release 3.0 adds four checks of its own. Each runs on release 3.0's patched
+copy in ``build/low_power`` and has a faulty input that it must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - What it checks
+     - Faulty input
+   * - ``make low-power-wrapper``
+     - The SRAM bank wrapper alone (``tests/wrapper``), from six power-up
+       states with a port forced open: single accesses, bursts, back-to-back
+       and same-word accesses, resets in mid-traffic and scan shift. The
+       testbench checks read data against a model of the memory and every
+       edge at the macro's clock pins apart from the wrapper's own
+       assertions, which are on and counted.
+     - ``make low-power-wrapper-case``: a gate without the closing edge
+       (caught by the assertions and by the edge check) and a gate that
+       stops during reset (caught by the edge check and the reset
+       assertion)
+   * - ``make low-power-traces``
+     - Every output of ``evd`` at every edge of ``clk`` and ``ring_clk``, on
+       every run of release 1.3's testbench, between release 3.0's RTL and
+       release 1.3's (``tests/checks/port_traces.py`` with a trace module
+       bound into ``evd``). Both builds run in Verilator, two-state.
+     - ``make low-power-traces-case``: one bit of ``res_data`` one cycle
+       late
+   * - ``make low-power-abstract``
+     - Release 3.0's abstract against release 1.0's: size, every pin's
+       direction, use, layer and shapes, and the obstructions, leaving out
+       the antenna figures of the block's own wires
+     - ``make low-power-abstract-case``: a pin moved by one site
+   * - ``make low-power-power``
+     - The sum of a sign-off power table by unit and kind
+       (``flow/power_breakdown.py``), against the run's own figures within
+       0.01 mW, with every netlist instance in one row
+     - ``make low-power-power-case``: a deleted row, a garbled row, a
+       duplicate, a negative leakage, a clock figure moved by 0.05 mW and a
+       missing macro clock pin's activity
+
+The port traces do not see what the two RTLs do between edges, values that
+a two-state simulation hides, or scan mode, which no run of the testbench
+enters. The testbench alone already fails on the delayed output, so the
+faulty case shows that the comparison works rather than a fault that only it
+finds.
