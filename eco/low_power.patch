@@ -785,11 +785,12 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
    input  logic        read_enable,
    input  logic [7:0]  read_address,
    output logic [31:0] read_data,
-@@ -16,38 +18,95 @@
+@@ -16,38 +18,105 @@
    logic [7:0]  write_address_reg;
    logic [31:0] write_data_reg;
    logic        read_pending;
 +  logic        write_closing;
++  logic        in_reset;
 +  logic        read_clock_enable;
 +  logic        write_clock_enable;
 +  logic        read_clock;
@@ -838,9 +839,18 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
 +  // A port latches its select at the rising edge and keeps its word line, and port 0 its write drivers, on while the
 +  // clock is low, so it closes only at a rising edge that finds it deselected. Without the closing edge a stopped
 +  // gate leaves the port open on its last word until the next access. Both gates also pass every edge during reset,
-+  // so that a port whose select powered up low is closed before the first access.
-+  assign read_clock_enable = read_enable_reg | read_pending | !rst_n;
-+  assign write_clock_enable = write_enable_reg | write_closing | !rst_n;
++  // so that a port whose select powered up low is closed before the first access. The reset reaches the gates
++  // through a flop set by it, so that it clears flops alone.
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      in_reset <= 1'b1;
++    end else begin
++      in_reset <= 1'b0;
++    end
++  end
++
++  assign read_clock_enable = read_enable_reg | read_pending | in_reset;
++  assign write_clock_enable = write_enable_reg | write_closing | in_reset;
 +
 +  clock_gate u_read_clock_gate (
 +    .clk         (clk),
@@ -889,7 +899,7 @@ diff -ruN a/rtl/sram_256x32.sv b/rtl/sram_256x32.sv
    end
  
    // check one word is never read and written together
-@@ -56,4 +115,21 @@
+@@ -56,4 +125,21 @@
    endproperty
    assert property (no_read_write_collision);
  

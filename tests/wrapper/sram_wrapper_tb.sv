@@ -68,6 +68,7 @@ module sram_wrapper_tb;
   int          reset_edges [2];
   int          selected_reset_edges [2];
   int          bursts [2];
+  int          release_edges [2];
   int          stopped_edges [2];
   int          evaluated_edges;
   int          resets;
@@ -179,6 +180,9 @@ module sram_wrapper_tb;
       if (!passed) begin
         miss(port, "no closing edge after the burst, port left open");
       end
+    end else if (state_known[port] && last_edge_in_reset) begin
+      release_edges[port] += passed;
+      stopped_edges[port] += !passed;
     end else if (state_known[port]) begin
       if (passed) begin
         miss(port, "edge passed with the port deselected and no burst to close");
@@ -329,9 +333,16 @@ module sram_wrapper_tb;
 
   int power_up;
 
+  // Assert the power-on reset with a falling edge before the first edge of clk. The gates' reset flop is set by the
+  // level in silicon, and by the edge in simulation.
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+  end
+
   initial begin
     test_enable = 1'b0;
-    rst_n = 1'b0;
+    rst_n = 1'b1;
     read_enable = 1'b0;
     write_enable = 1'b0;
     read_address = 8'($urandom);
@@ -350,6 +361,7 @@ module sram_wrapper_tb;
       reset_edges[port] = 0;
       selected_reset_edges[port] = 0;
       bursts[port] = 0;
+      release_edges[port] = 0;
       stopped_edges[port] = 0;
       rises[port] = 0;
     end
@@ -551,9 +563,9 @@ module sram_wrapper_tb;
 
     total_edge_misses = edge_misses[0] + edge_misses[1];
     for (int port = 0; port < 2; port++) begin
-      $display("sram_wrapper_tb: %s: %0d selected, %0d closing, %0d scan, %0d reset (%0d selected), %0d stopped edges, %0d bursts, %0d misses",
+      $display("sram_wrapper_tb: %s: %0d selected, %0d closing, %0d scan, %0d reset (%0d selected), %0d after reset, %0d stopped edges, %0d bursts, %0d misses",
                port_name[port], selected_edges[port], closing_edges[port], scan_edges[port], reset_edges[port],
-               selected_reset_edges[port], stopped_edges[port], bursts[port], edge_misses[port]);
+               selected_reset_edges[port], release_edges[port], stopped_edges[port], bursts[port], edge_misses[port]);
 
       // check each burst got one closing edge and every kind of edge was seen
       if (closing_edges[port] != bursts[port]) begin
