@@ -607,3 +607,13 @@ built. Runs named here are recorded in ``runs/``.
        ns. Twenty settings of the tree builder were tried first and held
        nothing.
      - Run low-power-1; sign-off's clock figures
+   * - LP-8
+     - The reset term of the gates' enables took the synchronized reset
+       straight to the 16 gates' latches, and sign-off's crossing check,
+       which allows the reset to reach flops alone, failed on them and on
+       every flop that the reset clears.
+     - Serious
+     - The reset sets a flop in each wrapper, ``in_reset``, which holds the
+       gates open through the reset and for one edge after it.
+     - Sign-off's crossings check on release 3.0; ``make
+       low-power-wrapper``, which allows that one edge after reset

@@ -953,17 +953,21 @@ has.
      - Enable
    * - ``u_read_clock_gate``
      - ``clk1``, read port
-     - ``read_enable_reg | read_pending | !rst_n``
+     - ``read_enable_reg | read_pending | in_reset``
    * - ``u_write_clock_gate``
      - ``clk0``, write port
-     - ``write_enable_reg | write_closing | !rst_n``
+     - ``write_enable_reg | write_closing | in_reset``
 
 ``read_enable_reg`` and ``write_enable_reg`` are the selects that the macro
 latches at the edge, and ``read_pending`` and ``write_closing`` are the same
 selects one cycle later. A gate therefore passes the edge of every cycle in
 which its port is selected and one more edge after the last of a burst, with
-the port deselected. While ``rst_n`` is low both gates pass every edge. In scan
-shift ``test_enable`` opens every gate.
+the port deselected. ``in_reset`` is a flop that ``rst_n`` sets and the first
+edge after the reset clears, so both gates pass every edge of reset and one
+edge after it. The reset reaches the gates through this flop because the
+sign-off command's crossing check allows the reset to reach flops alone;
+taken straight to the enables, it reached the 16 gates' latches and failed.
+In scan shift ``test_enable`` opens every gate.
 
 The closing edge is needed because of how the macro's ports work. In the
 kit's netlist of ``sky130_sram_1kbyte_1rw1r_32x256_8`` each port's control
