@@ -510,7 +510,7 @@ Release 3.0 review
 ------------------
 
 The design review of the low-power version's plan found LP-1 to LP-5 before
-release 3.0's RTL was written. LP-6 and LP-7 were found while the layout was
+release 3.0's RTL was written. LP-6 to LP-8 were found while the layout was
 built. Runs named here are recorded in ``runs/``.
 
 .. list-table::
