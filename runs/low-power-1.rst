@@ -68,10 +68,23 @@ First layouts
    * - 9
      - Every other clock gate held at ``sdlclkp_4`` through the tree
      - 3.231
-     - Layout of record (run power-2, signoff-11)
+     - Sign-off: 124.45 mW, latency 3.503 ns (run power-2). A run of the
+       other checks but DRC and LVS passed 20 groups, the bench, mutants,
+       gate-level runs, equivalence, rtl and IR drop among them, and failed
+       crossings, because the reset reached the 16 memory gates' latches
+       (its goals lacked the power figures that it left out)
+   * - 10
+     - The reset reaches the gates through a flop in each wrapper
+     - 3.759
+     - Eight more registers on the reset, and the tree builder's result
+       moved by 0.53 ns
+   * - 11
+     - The tree built with ``-max_skew 0.3 -distance_between_buffers 600``
+     - 3.137
+     - Layout of record (signoff-11)
 
-Sign-off read the mean latency 0.31 to 0.35 ns above the tree's estimate on
-layouts 5 to 8.
+Sign-off read the mean latency 0.27 to 0.35 ns above the tree's estimate on
+layouts 5 to 9.
 
 Tree builder settings
 ---------------------
@@ -172,6 +185,38 @@ same setting moved it in opposite directions.
      - ``-distance_between_buffers 600``
      - 3.708
      - 0.505
+   * - 10
+     - none
+     - 3.759
+     - 0.431
+   * - 10
+     - ``-max_skew 0.3``, or ``0.25``
+     - 3.271
+     - 0.286
+   * - 10
+     - ``-max_skew 0.35``
+     - 3.271
+     - 0.286
+   * - 10
+     - ``-sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16``
+     - 3.271
+     - 0.276
+   * - 10
+     - ``-sink_clustering_buffer sky130_fd_sc_hd__clkbuf_8``
+     - 3.785
+     - 0.423
+   * - 10
+     - ``-distance_between_buffers 600``
+     - 3.338
+     - 0.370
+   * - 10
+     - ``-max_skew 0.3 -sink_clustering_buffer sky130_fd_sc_hd__clkbuf_16``
+     - 3.167
+     - 0.230
+   * - 10
+     - ``-max_skew 0.3 -distance_between_buffers 600`` (layout 11)
+     - 3.137
+     - 0.327
 
 The copies of clock gates were not kept, since 606 copies would have changed
 the netlist far beyond the RTL's gates. The cause that held was the gates'
@@ -179,7 +224,15 @@ size: the tree builder sized 144 of the 201 gates that it balances down to
 ``sdlclkp_1`` for their load, each gated branch then took longer, and the
 tree builder delayed every free register to the slowest branch.
 ``flow/low_power/clock_tree.tcl`` now holds them at ``sdlclkp_4``, the size
-that the RTL's ``clock_gate`` gives, and release 1.0's settings stay.
+that the RTL's ``clock_gate`` gives. That held layout 9 at 3.231 ns, but the
+reset's flops of layout 10 moved the tree builder's result to 3.759 ns on
+release 1.0's settings. No cause of that jump was found in the tree's
+structure beyond its levels: the trunk went from 10 to 13 levels of short
+hops. Layout 11 therefore takes the settings that gave the lowest latency
+with setup slack to spare on that placement, ``-max_skew 0.3
+-distance_between_buffers 600``, in ``flow/low_power/config.mk``. They were
+chosen from trials, and a change of the netlist or placement can move the
+result again: the latency must be read on every new layout.
 
 Not checked here: the whole sign-off of these layouts (bench, equivalence,
 DRC, LVS and the rest ran on the layout of record only).
