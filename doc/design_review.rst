@@ -558,8 +558,9 @@ built. Runs named here are recorded in ``runs/``.
      - Serious
      - The integration notes give release 3.0's latencies beside release
        1.3's at every corner. The latency was held by splitting the deepest
-       gates and holding the gates' size through the tree (LP-7): 3.503 ns
-       at ss_100C_1v60 against release 1.3's 3.465 ns.
+       gates, holding the gates' size through the tree and loosening the
+       tree's skew bound (LP-7): 3.408 ns at ss_100C_1v60 against release
+       1.3's 3.465 ns.
      - Sign-off's clock figures on release 3.0 (run power-2 and the whole
        sign-off); the integration notes, Release 3.0
    * - LP-4
@@ -602,10 +603,14 @@ built. Runs named here are recorded in ``runs/``.
        sign-off rose to 3.81 ns.
      - Serious
      - The deepest gates were split by register stage, and release 3.0's
-       tree hook holds every gate at ``sdlclkp_4`` through the tree. The
-       tree's estimate fell from 3.71 to 3.23 ns and sign-off reads 3.503
-       ns. Twenty settings of the tree builder were tried first and held
-       nothing.
+       tree hook holds every gate at ``sdlclkp_4`` through the tree: the
+       tree's estimate fell from 3.71 to 3.23 ns. The reset's flops of LP-8
+       then moved it to 3.76 ns, and release 3.0 builds its tree with
+       ``-max_skew 0.3 -distance_between_buffers 600``, chosen from trials:
+       3.14 ns at the tree, 3.408 ns at sign-off. The looser bound costs the
+       reset's recovery path setup slack, and the placement stage loses
+       0.348 ns against its margin of 0.25 ns (``signoff/pending``,
+       low_power_stage_margins).
      - Run low-power-1; sign-off's clock figures
    * - LP-8
      - The reset term of the gates' enables took the synchronized reset

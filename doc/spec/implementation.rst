@@ -1087,29 +1087,37 @@ where the leaf buffer is near, and up to 0.5 ns after them where it is far,
 which leaves the macro inputs more hold and the half-period read less time.
 Sign-off's slack holds both.
 
-The tree keeps release 1.0's settings, with one change. The tree builder
-sizes the clock gates for their load, and it had sized 144 of the 201 gates
-in the tree down to ``sdlclkp_1``, which slowed each gated branch, while it
-balances every free register to the slowest branch. With the gated branches
-of release 3.0 the mean ``clk`` latency came out 0.31 ns over release 1.3's
-at sign-off. ``flow/low_power/clock_tree.tcl`` therefore holds every gate
-but the memory gates at ``sdlclkp_4``, the size that ``clock_gate`` gives,
-through the tree. Splitting the largest gates took the tree's estimate from
-3.71 to 3.50 ns, the held sizes from 3.45 to 3.23 ns, and sign-off reads
-3.503 ns against release 1.3's 3.465 ns (run low-power-1 and the integration
-notes, Release 3.0). The tree builder's own settings moved the latency by up
-to 0.3 ns either way and held nothing (run low-power-1).
+The tree builder sizes the clock gates for their load, and it had sized 144
+of the 201 gates in the tree down to ``sdlclkp_1``, which slowed each gated
+branch, while it balances every free register to the slowest branch. With
+the gated branches of release 3.0 the mean ``clk`` latency came out 0.31 ns
+over release 1.3's at sign-off. ``flow/low_power/clock_tree.tcl`` therefore
+holds every gate but the memory gates at ``sdlclkp_4``, the size that
+``clock_gate`` gives, through the tree. Splitting the largest gates took the
+tree's estimate from 3.71 to 3.50 ns, and the held sizes to 3.23 ns. The
+reset's flops in the wrappers then moved it to 3.76 ns on release 1.0's
+settings, so ``flow/low_power/config.mk`` builds the tree with a skew bound
+of 0.3 ns and buffers up to 600 um apart, which gave 3.14 ns on the same
+placement. These were chosen from trials, because the tree builder's
+settings moved the latency by up to 0.6 ns either way with no setting that
+moved it one way on every placement (run low-power-1). Sign-off reads 3.408
+ns against release 1.3's 3.465 ns (integration notes, Release 3.0). The
+looser bound costs setup: the worst path after the tree is the recovery
+check of the main reset's buffer tree, with 0.36 ns of skew between its
+launch and capture, and sign-off's setup slack at ss_100C_1v60 is 0.190 ns.
 
 Spares, repair and sign-off
 """""""""""""""""""""""""""
 
 Release 3.0 places its own 64 groups of spare cells by release 1.2's plan,
 with the focus cells of release 2.0, in free sites of the routed block: the
-legalizer moved 24 spares, the farthest by 65.3 um, each group lies within
-57.0 by 73.4 um, and 604 nets were routed again around them. The sizing step
-of release 2.0 runs with a margin of 0.40 ns and found 0.419 ns, so it
-changed nothing, and the repair stage found nothing violated. No post-route
-sizing was needed. Release 3.0 is signed off with
+legalizer moved 17 spares, the farthest by 72.6 um, each group lies within
+76.8 by 92.5 um, and 896 nets were routed again around them. The sizing step
+of release 2.0 runs with a margin of 0.40 ns: it found 0.200 ns, sized
+3,082 cells and added 975 for 0.252 ns, and the repair stage then added 5
+buffers and resized 5 cells for 4 slew violations, which left 0.188 ns. The
+placement stage loses 0.348 ns to sign-off, over its margin of 0.25 ns; the
+step did not recover it (``signoff/pending``). Release 3.0 is signed off with
 ``signoff/evd-low-power.toml``, which includes the locked limits of the
 low-power version and adds the goal ``bench_capped_cycles_per_matrix`` and
 release 3.0's views.
