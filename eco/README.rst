@@ -32,8 +32,22 @@ sources. The Erzurum-EVD specification, Implementation, section
        are written again, and the runs ``limit``, ``limit_reset`` and
        ``capped_stream`` test the new reset value.
 
+   * - ``low_power.patch``
+     - 3.0
+     - Each macro clock pin behind a clock gate in the SRAM wrapper, which
+       passes the selected cycles, one closing edge after each burst and
+       every edge of reset (through the flop ``in_reset``), with the
+       wrapper's assertions; the banks' address, write-data and read-data
+       registers, the rotation pipeline's delay line, products and write
+       request behind gates of their own; the deepest clock gates of the
+       lanes, the estimator, the phase unit, the u file, the result buffer
+       and the QR products split by register stage. The wrapper and
+       ``matrix_queue``, ``vector_store`` take ``rst_n`` and ``test_enable``.
+       The testbench, model and cases are unchanged.
+
 Make applies release 1.1's patch alone to ``build/eco/src``, and release
-1.1's patch and then release 1.3's to ``build/metal/src``. Release 1.2
+1.1's patch and then release 1.3's to ``build/metal/src``. Make applies
+those two and then release 3.0's to ``build/low_power/src``. Release 1.2
 changes the layout alone (setup margin and spare cells), so it has no patch
 of its own and builds on release 1.1's patched copy.
 
