@@ -1,13 +1,15 @@
 power-2: release 3.0's power by unit and kind
 =============================================
 
-This run measured release 3.0's layout of record, built by ``make
-low-power-gds`` at 8 threads from the files of commit e74aa50, with
+This run measured release 3.0's layout 9 of run low-power-1, built by
+``make low-power-gds`` at 8 threads from the files of commit e74aa50, with
 sign-off's power, clocks, slack, electrical, routing and antenna checks
 alone (``signoff run signoff/evd-low-power.toml --only
 power,clocks,slack,electrical,routing,antenna``, 10 cores, 12.5 min). Each of
 them passed. ``make low-power-power`` summed the power table as in power-1;
-its kind totals equal the report's to 0.0001 mW.
+its kind totals equal the report's to 0.0001 mW. The layout of record, layout
+11, adds a reset flop to each wrapper (design review LP-8) and builds its
+tree with other settings; its figures are in signoff-11.
 
 .. code-block:: text
 

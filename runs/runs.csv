@@ -35,3 +35,6 @@ compact-4,5970b08 (band held to 40% of cells; density 0.50),cts,0.446 (clock tre
 compact-5,5970b08 (unit regions by the data flow),cts,0.369 (clock tree),0.000,0.064,"136,950 tracks on 61,959 edges, 26,408 short; global route stopped",not run,n/a,n/a
 compact-6,3bc7043 (release 2.0's layout: density 0.50, sized for setup margin; first layout at a82eae9),signoff (evd-compact),0.411 (first layout 0.317),0.000,0.056,"7,985 tracks on 6,014 edges over the adjusted capacity, 126 short",0,824299,79224
 signoff-10,c28ce47 (clean make signoff: five layouts built, releases 1.0 to 1.3 checked against their digests, release 2.0 signed off),signoff (evd-compact),0.411,0.000,0.056,"7,985 tracks on 6,014 edges over the adjusted capacity in compact-6, 126 short",0,824299,79224
+power-1,be138b8 (release 1.3's layout; sign-off's power check alone),signoff power (evd-metal),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+power-2,e74aa50 (release 3.0's layout 9 of low-power-1; power clocks slack electrical routing antenna),signoff partial (evd-low-power),0.418,0.000,0.090,not recorded,0,n/a,n/a
+low-power-1,a43289a to f169478 (release 3.0's layouts 1 to 11 and 31 clock-tree trials),cts to signoff partial,0.190 (layout 11),0.000,0.062,"1,676 tracks on 1,441 edges over the adjusted capacity (layout 11)",0,n/a,n/a
