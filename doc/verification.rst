@@ -506,6 +506,32 @@ of 20 control mutants killed, as on release 1.3. The gate-level runs used
 release 2.0's final netlist. ``make compact-bench`` runs the lock, design and
 testbench alone.
 
+Release 3.0 runs
+~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps release 1.3's function at the ports, so release 1.3's
+patched testbench judges it unchanged, with its twelve runs, case files and
+design file locked as for release 2.0, through the sign-off command's bench,
+gatesim, coverage and mutants on ``signoff/evd-low-power.toml``. The
+wrapper's assertions, the closing edge and the reset's included, are on in
+every run. Two checks of the project's own stand beside it. ``make
+low-power-wrapper`` tests the SRAM wrapper alone, edge by edge at the
+macro's pins, because the macro's Verilog model cannot show a port left
+open. ``make low-power-traces`` compares every output at every edge of
+``clk`` and ``ring_clk`` between release 3.0's RTL and release 1.3's on all
+twelve runs; this comparison was run, and no equivalence proof of release
+3.0's RTL against release 1.3's was attempted, because release 3.0's
+registers hold values that release 1.3's registers reload, which a proof
+that pairs or replaces registers from reset cannot accept. The final netlist
+is proved against release 3.0's own patched RTL (``make low-power-prove``
+and sign-off's ``equiv`` and ``rtl``).
+
+The first clean run, signoff-11, found the wrapper's reset assertion
+failing at the first edge of every run: a reset held from time zero sets
+the gates' flop only at its first edge in simulation. The assertion now
+checks every edge after an edge of reset, and signoff-12 ran the testbench
+again. The figures of signoff-12 are in ``runs/signoff-12.rst``.
+
 Phase timing
 ~~~~~~~~~~~~
 
