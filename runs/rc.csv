@@ -63,3 +63,7 @@ signoff-10-compact,met1,1.072,0.1724,0.1659,0.1734,0.8929,1.7641,58.2,100.0
 signoff-10-compact,met2,0.710,0.1362,0.1501,0.1528,0.8929,3.0801,58.2,100.0
 signoff-10-compact,met3,1.095,0.2150,0.1712,0.1710,0.1567,0.2803,58.2,100.0
 signoff-10-compact,met4,0.591,0.1481,0.1728,0.1533,0.1567,0.2418,58.2,100.0
+signoff-13-low-power,met1,1.097,0.1724,0.1659,0.1578,0.8929,1.7632,58.4,50.0
+signoff-13-low-power,met2,0.706,0.1362,0.1501,0.1512,0.8929,2.9535,58.4,50.0
+signoff-13-low-power,met3,0.877,0.2150,0.1712,0.1786,0.1567,0.2384,58.4,50.0
+signoff-13-low-power,met4,0.479,0.1481,0.1728,0.1663,0.1567,0.2288,58.4,50.0

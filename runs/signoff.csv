@@ -49,6 +49,23 @@ evd-eco,setup_slack_ns,0.181467
 evd-eco,synth_cells,60505
 evd-eco,timed_endpoints,50688
 evd-eco,wire_length_um,4.1815e+06
+evd-low-power,bench_capped_cycles_per_matrix,10818
+evd-low-power,bench_cycles_per_matrix,8737
+evd-low-power,bench_rotation_interval,8
+evd-low-power,bench_sweep_gap,24
+evd-low-power,cell_area_um2,813161
+evd-low-power,core_area_um2,4.62597e+06
+evd-low-power,die_area_um2,4.72339e+06
+evd-low-power,excepted_endpoints,2872
+evd-low-power,exceptions,10
+evd-low-power,hold_slack_ns,0.061557
+evd-low-power,max_delays_ns,12.5
+evd-low-power,period_ns,12.5
+evd-low-power,power_mw,123.922
+evd-low-power,setup_slack_ns,0.189619
+evd-low-power,synth_cells,60713
+evd-low-power,timed_endpoints,50940
+evd-low-power,wire_length_um,4.41678e+06
 evd-metal,bench_capped_cycles_per_matrix,10818
 evd-metal,bench_cycles_per_matrix,8737
 evd-metal,bench_rotation_interval,8

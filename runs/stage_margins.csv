@@ -47,3 +47,7 @@ signoff-10-compact,placement,0.602,0.000,0.411,0.000,0.191
 signoff-10-compact,clock tree,0.470,0.000,0.411,0.000,0.059
 signoff-10-compact,global route,0.288,0.000,0.411,0.000,-0.123
 signoff-10-compact,detailed route,0.250,0.000,0.411,0.000,-0.161
+signoff-13-low-power,placement,0.538,0.000,0.190,0.000,0.348
+signoff-13-low-power,clock tree,0.327,0.000,0.190,0.000,0.137
+signoff-13-low-power,global route,0.181,0.000,0.190,0.000,-0.009
+signoff-13-low-power,detailed route,0.080,0.000,0.190,0.000,-0.110
