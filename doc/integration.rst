@@ -592,8 +592,12 @@ takes release 1.x's place in the chip's floorplan. Its antenna figures are
 its own, because they describe the block's wires at each pin: read them from
 ``views/3.0/evd.lef`` for the chip's antenna check. Its Liberty views are in
 ``views/3.0/``, one corner a session, and the chip must be timed again with
-them. Each figure below comes from run power-2 (sign-off's power, clocks,
-slack, electrical, routing and antenna checks on the layout of record);
+them. The clock figures below come from run pw36, a partial run of sign-off's
+clocks, slack, electrical, routing and antenna checks on the layout of
+record (layout 11 of low-power-1, whose DEF and GDS equal signoff-13's
+build); signoff-13 gives the same mean ``clk`` latency of 3.408 ns. The
+power totals come from signoff-13, the unit table and port activity from
+run power-2 on layout 9 of low-power-1;
 release 1.3's clock figures come from sign-off's clocks check on release
 1.3's layout, and its power from run power-1.
 
@@ -609,33 +613,33 @@ Clocks of release 3.0
      - Release 1.3 (ns)
    * - ``clk``
      - ss_100C_1v60
-     - 3.503
+     - 3.408
      - 3.465
    * - ``clk``
      - tt_025C_1v80
-     - 1.921
+     - 1.887
      - 1.918
    * - ``clk``
      - ff_n40C_1v95
-     - 1.270
+     - 1.258
      - 1.282
    * - ``ring_clk``
      - ss_100C_1v60
-     - 1.712
+     - 1.710
      - 2.758
    * - ``ring_clk``
      - tt_025C_1v80
-     - 0.938
+     - 0.942
      - 1.495
    * - ``ring_clk``
      - ff_n40C_1v95
-     - 0.627
+     - 0.633
      - 0.992
 
-The mean ``clk`` latency lies 0.038 ns above release 1.3's at ss_100C_1v60,
+The mean ``clk`` latency lies 0.057 ns below release 1.3's at ss_100C_1v60,
 within 0.10 ns, so a chip tree balanced to release 1.3 needs no change for
-``clk``. The spread of the ``clk`` tree at the slow corner is 0.472 ns
-(release 1.3: 0.297 ns) and the port registers lie within 0.186 ns of the
+``clk``. The spread of the ``clk`` tree at the slow corner is 0.499 ns
+(release 1.3: 0.297 ns) and the port registers lie within 0.236 ns of the
 mean (release 1.3: 0.157 ns). ``ring_clk`` reaches the block's registers
 1.05 ns earlier than in release 1.3 at ss_100C_1v60, because its new tree is
 shallower. Balance the chip's ``ring_clk`` tree to release 3.0's figures: a
@@ -653,14 +657,14 @@ Liberty views carry the result.
 Power of release 3.0
 ~~~~~~~~~~~~~~~~~~~~
 
-The block draws 124.45 mW on the workload at tt_025C_1v80 (release 1.3:
+The block draws 123.92 mW on the workload at tt_025C_1v80 (signoff-13; release 1.3:
 150.21 mW), against the low-power version's goal of 130 mW, and its macros
 84.09 mW (release 1.3: 104.64 mW) against 90 mW. Both figures hold the
 requirements' assumed 10 mW a macro, 80 mW in all, which sign-off adds to
 each macro's typical view. The views' own clock-pin energy fell from 3.07 mW
 a macro to 0.20 to 0.84 mW, by the macro's activity.
 
-.. list-table:: Power by unit and kind at tt_025C_1v80 (mW), release 3.0 (power-2) and release 1.3 (power-1)
+.. list-table:: Power by unit and kind at tt_025C_1v80 (mW), release 3.0 (power-2, layout 9; signoff-13's table of the layout of record is in runs/signoff-13/) and release 1.3 (power-1)
    :header-rows: 1
 
    * - Unit
