@@ -5,6 +5,7 @@ include tools/eco.mk
 include tools/flow_in.mk
 include tools/compact.mk
 include tools/low_power.mk
+include tools/fast.mk
 
 LANES ?= 1
 PYTHON ?= /usr/bin/python3
@@ -35,6 +36,9 @@ KIT_INPUTS = flow/platform.tcl $(FLOW_HOME)/platforms/sky130hd/fill.json $(FLOW_
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
   $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 SYNTH_INPUTS = $(KEYS)/kit.key $(SOURCES) $(RTL_FILES) tools/synth.tcl constraints/func.sdc constraints/common.sdc
+# Release 4.0 and later synthesize to constraints of their own, named here
+SYNTH_CONSTRAINTS ?=
+SYNTH_INPUTS += $(if $(SYNTH_CONSTRAINTS),tools/synth_fast.tcl $(SYNTH_CONSTRAINTS) $(dir $(SYNTH_CONSTRAINTS))common.sdc)
 FLOORPLAN_INPUTS = $(KEYS)/synth.key tools/tools.mk flow/config.mk flow/layer_rc.tcl flow/flow.sdc flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
   flow/scan_swap.tcl flow/taps.tcl flow/power_grid.tcl flow/fastroute.tcl
 PLACE_INPUTS = $(KEYS)/floorplan.key flow/scan_stitch.tcl flow/stage_report.tcl flow/place_reports.tcl
@@ -66,7 +70,7 @@ $(KIT_DIR)/cells.mk: $(KEYS)/kit.key
 synth: $(SYNTH_BUILD)/evd.v
 $(SYNTH_BUILD)/evd.v: $(KEYS)/synth.key $(KIT_DIR)/cells.mk
 	rm -rf $(SYNTH_BUILD) && mkdir -p $(SYNTH_BUILD)
-	KIT_DIR=$(KIT_DIR) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(call synthesize,$(SOURCES),$(SYNTH_BUILD),$(LANES))
+	KIT_DIR=$(KIT_DIR) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" $(if $(SYNTH_CONSTRAINTS),$(call synthesize_to,$(SOURCES),$(SYNTH_BUILD),$(LANES),$(SYNTH_CONSTRAINTS)),$(call synthesize,$(SOURCES),$(SYNTH_BUILD),$(LANES)))
 
 # Keep scan twins, enable flops, delay cells and plain clock gates out of synthesis
 include $(KIT_DIR)/cells.mk
@@ -1522,3 +1526,282 @@ endif
 # Release 3.0
 signoff-3.0:
 	$(MAKE) --no-print-directory low-power-signoff
+
+# Release 4.0: release 4.0's function at 100 MHz, in release 1.0's outline and abstract
+# Release 4.0 applies its own patch on top of release 4.0's three to a copy of the sources in build/fast/src,
+# synthesizes it to the constraints of constraints/fast and lays it out in build/fast with the settings of
+# flow/fast/config.mk, which takes release 4.0's settings and sets the constraints again. Every file that releases 1.0 to
+# 3.0 read stays as it is. A trial without the patch (release 4.0's RTL at 10 ns) builds with FAST_PATCH= in a folder
+# of its own, such as FAST_BUILD=build/fast-trial.
+FAST_BUILD ?= build/fast
+FAST_SOURCE := $(FAST_BUILD)/src
+FAST_PATCH ?= eco/fast.patch
+FAST_PATCHES = $(LOW_POWER_PATCHES) $(FAST_PATCH)
+FAST_KEYS := $(FAST_BUILD)/keys
+FAST_RESULTS := $(FAST_BUILD)/layout/results/sky130hd/evd/base
+FAST_REPORTS := $(FAST_BUILD)/layout/reports/sky130hd/evd/base
+FAST_LOGS := $(FAST_BUILD)/layout/logs/sky130hd/evd/base
+FAST_WORK := $(FAST_BUILD)/work
+FAST_THREADS := 7
+FAST_SPARE_GROUPS := 64
+FAST_SPARE_FOCUS_GROUPS := 24
+FAST_CONSTRAINTS := constraints/fast/func.sdc
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) SOURCES=$(FAST_SOURCE)/rtl/files.f SYNTH_CONSTRAINTS=$(FAST_CONSTRAINTS)
+FAST_FILES := flow/low_power/config.mk tools/low_power.mk flow/fast/config.mk flow/fast/flow.sdc tools/fast.mk \
+  constraints/fast/func.sdc constraints/fast/common.sdc
+FAST_FLOORPLAN_INPUTS = $(filter-out $(KEYS)/%,$(FLOORPLAN_INPUTS)) $(FAST_FILES)
+FAST_PLACE_INPUTS = $(filter-out $(KEYS)/%,$(PLACE_INPUTS))
+FAST_CTS_INPUTS = $(filter-out $(KEYS)/% flow/clock_tree.tcl flow/clock_tree_repair.tcl,$(CTS_INPUTS)) \
+  flow/low_power/clock_tree.tcl flow/low_power/clock_tree_repair.tcl flow/low_power/memory_clock_report.tcl
+FAST_ROUTE_INPUTS = $(filter-out $(KEYS)/%,$(ROUTE_INPUTS))
+ifneq ($(BUILD),$(FAST_BUILD))
+.PHONY: fast-source fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route \
+  fast-tune fast-spares fast-repair fast-final fast-gds fast-picture fast-place-picture \
+  fast-congestion fast-check-floorplan fast-check-floorplan-case fast-early fast-checks \
+  fast-prove fast-views fast-views-check fast-views-check-case fast-views-commit fast-bench \
+  fast-wrapper fast-wrapper-case fast-traces fast-traces-case fast-power fast-power-case
+
+$(FAST_KEYS)/source.key: FORCE
+	$(call content_key,$(FAST_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) flow/eco_design.py)
+$(FAST_KEYS)/floorplan.key: fast-synth FORCE
+	$(call content_key,$(FAST_KEYS)/synth.key $(FAST_FLOORPLAN_INPUTS))
+$(FAST_KEYS)/place.key: $(FAST_KEYS)/floorplan.key FORCE
+	$(call content_key,$(FAST_KEYS)/floorplan.key $(FAST_PLACE_INPUTS))
+$(FAST_KEYS)/cts.key: $(FAST_KEYS)/place.key FORCE
+	$(call content_key,$(FAST_KEYS)/place.key $(FAST_CTS_INPUTS))
+$(FAST_KEYS)/route.key: $(FAST_KEYS)/cts.key FORCE
+	$(call content_key,$(FAST_KEYS)/cts.key $(FAST_ROUTE_INPUTS))
+$(FAST_KEYS)/tune.key: $(FAST_KEYS)/route.key FORCE
+	$(call content_key,$(FAST_KEYS)/route.key flow/eco_tune.tcl tools/eco.mk,margin=$(FAST_SETUP_MARGIN))
+$(FAST_KEYS)/spares.key: $(FAST_KEYS)/tune.key FORCE
+	$(call content_key,$(FAST_KEYS)/tune.key flow/spares.tcl,groups=$(FAST_SPARE_GROUPS) focus=$(FAST_SPARE_FOCUS_GROUPS))
+$(FAST_KEYS)/eco.key: $(FAST_KEYS)/spares.key FORCE
+	$(call content_key,$(FAST_KEYS)/spares.key tools/eco.mk flow/eco.tcl flow/views.tcl)
+
+# Copy the sources and apply release 1.1's patch, release 1.3's, release 3.0's and release 4.0's
+fast-source: $(FAST_BUILD)/design.json
+$(FAST_BUILD)/design.json: $(FAST_KEYS)/source.key
+	rm -rf $(FAST_SOURCE) && mkdir -p $(FAST_SOURCE)
+	cp -r $(ECO_COPIED) $(FAST_SOURCE)/
+	for patch in $(FAST_PATCHES); do echo "fast-source: $$patch"; patch -d $(FAST_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
+	$(PYTHON) flow/eco_design.py --source $(FAST_SOURCE) --out $@
+
+# Synthesize release 4.0's patched copy with the flow's settings, to the 10.0 ns constraints
+fast-synth: $(FAST_BUILD)/design.json
+	$(FAST_MAKE) synth
+
+# Floorplan, placement and clock tree, as make floorplan, place and cts do
+fast-floorplan: $(FAST_RESULTS)/2_floorplan.odb
+$(FAST_RESULTS)/2_floorplan.odb: $(FAST_KEYS)/floorplan.key
+	$(call layout_fast,$(FAST_BUILD),clean_synth clean_floorplan)
+	$(call layout_fast,$(FAST_BUILD),do-yosys do-1_synth do-floorplan)
+fast-place: $(FAST_RESULTS)/3_6_place_repair_timing.odb
+$(FAST_RESULTS)/3_6_place_repair_timing.odb: $(FAST_KEYS)/place.key $(FAST_RESULTS)/2_floorplan.odb
+	$(call layout_fast,$(FAST_BUILD),clean_place)
+	$(call layout_fast,$(FAST_BUILD),do-place do-3_6_place_repair_timing)
+fast-cts: $(FAST_RESULTS)/4_cts.odb
+$(FAST_RESULTS)/4_cts.odb: $(FAST_KEYS)/cts.key $(FAST_RESULTS)/3_6_place_repair_timing.odb
+	$(call layout_fast,$(FAST_BUILD),clean_cts)
+	cp $(FAST_RESULTS)/3_6_place_repair_timing.odb $(FAST_RESULTS)/3_place.odb
+	$(call layout_fast,$(FAST_BUILD),do-cts)
+
+# Global route with its repair, judged before detailed routing starts; then detailed route and filler cells
+fast-grt: $(FAST_RESULTS)/5_1_grt.odb
+$(FAST_RESULTS)/5_1_grt.odb: $(FAST_KEYS)/route.key $(FAST_RESULTS)/4_cts.odb
+	$(call layout_fast,$(FAST_BUILD),clean_route)
+	$(call layout_fast,$(FAST_BUILD),do-5_1_grt)
+fast-route: $(FAST_RESULTS)/5_3_fillcell.odb
+$(FAST_RESULTS)/5_3_fillcell.odb: $(FAST_RESULTS)/5_1_grt.odb
+	$(call layout_fast,$(FAST_BUILD),do-5_2_route do-5_3_fillcell do-5_route.sdc)
+
+# Map the gcell edges that the first global route of the clock-tree database leaves over their adjusted capacity
+FAST_CONGESTION := $(FAST_BUILD)/congestion
+fast-congestion: $(FAST_RESULTS)/4_cts.odb
+	rm -rf $(FAST_CONGESTION) && mkdir -p $(FAST_CONGESTION)
+	CONGESTION_RESULTS=$(FAST_RESULTS) CONGESTION_OUT=$(FAST_CONGESTION) KIT_DIR=$(FAST_BUILD)/kit PROJECT_DIR=$(CURDIR) \
+	  $(PNR_TOOL) -no_splash -threads $(FAST_THREADS) -exit flow/congestion_route.tcl > $(FAST_CONGESTION)/route.log 2>&1
+	$(PYTHON) flow/congestion_map.py --def $(FAST_CONGESTION)/4_cts.def --report $(FAST_CONGESTION)/congestion.rpt \
+	  --segments $(FAST_CONGESTION)/segments.txt --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	  --lef $(FAST_BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef --image runs/$(RUN)-congestion.png --width 1000
+
+# Size the gates and buffers of the routed block for a setup margin at the slow corner, on its extracted wires
+# Flops, clock-tree cells, clock gates, delay cells and ties are held.
+FAST_SETUP_MARGIN := 0.40
+fast-tune: $(FAST_RESULTS)/5_4_tuned.odb
+$(FAST_RESULTS)/5_4_tuned.odb: $(FAST_KEYS)/tune.key $(FAST_RESULTS)/5_3_fillcell.odb
+	rm -rf $(FAST_WORK)/tune && mkdir -p $(FAST_WORK)/tune/before
+	$(call eco_def,$(FAST_RESULTS)/5_3_fillcell.odb,$(FAST_WORK)/tune/before/layout.def)
+	awk '/^COMPONENTS/ { listed = 1; next } /^END COMPONENTS/ { listed = 0 } listed && $$1 == "-" { print $$2, $$3 }' \
+	  $(FAST_WORK)/tune/before/layout.def | sed 's/\\//g' \
+	  | grep -v -E ' sky130_(fd_sc_hd__(s?df|s?dl|tap|fill|decap|conb|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal|diode)|sram)|^(clkbuf|clkload|clknet)' \
+	  | cut -d' ' -f1 | sort > $(FAST_WORK)/tune/movable.txt
+	echo "fast-tune: $$(wc -l < $(FAST_WORK)/tune/movable.txt) gates and buffers may change size"
+	$(call eco_extract,$(FAST_WORK)/tune/before)
+	TUNE_INPUT=$(abspath $(FAST_RESULTS)/5_3_fillcell.odb) TUNE_SDC=$(abspath $(FAST_RESULTS)/5_route.sdc) \
+	  TUNE_SPEF_DIR=$(abspath $(FAST_WORK)/tune/before) TUNE_REPORTS=$(abspath $(FAST_WORK)/tune) TUNE_SETUP_MARGIN=$(FAST_SETUP_MARGIN) \
+	  TUNE_CHANGED=$(abspath $(FAST_WORK)/tune/movable.txt) TUNE_OUTPUT=$(abspath $@) \
+	  $(call layout_fast_script,$(FAST_BUILD),flow/eco_tune.tcl,tune,$(FAST_WORK)/tune)
+	grep -h '^eco_tune:' $(FAST_WORK)/tune/tune.log | grep -v -E '^eco_tune: (resized|added|moved)'
+
+# Spare groups in free sites of the routed block, by release 1.2's plan, their ties routed, and filled again
+# The focus cells are the flops of the QR core, the job sequencer, the configuration crossing and the ring node; no
+# cell is listed as changed, since the layout is new.
+fast-spares: $(FAST_RESULTS)/5_5_spares.odb
+$(FAST_RESULTS)/5_5_spares.odb: $(FAST_KEYS)/spares.key $(FAST_RESULTS)/5_4_tuned.odb
+	rm -rf $(FAST_WORK)/spares && mkdir -p $(FAST_WORK)/spares && : > $(FAST_WORK)/spares/changed.txt
+	SPARES_INPUT=$(abspath $(FAST_RESULTS)/5_4_tuned.odb) SPARES_SDC=$(abspath $(FAST_RESULTS)/5_route.sdc) \
+	  SPARES_REPORTS=$(abspath $(FAST_WORK)/spares) SPARES_GROUPS=$(FAST_SPARE_GROUPS) SPARES_FOCUS_GROUPS=$(FAST_SPARE_FOCUS_GROUPS) \
+	  SPARES_CHANGED=$(abspath $(FAST_WORK)/spares/changed.txt) SPARES_OUTPUT=$(abspath $@) \
+	  $(call layout_fast_script,$(FAST_BUILD),flow/spares.tcl,spares,$(FAST_WORK)/spares)
+	grep -h -E '^spares:' $(FAST_WORK)/spares/spares.log
+
+# Repair what the extracted routed block violates with the ECO stage, or pass it on unchanged
+fast-repair: $(FAST_RESULTS)/5_route.odb
+$(FAST_RESULTS)/5_route.odb: $(FAST_KEYS)/eco.key $(FAST_RESULTS)/5_5_spares.odb
+	$(call eco_stage,$(FAST_RESULTS)/5_5_spares.odb,$(FAST_RESULTS)/5_route.sdc,$@,$(FAST_BUILD)/eco)
+$(FAST_RESULTS)/5_4_tuned.odb $(FAST_RESULTS)/5_5_spares.odb $(FAST_RESULTS)/5_route.odb: ECO_THREADS = $(ECO_LAYOUT_THREADS)
+
+# Fill, write the final database and stream the GDS, as make final and make gds do
+fast-final: $(FAST_RESULTS)/6_final.def
+$(FAST_RESULTS)/6_final.def: $(FAST_RESULTS)/5_route.odb
+	$(call layout_fast,$(FAST_BUILD),clean_finish)
+	$(call layout_fast,$(FAST_BUILD),do-finish FILL_CONFIG=$(abspath $(FAST_BUILD))/kit/fill.json)
+$(FAST_RESULTS)/6_final.odb: $(FAST_RESULTS)/6_final.def ;
+fast-gds: $(FAST_RESULTS)/6_final.gds
+$(FAST_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.def $(STREAM_KEY)
+	$(call layout_fast,$(FAST_BUILD),do-gds KLAYOUT_TECH_FILE=$(abspath $(FAST_BUILD))/kit/sky130hd.lyt)
+	klayout -zz -rd gds=$@ -r flow/flatten_fill.py
+
+# Picture of release 4.0's layout
+fast-picture: $(FAST_RESULTS)/6_final.gds
+	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
+	  -rd image=doc/layout_3_0.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
+
+# Picture of a placed DEF of release 4.0, with the registers coloured by unit: make fast-place-picture RUN=fast-1
+FAST_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(FAST_BUILD)/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+fast-place-picture: $(FAST_RESULTS)/3_6_place_repair_timing.odb
+	klayout -zz -rd def=$(FAST_RESULTS)/3_6_place.def -rd lefs="$(FAST_LEFS)" -rd image=runs/$(RUN)-placement.png \
+	  -rd width=$(IMAGE_WIDTH) -r flow/place_image.py
+
+# Check the placed design of release 4.0 against release 1.0's floorplan, and its faulty cases
+fast-check-floorplan: $(FAST_RESULTS)/3_6_place_repair_timing.odb
+	$(call check_floorplan_fast,$<,$(FAST_BUILD)/synth/results.txt) > $(FAST_BUILD)/check_floorplan.log 2>&1 \
+	  || { grep -E 'FAIL|Error' $(FAST_BUILD)/check_floorplan.log; exit 1; }
+	grep -c 'pass:' $(FAST_BUILD)/check_floorplan.log
+FAST_FLOORPLAN_CASES := small_core cell_in_halo pin_east rotated_macro cut_chain met5_signals
+fast-check-floorplan-case: $(FAST_RESULTS)/3_6_place_repair_timing.odb
+	for fault in $(FAST_FLOORPLAN_CASES); do \
+	  if CHECK_CASE=tests/cases/floorplan_$$fault.tcl $(call check_floorplan_fast,$<,$(FAST_BUILD)/synth/results.txt) \
+	    > $(FAST_BUILD)/check_floorplan_$$fault.log 2>&1; then echo "fast-check-floorplan-case: $$fault passed the check"; exit 1; fi; \
+	  echo "fast-check-floorplan-case: $$fault"; grep -m 2 'FAIL' $(FAST_BUILD)/check_floorplan_$$fault.log || exit 1; \
+	done
+
+# Early sign-off run on release 4.0's placed DEF
+fast-early: $(FAST_RESULTS)/3_6_place_repair_timing.odb
+	signoff run signoff/evd-fast.toml --early $(FAST_RESULTS)/3_6_place.def -j $(SIGNOFF_CORES) --out build/signoff/fast-early
+
+# Project checks on release 4.0's netlist, with the spare flops listed apart
+fast-checks: $(FAST_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory checks check-cases check-spares-case CHECKS=$(FAST_BUILD)/checks CHECK_STAGE=final \
+	  CHECK_DATABASE=$(FAST_RESULTS)/6_final.odb CHECK_CHAINS=$(FAST_REPORTS)/scan_chains.txt XSTATE_RTL=$(FAST_SOURCE)/rtl
+
+# Prove release 4.0's final netlist equal to its own patched RTL
+fast-prove: export EQUIV_THREADS = $(THREADS)
+fast-prove: export EQUIV_BUDGET_S = 3000
+fast-prove: SYNTH_BUILD = $(FAST_BUILD)/synth
+fast-prove: $(FAST_RESULTS)/6_final.def
+	$(call layout_netlist,$(FAST_RESULTS)/6_final.odb,$(FAST_BUILD)/equiv_netlist.v)
+	$(call prove,$(FAST_BUILD)/equiv,$(FAST_SOURCE)/rtl/files.f,$(FAST_BUILD)/equiv_netlist.v)
+
+# Hand-off views of release 4.0, their checks and the checks' faulty inputs
+fast-views fast-views-check fast-views-check-case: $(FAST_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory $(@:fast-%=%) VIEWS_RESULTS=$(FAST_RESULTS) VIEWS=$(FAST_BUILD)/views
+
+# Compare release 4.0's abstract with release 1.0's pin for pin, leaving out the antenna figures of its own wires, and
+# show that the comparison fails on a pin moved by one site
+fast-abstract: $(FAST_RESULTS)/6_final.def
+	$(PYTHON) tests/checks/abstract_pins.py --released views/evd.lef --abstract $(FAST_BUILD)/views/out/evd.lef
+fast-abstract-case:
+	mkdir -p $(FAST_BUILD)/abstract_case
+	sed -f tests/cases/views_lef_pin_moved.sed views/evd.lef > $(FAST_BUILD)/abstract_case/evd.lef
+	if $(PYTHON) tests/checks/abstract_pins.py --released views/evd.lef --abstract $(FAST_BUILD)/abstract_case/evd.lef \
+	  > $(FAST_BUILD)/abstract_case/check.log; then echo "fast-abstract-case: the moved pin passed"; exit 1; fi
+	grep -m 2 'FAIL' $(FAST_BUILD)/abstract_case/check.log
+
+# Refresh the committed views of release 4.0, once its abstract is seen to equal release 1.0's pin for pin
+fast-views-commit: fast-abstract
+	mkdir -p views/4.0
+	cp $(FAST_BUILD)/views/out/evd.lef $(foreach corner,$(VIEWS_CORNERS),$(FAST_BUILD)/views/out/evd_$(corner).lib) views/4.0/
+	git status --short views/4.0
+
+# Testbench, coverage and mutants on release 4.0's configuration
+fast-bench: $(FAST_BUILD)/design.json
+	signoff run signoff/evd-fast.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/fast-bench
+
+# Unit test of the SRAM bank wrapper with its memory clock gates, and the same test on a gate without the closing edge
+fast-wrapper: $(FAST_BUILD)/design.json
+	tests/wrapper/run.sh $(FAST_SOURCE)/rtl $(FAST_BUILD)/wrapper
+fast-wrapper-case: $(FAST_BUILD)/design.json
+	tests/wrapper/run.sh --case $(FAST_SOURCE)/rtl $(FAST_BUILD)/wrapper_case
+
+# Compare release 4.0's port traces with release 1.3's on every run of the testbench, and show that a delayed output fails
+fast-traces: $(FAST_BUILD)/design.json $(METAL_BUILD)/design.json
+	$(PYTHON) tests/checks/port_traces.py --reference $(METAL_SOURCE) --test $(FAST_SOURCE) --out $(FAST_BUILD)/traces \
+	  --jobs $(CHECK_THREADS) --build-threads 2
+fast-traces-case: $(FAST_BUILD)/design.json $(METAL_BUILD)/design.json
+	$(PYTHON) tests/checks/port_traces.py --reference $(METAL_SOURCE) --test $(FAST_SOURCE) --out $(FAST_BUILD)/traces_case \
+	  --fault tests/checks/delayed_output.patch --jobs $(CHECK_THREADS) --build-threads 2
+
+# Power by unit and kind, with the memory ports' activity, from a sign-off run's per-instance table:
+# make fast-power POWER_RUN=build/signoff/evd-fast POWER_RTL=build/fast/src/rtl POWER_OUT=build/fast/power
+FAST_POWER_RUN ?= build/signoff/evd-fast
+FAST_POWER_RTL ?= $(FAST_SOURCE)/rtl
+FAST_POWER_OUT ?= $(FAST_BUILD)/power
+fast-power:
+	PDK_ROOT=$(PDK_ROOT) $(PYTHON) flow/power_breakdown.py $(FAST_POWER_RUN) --rtl $(FAST_POWER_RTL) --out $(FAST_POWER_OUT) --ports --period 10.0
+fast-power-case:
+	PDK_ROOT=$(PDK_ROOT) PYTHON=$(PYTHON) tests/checks/power_breakdown_case.sh $(FAST_POWER_RUN) $(FAST_POWER_RTL) $(FAST_BUILD)/power_case
+
+# Sign release 4.0 off: its netlist and views first, since the sign-off run reads them, then the sign-off run beside the
+# project's own checks, the power breakdown, and the RC correlation with release 1.0's per-layer table on its layout
+.PHONY: fast-signoff fast-signoff-run fast-own-checks fast-rc fast-stage-margins signoff-4.0
+fast-signoff: $(FAST_RESULTS)/6_final.gds
+	status=0; \
+	$(MAKE) --no-print-directory fast-synth || status=1; \
+	$(MAKE) --no-print-directory fast-views || status=1; \
+	$(MAKE) --no-print-directory -k -j2 fast-signoff-run fast-own-checks || status=1; \
+	$(MAKE) --no-print-directory fast-power || status=1; \
+	$(MAKE) --no-print-directory fast-power-case || status=1; \
+	$(MAKE) --no-print-directory fast-rc RUN=$(RUN)-fast || status=1; \
+	exit $$status
+fast-signoff-run:
+	signoff run signoff/evd-fast.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS)
+fast-own-checks:
+	status=0; \
+	$(MAKE) --no-print-directory fast-views-check || status=1; \
+	$(MAKE) --no-print-directory fast-views-check-case || status=1; \
+	$(MAKE) --no-print-directory fast-abstract || status=1; \
+	$(MAKE) --no-print-directory fast-abstract-case || status=1; \
+	$(MAKE) --no-print-directory fast-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory fast-check-floorplan-case || status=1; \
+	$(MAKE) --no-print-directory fast-checks || status=1; \
+	$(MAKE) --no-print-directory fast-wrapper || status=1; \
+	$(MAKE) --no-print-directory fast-wrapper-case || status=1; \
+	$(MAKE) --no-print-directory fast-traces || status=1; \
+	$(MAKE) --no-print-directory fast-traces-case || status=1; \
+	$(MAKE) --no-print-directory fast-prove || status=1; \
+	exit $$status
+fast-stage-margins:
+	$(MAKE) --no-print-directory stage-margins REPORTS=$(FAST_REPORTS) STAGE_SIGNOFF=build/signoff/evd-fast/report.json RUN=$(RUN)
+# The diagnosis runs whether or not the correlation holds, since it explains a miss.
+fast-rc:
+	status=0; \
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(FAST_RESULTS) RC_DIR=$(FAST_BUILD)/rc RUN=$(RUN) RC_WRITE= || status=1; \
+	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(FAST_RESULTS) RC_DIR=$(FAST_BUILD)/rc || status=1; \
+	exit $$status
+endif
+
+# Release 4.0
+signoff-4.0:
+	$(MAKE) --no-print-directory fast-signoff

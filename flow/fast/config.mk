@@ -1,0 +1,9 @@
+# Erzurum-EVD release 4.0 layout settings: release 3.0's function at 100 MHz, in release 1.0's outline
+# Every setting of release 3.0 holds unless it is set again below. Its files stay unchanged, so that releases 1.0 to
+# 3.0 still equal their committed digests.
+
+include $(dir $(lastword $(MAKEFILE_LIST)))../low_power/config.mk
+
+# Constraints at the 10.0 ns main clock
+export SDC_FILE = $(PROJECT_DIR)/flow/fast/flow.sdc
+export FLOW_SDC = $(SDC_FILE)
