@@ -1548,6 +1548,7 @@ FAST_SPARE_FOCUS_GROUPS := 24
 FAST_CONSTRAINTS := constraints/fast/func.sdc
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) SOURCES=$(FAST_SOURCE)/rtl/files.f SYNTH_CONSTRAINTS=$(FAST_CONSTRAINTS)
 FAST_FILES := flow/low_power/config.mk tools/low_power.mk flow/fast/config.mk flow/fast/flow.sdc tools/fast.mk \
+  flow/fast/clock_tree.tcl flow/fast/global_route.tcl \
   constraints/fast/func.sdc constraints/fast/common.sdc
 FAST_FLOORPLAN_INPUTS = $(filter-out $(KEYS)/%,$(FLOORPLAN_INPUTS)) $(FAST_FILES)
 FAST_PLACE_INPUTS = $(filter-out $(KEYS)/%,$(PLACE_INPUTS))
@@ -1683,6 +1684,18 @@ FAST_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME
 fast-place-picture: $(FAST_RESULTS)/3_6_place_repair_timing.odb
 	klayout -zz -rd def=$(FAST_RESULTS)/3_6_place.def -rd lefs="$(FAST_LEFS)" -rd image=runs/$(RUN)-placement.png \
 	  -rd width=$(IMAGE_WIDTH) -r flow/place_image.py
+
+# Stage delays of release 4.0's placed design, by unit, register group, memory read, port and reset recovery, screened
+# against 8.0 ns of logic a stage: make fast-stage-delays RUN=fast-1, or with FAST_BUILD=build/fast-trial FAST_PATCH=
+# STAGE_DATABASE=3_5_place_dp gives the placement before timing repair.
+STAGE_DATABASE ?= 3_6_place_repair_timing
+fast-stage-delays: $(FAST_RESULTS)/3_6_place_repair_timing.odb
+	rm -rf $(FAST_WORK)/stage_delays_$(STAGE_DATABASE) && mkdir -p $(FAST_WORK)/stage_delays_$(STAGE_DATABASE)
+	STAGE_DELAYS_INPUT=$(abspath $(FAST_RESULTS)/$(STAGE_DATABASE).odb) STAGE_DELAYS_SDC=$(abspath $(FAST_RESULTS)/3_place.sdc) \
+	  STAGE_DELAYS_OUT=$(abspath $(FAST_WORK)/stage_delays_$(STAGE_DATABASE)) \
+	  $(call layout_fast_script,$(FAST_BUILD),flow/fast/stage_delays.tcl,stage_delays,$(FAST_WORK)/stage_delays_$(STAGE_DATABASE))
+	grep -h '^stage_delays:' $(FAST_WORK)/stage_delays_$(STAGE_DATABASE)/stage_delays.log
+	$(PYTHON) flow/fast/stage_delays.py $(FAST_WORK)/stage_delays_$(STAGE_DATABASE) --out runs/$(RUN)-$(STAGE_DATABASE).rst
 
 # Check the placed design of release 4.0 against release 1.0's floorplan, and its faulty cases
 fast-check-floorplan: $(FAST_RESULTS)/3_6_place_repair_timing.odb
