@@ -186,6 +186,18 @@ RUN ?= local
 RC_VALUES ?= flow/layer_rc.tcl
 RC_LAYOUT ?= $(RESULTS)
 RC_ESTIMATE_LAYOUT ?= $(RC_LAYOUT)
+RC_TABLE ?= runs/rc.csv
+# Global route a copy of the final layout, so that the estimate is made on the netlist that is extracted
+RC_REROUTE ?=
+ifneq ($(RC_REROUTE),)
+RC_ESTIMATE_LAYOUT = $(RC_DIR)/grt
+rc-correlation: $(RC_DIR)/grt/5_1_grt.odb
+endif
+$(RC_DIR)/grt/5_1_grt.odb: $(RC_LAYOUT)/6_final.def flow/rc_global_route.tcl flow/fastroute.tcl flow/global_route.tcl flow/layer_rc.tcl
+	mkdir -p $(@D)
+	RC_RESULTS=$(RC_LAYOUT) RC_REROUTE_OUT=$(@D) KIT_DIR=$(KIT_DIR) $(PNR_TOOL) -no_splash -threads $(THREADS) -exit flow/rc_global_route.tcl \
+	  > $(@D)/route.log 2>&1 || { grep '^rc_global_route' $(@D)/route.log; exit 1; }
+	grep '^rc_global_route' $(@D)/route.log
 rc-correlation: $(RC_LAYOUT)/6_final.def
 	mkdir -p $(RC_DIR)
 	RC_RESULTS=$(RC_ESTIMATE_LAYOUT) RC_OUT=$(RC_DIR) RC_VALUES=$(RC_VALUES) KIT_DIR=$(KIT_DIR) $(PNR_TOOL) -no_splash -exit flow/rc_estimate.tcl > $(RC_DIR)/estimate.log 2>&1
@@ -193,20 +205,20 @@ rc-correlation: $(RC_LAYOUT)/6_final.def
 	RC_RESULTS=$(RC_LAYOUT) RC_OUT=$(RC_DIR) KIT_DIR=$(KIT_DIR) sta -no_splash -exit flow/rc_paths.tcl > $(RC_DIR)/paths.log 2>&1
 	$(PYTHON) flow/rc_correlation.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
 	  --def $(RC_LAYOUT)/6_final.def --paths $(RC_DIR)/paths.csv --values $(RC_VALUES) \
-	  --set-rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --table runs/rc.csv --run $(RUN) $(RC_WRITE)
+	  --set-rc $(FLOW_HOME)/platforms/sky130hd/setRC.tcl --table $(RC_TABLE) --run $(RUN) $(RC_WRITE)
 
 # Split the error of the estimates by length, layer, crowding and region, after make rc-correlation
 rc-diagnosis: $(RC_LAYOUT)/6_final.def
 	$(PYTHON) flow/rc_diagnosis.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
 	  --def $(RC_LAYOUT)/6_final.def --lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	  --values $(RC_VALUES) --extract-log $(RC_DIR)/extract.log --guides $(RC_LAYOUT)/route.guide
+	  --values $(RC_VALUES) --extract-log $(RC_DIR)/extract.log --guides $(RC_ESTIMATE_LAYOUT)/route.guide
 
 # Compare each net's resistance with extraction as well, after make rc-correlation
 rc-resistance: $(RC_LAYOUT)/6_final.def
 	RC_RESULTS=$(RC_ESTIMATE_LAYOUT) RC_OUT=$(RC_DIR) RC_VALUES=$(RC_VALUES) RC_RESISTANCE=1 KIT_DIR=$(KIT_DIR) $(PNR_TOOL) -no_splash -exit flow/rc_estimate.tcl > $(RC_DIR)/resistance.log 2>&1
 	$(PYTHON) flow/rc_diagnosis.py --estimate $(RC_DIR) --extracted $(RC_DIR)/extracted.spef \
 	  --def $(RC_LAYOUT)/6_final.def --lef $(KIT_DIR)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-	  --values $(RC_VALUES) --extract-log $(RC_DIR)/extract.log --guides $(RC_LAYOUT)/route.guide --resistance $(RC_DIR)
+	  --values $(RC_VALUES) --extract-log $(RC_DIR)/extract.log --guides $(RC_ESTIMATE_LAYOUT)/route.guide --resistance $(RC_DIR)
 
 # Record each stage's setup slack against sign-off's
 STAGE_SIGNOFF ?= build/signoff/evd/report.json
@@ -1518,8 +1530,8 @@ low-power-stage-margins:
 # The diagnosis runs whether or not the correlation holds, since it explains a miss.
 low-power-rc:
 	status=0; \
-	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(LOW_POWER_RESULTS) RC_DIR=$(LOW_POWER_BUILD)/rc RUN=$(RUN) RC_WRITE= || status=1; \
-	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(LOW_POWER_RESULTS) RC_DIR=$(LOW_POWER_BUILD)/rc || status=1; \
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(LOW_POWER_RESULTS) RC_DIR=$(LOW_POWER_BUILD)/rc RC_REROUTE=1 RUN=$(RUN) RC_WRITE= || status=1; \
+	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(LOW_POWER_RESULTS) RC_DIR=$(LOW_POWER_BUILD)/rc RC_REROUTE=1 || status=1; \
 	exit $$status
 endif
 
@@ -1810,8 +1822,8 @@ fast-stage-margins:
 # The diagnosis runs whether or not the correlation holds, since it explains a miss.
 fast-rc:
 	status=0; \
-	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(FAST_RESULTS) RC_DIR=$(FAST_BUILD)/rc RUN=$(RUN) RC_WRITE= || status=1; \
-	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(FAST_RESULTS) RC_DIR=$(FAST_BUILD)/rc || status=1; \
+	$(MAKE) --no-print-directory rc-correlation RC_LAYOUT=$(FAST_RESULTS) RC_DIR=$(FAST_BUILD)/rc RC_REROUTE=1 RUN=$(RUN) RC_WRITE= || status=1; \
+	$(MAKE) --no-print-directory rc-diagnosis RC_LAYOUT=$(FAST_RESULTS) RC_DIR=$(FAST_BUILD)/rc RC_REROUTE=1 || status=1; \
 	exit $$status
 endif
 

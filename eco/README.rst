@@ -44,10 +44,20 @@ sources. The Erzurum-EVD specification, Implementation, section
        and the QR products split by register stage. The wrapper and
        ``matrix_queue``, ``vector_store`` take ``rst_n`` and ``test_enable``.
        The testbench, model and cases are unchanged.
+   * - ``fast.patch``
+     - 4.0
+     - The main reset synchronizer keeps its two stages and gives its second
+       stage to 14 regions, one for each unit on the main clock. Each region
+       has a third-stage flop of its own (``reset_release``) with the
+       ``test_mode`` bypass after it, so every region leaves reset on the
+       same edge, one ``clk`` cycle later than in release 3.0. The top-level
+       smoke test reads the job sequencer's region reset. The testbench,
+       model and cases are unchanged.
 
 Make applies release 1.1's patch alone to ``build/eco/src``, and release
 1.1's patch and then release 1.3's to ``build/metal/src``. Make applies
-those two and then release 3.0's to ``build/low_power/src``. Release 1.2
+those two and then release 3.0's to ``build/low_power/src``, and all three and
+then release 4.0's to ``build/fast/src``. Release 1.2
 changes the layout alone (setup margin and spare cells), so it has no patch
 of its own and builds on release 1.1's patched copy.
 
