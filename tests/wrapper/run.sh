@@ -71,7 +71,7 @@ run_test() {
     "$work/obj/sram_wrapper_tb" +power_up=$state +verilator+rand+reset+2 +verilator+seed+$((state + 1)) \
       +verilator+error+limit+1000000 > "$log" 2>&1
     status=$?
-    grep -E '^sram_wrapper_tb: (power-up state|(write|read) port .*(after power-up|misses)|reset released|edge check)' "$log"
+    grep -E '^sram_wrapper_tb: (power-up state|(write|read) port .*(after power-up|misses)|reset released|(read|write) burst reset|edge check)' "$log"
 
     # count the wrapper's assertions and the testbench's own misses
     assertions=$(grep -c 'Assertion failed' "$log")
@@ -120,11 +120,11 @@ if [ "$mode" = test ]; then
   exit 1
 fi
 
-# Run the test on a copy of the wrapper with one patch applied, and succeed only if it fails with the expected
-# edge check miss, and with the wrapper's assertions too when the last argument asks for them.
+# Run the test on a copy of the wrapper with one patch applied, and succeed only if it fails with every expected
+# edge check miss (kinds separated by |), and with the wrapper's assertions too when the last argument asks for them.
 run_case() {
   name=$1
-  expected_miss=$2
+  expected_misses=$2
   assertions_expected=$3
   case_dir="$build/$name"
   echo "run.sh --case: $name"
@@ -147,26 +147,35 @@ run_case() {
     echo "run.sh --case: $name: the edge check did not catch it"
     return 1
   fi
-  if ! grep -qxF "$expected_miss" "$miss_kinds"; then
-    echo "run.sh --case: $name: the edge check never reported \"$expected_miss\""
+  unreported=$(echo "$expected_misses" | tr '|' '\n' | while IFS= read -r kind; do
+    grep -qxF "$kind" "$miss_kinds" || echo "$kind"
+  done)
+  if [ -n "$unreported" ]; then
+    echo "$unreported" | while IFS= read -r kind; do
+      echo "run.sh --case: $name: the edge check never reported \"$kind\""
+    done
     return 1
   fi
   if [ "$assertions_expected" = yes ] && [ $assertion_failures -eq 0 ]; then
     echo "run.sh --case: $name: the wrapper's assertions did not catch it"
     return 1
   fi
-  echo "run.sh --case: $name: caught by the edge check alone ($edge_misses misses, \"$expected_miss\" among them)"
+  echo "$expected_misses" | tr '|' '\n' | while IFS= read -r kind; do
+    echo "run.sh --case: $name: caught by the edge check, \"$kind\" among its $edge_misses misses"
+  done
   echo "run.sh --case: $name: wrapper's assertions $assertion_failures failures, data check $data_misses misses"
   return 0
 }
 
-# gates without the closing edge, and gates that stop during reset
+# Gates without the closing edge, gates that stop during reset, and request registers that hold in reset. A gate that
+# stops in reset never clocks the idle port closed in a reset in a burst, and held requests keep the bursting port open.
 caught=0
 run_case no_closing_edge "no closing edge after the burst, port left open" yes && caught=$((caught + 1))
-run_case no_reset_edge "edge stopped during reset" no && caught=$((caught + 1))
-if [ $caught -ne 2 ]; then
-  echo "run.sh --case: $caught of 2 faulty inputs caught"
+run_case no_reset_edge "edge stopped during reset|not closed by the second edge of a reset in the other port's read burst|not closed by the second edge of a reset in the other port's write burst" no && caught=$((caught + 1))
+run_case request_held_in_reset "not closed by the second edge of a reset in its read burst|not closed by the second edge of a reset in its write burst" no && caught=$((caught + 1))
+if [ $caught -ne 3 ]; then
+  echo "run.sh --case: $caught of 3 faulty inputs caught"
   exit 1
 fi
-echo "run.sh --case: both faulty inputs caught"
+echo "run.sh --case: all 3 faulty inputs caught"
 exit 0

@@ -72,6 +72,11 @@ module sram_wrapper_tb;
   int          stopped_edges [2];
   int          evaluated_edges;
   int          resets;
+  bit          burst_reset_active;
+  int          burst_port;
+  int          burst_reset_edges;
+  int          burst_closed_edge [2];
+  int          burst_selected_edges [2];
   string       port_name [2] = '{"write port (clk0)", "read port (clk1)"};
   string       state_name [2] = '{"closed", "open"};
   string       outcome_name [2] = '{"stopped", "passed"};
@@ -112,6 +117,9 @@ module sram_wrapper_tb;
     if ($realtime > 1.0) begin
       #1;
       evaluated_edges++;
+      if (burst_reset_active && (reset_n_at_rise !== 1'b1)) begin
+        burst_reset_edges++;
+      end
       for (int port = 0; port < 2; port++) begin
         judge_edge(port);
         rises[port] = 0;
@@ -126,6 +134,30 @@ module sram_wrapper_tb;
     $display("EDGE MISS %0t: %s, edge %0d: %s", $realtime, port_name[port], evaluated_edges, message);
     edge_misses[port]++;
   endtask
+
+  // A reset in a burst must close both ports by its second edge, with an edge that finds the port deselected, and
+  // keep them closed. The first edge may still carry the request registered before the reset.
+  task automatic judge_burst_reset_edge(input int port, input bit passed, input bit selected);
+    string burst;
+
+    burst = (port == burst_port) ? $sformatf("its %s burst", burst_name(burst_port)) :
+                                   $sformatf("the other port's %s burst", burst_name(burst_port));
+    if (passed && selected) begin
+      burst_selected_edges[port]++;
+      if (burst_closed_edge[port] != 0) begin
+        miss(port, $sformatf("reopened during a reset in %s", burst));
+      end
+    end else if (passed && (burst_closed_edge[port] == 0)) begin
+      burst_closed_edge[port] = burst_reset_edges;
+    end
+    if ((burst_reset_edges >= 2) && (burst_closed_edge[port] == 0)) begin
+      miss(port, $sformatf("not closed by the second edge of a reset in %s", burst));
+    end
+  endtask
+
+  function automatic string burst_name(input int port);
+    return (port == 0) ? "write" : "read";
+  endfunction
 
   task automatic judge_edge(input int port);
     bit passed;
@@ -167,6 +199,9 @@ module sram_wrapper_tb;
       end
       reset_edges[port]++;
       selected_reset_edges[port] += selected;
+      if (burst_reset_active) begin
+        judge_burst_reset_edge(port, passed, selected);
+      end
     end else if (test_enable_at_edge === 1'b1) begin
       if (!passed) begin
         miss(port, "edge stopped during scan shift");
@@ -331,6 +366,77 @@ module sram_wrapper_tb;
     drive(1'b1, word, 1'b1, word ^ 8'($urandom_range(1, 255)), $urandom);
   endtask
 
+  // Assert the reset in the middle of a read or write burst on one port, with the client's request still high, and
+  // drop the requests with it. Release it with the burst going on in the first cycle after it.
+  task automatic reset_in_burst(input int port, input realtime offset, input int beats, input int cycles);
+    logic [7:0] start;
+
+    idle(3);
+    start = 8'($urandom);
+    for (int beat = 0; beat < beats; beat++) begin
+      if (port == 0) begin
+        write_word(start + 8'(beat), $urandom);
+      end else begin
+        read_word(start + 8'(beat));
+      end
+    end
+    @(posedge clk);
+    #(offset);
+    rst_n = 1'b0;
+    read_enable = 1'b0;
+    write_enable = 1'b0;
+    resets++;
+    burst_port = port;
+    burst_reset_edges = 0;
+    burst_closed_edge = '{0, 0};
+    burst_selected_edges = '{0, 0};
+    burst_reset_active = 1'b1;
+    $display("sram_wrapper_tb: %s burst reset, asserted %0.1f ns after the rising edge of beat %0d, for %0d edges",
+             burst_name(port), $realtime - clk_rise_time, beats, cycles);
+    idle(cycles);
+
+    // release with the next beat of the burst
+    rst_n = 1'b1;
+    if (port == 0) begin
+      drive(1'b0, 8'($urandom), 1'b1, start + 8'(beats), $urandom);
+    end else begin
+      drive(1'b1, start + 8'(beats), 1'b0, 8'($urandom), $urandom);
+    end
+    @(negedge clk);
+    #2;
+    check_burst_reset();
+    for (int beat = beats + 1; beat < beats + 4; beat++) begin
+      if (port == 0) begin
+        write_word(start + 8'(beat), $urandom);
+      end else begin
+        read_word(start + 8'(beat));
+      end
+    end
+  endtask
+
+  // check both ports were seen closed in the reset and the macro model still holds them deselected
+  task automatic check_burst_reset();
+    string burst;
+
+    burst_reset_active = 1'b0;
+    for (int port = 0; port < 2; port++) begin
+      burst = (port == burst_port) ? $sformatf("its %s burst", burst_name(burst_port)) :
+                                     $sformatf("the other port's %s burst", burst_name(burst_port));
+      if (burst_closed_edge[port] == 0) begin
+        miss(port, $sformatf("never seen closed in a reset in %s", burst));
+      end
+    end
+    if (u_wrapper.u_macro.csb0_reg !== 1'b1) begin
+      miss(0, $sformatf("macro model's registered select low at the end of a reset in a %s burst", burst_name(burst_port)));
+    end
+    if (u_wrapper.u_macro.csb1_reg !== 1'b1) begin
+      miss(1, $sformatf("macro model's registered select low at the end of a reset in a %s burst", burst_name(burst_port)));
+    end
+    $display("sram_wrapper_tb: %s burst reset released after %0d edges, write port closed at reset edge %0d (%0d selected), read port closed at reset edge %0d (%0d selected)",
+             burst_name(burst_port), burst_reset_edges, burst_closed_edge[0], burst_selected_edges[0], burst_closed_edge[1],
+             burst_selected_edges[1]);
+  endtask
+
   int power_up;
 
   // Assert the power-on reset with a falling edge before the first edge of clk. The gates' reset flop is set by the
@@ -352,6 +458,7 @@ module sram_wrapper_tb;
     evaluated_edges = 0;
     data_misses = 0;
     resets = 0;
+    burst_reset_active = 1'b0;
     last_edge_in_reset = 1'b0;
     for (int port = 0; port < 2; port++) begin
       edge_misses[port] = 0;
@@ -509,6 +616,15 @@ module sram_wrapper_tb;
     reset_in_traffic(9.0, 3);
     for (int cycle = 0; cycle < 20; cycle++) begin
       random_request(40, 40);
+    end
+    idle(3);
+
+    // reset in the middle of a read burst and of a write burst, in both phases of clk
+    $display("sram_wrapper_tb: reset in read and write bursts");
+    for (int port = 0; port < 2; port++) begin
+      reset_in_burst(port, 1.0, 4, 2);
+      reset_in_burst(port, 3.5, 6, 3);
+      reset_in_burst(port, 9.0, 5, 4);
     end
     idle(3);
 
