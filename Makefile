@@ -278,14 +278,15 @@ ci-flow: $(CI_FLOW_STEPS)
 # the digests committed at its release, and runs the whole sign-off of the newest release alone: its sign-off run on
 # most of the cores beside the project's own checks, its RC correlation and its stage margins. make signoff-all signs
 # every release off instead. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
-NEWEST_RELEASE := 3.0
-OLDER_RELEASES := 1.0 1.1 1.2 1.3 2.0
+NEWEST_RELEASE := 4.0
+OLDER_RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0
 RELEASE_LAYOUT_1.0 = $(RESULTS)
 RELEASE_LAYOUT_1.1 = $(ECO_RESULTS)
 RELEASE_LAYOUT_1.2 = $(SPARES_RESULTS)
 RELEASE_LAYOUT_1.3 = $(METAL_RESULTS)
 RELEASE_LAYOUT_2.0 = $(COMPACT_RESULTS)
 RELEASE_LAYOUT_3.0 = $(LOW_POWER_RESULTS)
+RELEASE_LAYOUT_4.0 = $(FAST_RESULTS)
 SIGNOFF_MAIN_CORES ?= 11
 SIGNOFF_SIDE_CORES ?= 4
 .PHONY: signoff-all release-layouts release-digests release-digests-case release-digests-write
@@ -295,13 +296,14 @@ release-layouts: gds
 	$(MAKE) --no-print-directory metal-gds
 	$(MAKE) --no-print-directory compact-gds
 	$(MAKE) --no-print-directory low-power-gds
+	$(MAKE) --no-print-directory fast-gds
 
 signoff: release-layouts
 	status=0; \
 	$(MAKE) --no-print-directory release-digests || status=1; \
 	$(MAKE) --no-print-directory release-digests-case || status=1; \
 	$(MAKE) --no-print-directory signoff-$(NEWEST_RELEASE) SIGNOFF_CORES=$(SIGNOFF_MAIN_CORES) THREADS=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) --no-print-directory low-power-stage-margins RUN=$(RUN)-low-power || status=1; \
+	$(MAKE) --no-print-directory fast-stage-margins RUN=$(RUN)-fast || status=1; \
 	exit $$status
 
 # Check the older releases' layouts against their committed digests
@@ -330,7 +332,7 @@ release-digests-write:
 # output is in build/streams and is printed when all have ended.
 SIGNOFF_STREAM_CORES ?= 7
 SIGNOFF_STREAMS_AT_ONCE ?= 2
-SIGNOFF_STREAMS := signoff-3.0 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+SIGNOFF_STREAMS := signoff-4.0 signoff-3.0 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 STREAM_LOGS := build/streams
 .PHONY: $(SIGNOFF_STREAMS)
 signoff-all: release-layouts
@@ -352,6 +354,7 @@ signoff-all: release-layouts
 	$(MAKE) --no-print-directory stage-margins STAGE_SIGNOFF=build/signoff/evd-metal/report.json RUN=$(RUN)-metal || status=1; \
 	$(MAKE) --no-print-directory compact-stage-margins RUN=$(RUN)-compact || status=1; \
 	$(MAKE) --no-print-directory low-power-stage-margins RUN=$(RUN)-low-power || status=1; \
+	$(MAKE) --no-print-directory fast-stage-margins RUN=$(RUN)-fast || status=1; \
 	exit $$status
 
 # Release 1.0
@@ -576,14 +579,16 @@ cases:
 CI_JOBS ?= 3
 COMPACT_CI_STEPS := compact-check-floorplan compact-check-floorplan-case compact-early
 LOW_POWER_CI_STEPS := low-power-check-floorplan low-power-check-floorplan-case low-power-early low-power-wrapper low-power-wrapper-case
-CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case stall-search-case $(CI_FLOW_STEPS) $(COMPACT_CI_STEPS) $(LOW_POWER_CI_STEPS) unit
+FAST_CI_STEPS := fast-check-floorplan fast-check-floorplan-case fast-early fast-wrapper fast-wrapper-case
+CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case stall-search-case $(CI_FLOW_STEPS) $(COMPACT_CI_STEPS) $(LOW_POWER_CI_STEPS) \
+  $(FAST_CI_STEPS) unit
 CI_LOGS := build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time; sign-off on $(SIGNOFF_CORES) cores, layout on $(THREADS) threads," \
 	  "simulation checks on $(CHECK_THREADS), $(UNIT_JOBS) unit tests at a time"
 	@CI_START=$$(date +%s); export CI_START; \
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place COMPACT_THREADS=$(THREADS) LOW_POWER_THREADS=$(THREADS) \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place COMPACT_THREADS=$(THREADS) LOW_POWER_THREADS=$(THREADS) FAST_THREADS=$(THREADS) \
 	  CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb $(CI_STEPS:%=ci-step-%); \
 	status=$$?; echo "ci: results after $$(( $$(date +%s) - CI_START )) s"; \
 	for step in $(CI_STEPS); do \
@@ -1472,7 +1477,8 @@ low-power-views-commit: low-power-abstract
 low-power-bench: $(LOW_POWER_BUILD)/design.json
 	signoff run signoff/evd-low-power.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/low-power-bench
 
-# Unit test of the SRAM bank wrapper with its memory clock gates, and the same test on a gate without the closing edge
+# Unit test of the SRAM bank wrapper with its memory clock gates and resets in mid-burst, and the same test on its three
+# faulty inputs
 low-power-wrapper: $(LOW_POWER_BUILD)/design.json
 	tests/wrapper/run.sh $(LOW_POWER_SOURCE)/rtl $(LOW_POWER_BUILD)/wrapper
 low-power-wrapper-case: $(LOW_POWER_BUILD)/design.json
@@ -1572,10 +1578,10 @@ ifneq ($(BUILD),$(FAST_BUILD))
   fast-tune fast-spares fast-repair fast-final fast-gds fast-picture fast-place-picture \
   fast-congestion fast-check-floorplan fast-check-floorplan-case fast-early fast-checks \
   fast-prove fast-views fast-views-check fast-views-check-case fast-views-commit fast-bench \
-  fast-wrapper fast-wrapper-case fast-traces fast-traces-case fast-power fast-power-case
+  fast-wrapper fast-wrapper-case fast-transactions fast-transactions-case fast-power fast-power-case fast-stage-delays fast-abstract fast-abstract-case
 
 $(FAST_KEYS)/source.key: FORCE
-	$(call content_key,$(FAST_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) flow/eco_design.py)
+	$(call content_key,$(FAST_PATCHES) $(shell find $(ECO_COPIED) -type f | sort) flow/eco_design.py flow/fast/design_period.py)
 $(FAST_KEYS)/floorplan.key: fast-synth FORCE
 	$(call content_key,$(FAST_KEYS)/synth.key $(FAST_FLOORPLAN_INPUTS))
 $(FAST_KEYS)/place.key: $(FAST_KEYS)/floorplan.key FORCE
@@ -1598,6 +1604,7 @@ $(FAST_BUILD)/design.json: $(FAST_KEYS)/source.key
 	cp -r $(ECO_COPIED) $(FAST_SOURCE)/
 	for patch in $(FAST_PATCHES); do echo "fast-source: $$patch"; patch -d $(FAST_SOURCE) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; done
 	$(PYTHON) flow/eco_design.py --source $(FAST_SOURCE) --out $@
+	$(PYTHON) flow/fast/design_period.py $@ --period 10.0 --config $(FAST_CONFIG) --sdc $(FAST_CONSTRAINTS)
 
 # Synthesize release 4.0's patched copy with the flow's settings, to the 10.0 ns constraints
 fast-synth: $(FAST_BUILD)/design.json
@@ -1764,19 +1771,21 @@ fast-views-commit: fast-abstract
 fast-bench: $(FAST_BUILD)/design.json
 	signoff run signoff/evd-fast.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/fast-bench
 
-# Unit test of the SRAM bank wrapper with its memory clock gates, and the same test on a gate without the closing edge
+# Unit test of the SRAM bank wrapper with its memory clock gates and resets in mid-burst, and the same test on its three
+# faulty inputs
 fast-wrapper: $(FAST_BUILD)/design.json
 	tests/wrapper/run.sh $(FAST_SOURCE)/rtl $(FAST_BUILD)/wrapper
 fast-wrapper-case: $(FAST_BUILD)/design.json
 	tests/wrapper/run.sh --case $(FAST_SOURCE)/rtl $(FAST_BUILD)/wrapper_case
 
-# Compare release 4.0's port traces with release 1.3's on every run of the testbench, and show that a delayed output fails
-fast-traces: $(FAST_BUILD)/design.json $(METAL_BUILD)/design.json
-	$(PYTHON) tests/checks/port_traces.py --reference $(METAL_SOURCE) --test $(FAST_SOURCE) --out $(FAST_BUILD)/traces \
+# Compare release 4.0's result beats and ring reads with release 3.0's on every run of the testbench, and show that a
+# flipped result bit fails
+fast-transactions: $(FAST_BUILD)/design.json $(LOW_POWER_BUILD)/design.json
+	$(PYTHON) tests/checks/transactions.py --reference $(LOW_POWER_SOURCE) --test $(FAST_SOURCE) --out $(FAST_BUILD)/transactions \
 	  --jobs $(CHECK_THREADS) --build-threads 2
-fast-traces-case: $(FAST_BUILD)/design.json $(METAL_BUILD)/design.json
-	$(PYTHON) tests/checks/port_traces.py --reference $(METAL_SOURCE) --test $(FAST_SOURCE) --out $(FAST_BUILD)/traces_case \
-	  --fault tests/checks/delayed_output.patch --jobs $(CHECK_THREADS) --build-threads 2
+fast-transactions-case: $(FAST_BUILD)/design.json $(LOW_POWER_BUILD)/design.json
+	$(PYTHON) tests/checks/transactions.py --reference $(LOW_POWER_SOURCE) --test $(FAST_SOURCE) --out $(FAST_BUILD)/transactions_case \
+	  --fault tests/checks/result_bit_flip.patch --expect-mismatch --jobs $(CHECK_THREADS) --build-threads 2
 
 # Power by unit and kind, with the memory ports' activity, from a sign-off run's per-instance table:
 # make fast-power POWER_RUN=build/signoff/evd-fast POWER_RTL=build/fast/src/rtl POWER_OUT=build/fast/power
@@ -1813,8 +1822,8 @@ fast-own-checks:
 	$(MAKE) --no-print-directory fast-checks || status=1; \
 	$(MAKE) --no-print-directory fast-wrapper || status=1; \
 	$(MAKE) --no-print-directory fast-wrapper-case || status=1; \
-	$(MAKE) --no-print-directory fast-traces || status=1; \
-	$(MAKE) --no-print-directory fast-traces-case || status=1; \
+	$(MAKE) --no-print-directory fast-transactions || status=1; \
+	$(MAKE) --no-print-directory fast-transactions-case || status=1; \
 	$(MAKE) --no-print-directory fast-prove || status=1; \
 	exit $$status
 fast-stage-margins:

@@ -11,7 +11,7 @@ export FLOW_SDC = $(SDC_FILE)
 # Clock tree
 # Release 3.0's hooks, with setup repaired to a margin after the tree and after global routing
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/fast/clock_tree.tcl
-export REPAIR_SETUP_MARGIN ?= 0.3
+export REPAIR_SETUP_MARGIN ?= 0.5
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/fast/global_route.tcl
