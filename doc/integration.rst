@@ -596,8 +596,8 @@ them. The clock figures below come from run pw36, a partial run of sign-off's
 clocks, slack, electrical, routing and antenna checks on the layout of
 record (layout 11 of low-power-1, whose DEF and GDS equal signoff-13's
 build); signoff-13 gives the same mean ``clk`` latency of 3.408 ns. The
-power totals come from signoff-13, the unit table and port activity from
-run power-2 on layout 9 of low-power-1;
+power totals, the unit table and the port activity come from signoff-13
+(``runs/signoff-13/``);
 release 1.3's clock figures come from sign-off's clocks check on release
 1.3's layout, and its power from run power-1.
 
@@ -664,7 +664,7 @@ requirements' assumed 10 mW a macro, 80 mW in all, which sign-off adds to
 each macro's typical view. The views' own clock-pin energy fell from 3.07 mW
 a macro to 0.20 to 0.84 mW, by the macro's activity.
 
-.. list-table:: Power by unit and kind at tt_025C_1v80 (mW), release 3.0 (power-2, layout 9; signoff-13's table of the layout of record is in runs/signoff-13/) and release 1.3 (power-1)
+.. list-table:: Power by unit and kind at tt_025C_1v80 (mW), release 3.0 (signoff-13, the layout of record) and release 1.3 (power-1)
    :header-rows: 1
 
    * - Unit
@@ -675,60 +675,60 @@ a macro to 0.20 to 0.84 mW, by the macro's activity.
      - Total, 3.0
      - Total, 1.3
    * - Householder engine
-     - 3.442
-     - 6.969
-     - 5.588
+     - 2.796
+     - 6.973
+     - 5.907
      - 
-     - 15.999
+     - 15.675
      - 14.695
    * - Feed-through
-     - 0.345
-     - 1.341
-     - 5.590
+     - 0.113
+     - 1.379
+     - 5.997
      - 
-     - 7.276
+     - 7.490
      - 7.106
    * - Vector store
-     - 0.383
-     - 0.342
-     - 0.813
+     - 0.325
+     - 0.356
+     - 0.782
      - 3.243
-     - 4.781
+     - 4.707
      - 15.201
    * - Rotation pipeline
-     - 0.409
-     - 0.647
-     - 1.345
+     - 0.296
+     - 0.645
+     - 1.387
      - 
-     - 2.401
+     - 2.329
      - 5.000
    * - QR core
-     - 0.605
-     - 1.029
-     - 0.602
+     - 0.525
+     - 1.022
+     - 0.585
      - 
-     - 2.236
+     - 2.132
      - 2.077
    * - Matrix queue
-     - 0.335
-     - 0.286
-     - 0.267
+     - 0.162
+     - 0.301
+     - 0.268
      - 0.847
-     - 1.736
+     - 1.578
      - 14.548
    * - Other units
-     - 1.341
-     - 3.300
-     - 0.610
+     - 0.963
+     - 3.309
+     - 0.669
      - 
-     - 5.251
+     - 4.942
      - 5.126
    * - Shared clock tree
-     - 4.770
+     - 5.070
      - 
      - 
      - 
-     - 4.770
+     - 5.070
      - 6.454
    * - Assumed macro power
      - 
@@ -738,14 +738,14 @@ a macro to 0.20 to 0.84 mW, by the macro's activity.
      - 80.000
      - 80.000
    * - Total
-     - 11.630
-     - 13.915
-     - 14.815
+     - 10.249
+     - 13.987
+     - 15.595
      - 84.091
-     - 124.451
+     - 123.922
      - 150.208
 
-.. list-table:: Memory port activity on the workload, share of ``clk`` cycles (power-2)
+.. list-table:: Memory port activity on the workload, share of ``clk`` cycles (signoff-13)
    :header-rows: 1
 
    * - Macro

@@ -454,6 +454,15 @@ the second after the pin rises. The clock must run while the reset is
 asserted. Hold a reset low for at least three cycles of its domain's clock.
 Until the domain enters reset, its ports work as usual.
 
+In release 4.0 the main reset passes a third stage in each region of the
+main domain, so that domain enters reset on the third rising edge of ``clk``
+after ``rst_n`` falls and leaves it on the third after ``rst_n`` rises, one
+cycle later than in releases 1.0 to 3.0. At the ports this shows only in
+``cov_ready`` and ``res_valid``, which can rise up to one ``ring_clk`` cycle
+later after a reset. Release 4.0 adds no pipeline stage: every result beat and every
+ring register read keeps its value and order, and the latencies given here
+hold.
+
 A reset of ``rst_n`` alone empties the queue, the engine and the finished
 results, and clears the status counters. It leaves the ring registers alone.
 ``cov_ready`` and ``res_valid`` are 0 while the main domain is in reset. After
