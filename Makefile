@@ -1695,7 +1695,7 @@ $(FAST_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.def $(STREAM_KEY)
 # Picture of release 4.0's layout
 fast-picture: $(FAST_RESULTS)/6_final.gds
 	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
-	  -rd image=doc/layout_3_0.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
+	  -rd image=doc/layout_4_0.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
 
 # Picture of a placed DEF of release 4.0, with the registers coloured by unit: make fast-place-picture RUN=fast-1
 FAST_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \

@@ -622,3 +622,112 @@ built. Runs named here are recorded in ``runs/``.
        gates open through the reset and for one edge after it.
      - Sign-off's crossings check on release 3.0; ``make
        low-power-wrapper``, which allows that one edge after reset
+
+Release 4.0 review
+------------------
+
+The design review of the 100 MHz speed grade's plan found SG-1 to SG-5 before
+release 4.0's first run. R3-1 to R3-5 were found in release 3.0's records and
+are corrected here, release 3.0's own rows staying as they were. Runs named
+here are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The plan's stage budget allowed 0.6 ns for a flop's clock to output
+       and setup, where a scan flop takes about 1.2 ns at ss_100C_1v60, so
+       a stage with 8.4 ns of logic passed the screen and failed 10 ns.
+     - Serious
+     - The plan gives 8.0 ns of logic and wire a stage, and release 3.0's
+       netlist at 10 ns was screened against it on the placed design.
+     - Run fast-1 (``make fast-stage-delays``): 1,896 ``clk`` paths over
+       8.0 ns before placement's repair and 4 after it, none failing; setup
+       at ss_100C_1v60 in signoff-14
+   * - SG-2
+     - A reset in the middle of a memory burst could leave a port open on
+       its word through the reset, and the receiver's refill could then
+       write the same word on the other port.
+     - Serious (found handled)
+     - None in the design. The wrapper's ``in_reset`` flop opens both gates
+       through the reset, and the request registers are not reset.
+     - ``make fast-wrapper``, which resets in a read burst and in a write
+       burst and sees both ports closed by the second reset edge, and its
+       faulty input ``request_held_in_reset.patch`` (``make
+       fast-wrapper-case``); the wrapper's assertion in every run of the
+       locked testbench
+   * - SG-3
+     - Copies of the reset synchronizer's last stage, far from it, would
+       have been fed from its first, metastable stage.
+     - Minor
+     - Both stages stay together in ``u_reset``, and each of 14 regions
+       takes the second stage into a third-stage flop of its own
+       (``reset_release``), with the ``test_mode`` bypass after it.
+     - Sign-off's crossings check in signoff-14; the locked testbench's
+       reset runs; the project's four-state reset check (``make
+       fast-checks``)
+   * - SG-4
+     - The met4 straps stop at the macros' outlines, so a moved macro would
+       land on a strap and leave rows without one.
+     - Minor
+     - No macro moved in release 4.0 (run fast-1 named no cause), so the
+       grid is release 1.0's and needs no new placement.
+     - Sign-off's grid, DRC, LVS and IR checks in signoff-14; ``make
+       fast-abstract``
+   * - SG-5
+     - The reviewer estimated 142 mW from a 25% clocked share of the macro
+       ports.
+     - Minor, not taken
+     - The measured activity of release 3.0 gives 0.05 to 0.33 clocked
+       edges a cycle. No goal rests on the figure.
+     - The power breakdown of release 4.0 beside release 3.0's
+       (integration notes, Release 4.0)
+   * - R3-1
+     - Release 3.0's worst path after the tree was the main reset's
+       recovery check through about 12 ns of repeaters from one
+       synchronizer, met only with the looser skew bound, and the cause of
+       the placement-margin miss.
+     - Serious
+     - Release 4.0 distributes the release by design (SG-3). Release 3.0's
+       row in ``signoff/pending`` stays, with a pointer to this fix.
+     - Runs fast-1 and fast-2; stage margins of signoff-14
+   * - R3-2
+     - Release 3.0's RC path figure compared an estimate of the global-route
+       netlist with an extraction of the netlist after the post-route sizing
+       step.
+     - Serious
+     - The estimate is made on the final layout's own netlist, globally
+       routed again in a copy (``flow/rc_global_route.tcl``,
+       ``RC_REROUTE=1``). Release 3.0 was measured again without changing
+       its layout.
+     - Run rc-3 on release 3.0 (55.0% of 11,457 nets within 10%, 100 of 100
+       paths within 5%); release 4.0's RC figures in signoff-14
+   * - R3-3
+     - On release 3.0 the post-route sizing step raised the slack by 0.05
+       ns, and the repair stage took it back, at a cost of 975 cells and
+       9,958 rerouted nets.
+     - Minor
+     - Recorded in the flow document's stage-margin section. Release 4.0
+       repairs setup to a margin of 0.5 ns after the tree and after global
+       route.
+     - Run fast-2; stage margins of signoff-14
+   * - R3-4
+     - The integration notes took release 3.0's unit table and port
+       activity from a run of another layout and the ``ring_clk`` latency
+       from a partial run.
+     - Minor
+     - The unit table and port activity now come from signoff-13, and the
+       clock table from run clocks-3 on a build of the layout of record.
+     - Integration notes, Release 3.0
+   * - R3-5
+     - CI took 28 min 54 s on 8 cores, over the 20 minutes asked for.
+     - Minor
+     - See the README for the time of the last CI run at the default cores
+       and at 8 cores.
+     - ``.ci/run``

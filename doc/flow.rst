@@ -324,6 +324,18 @@ and ``make compact-tune`` sized the routed block's gates and buffers for a
 setup margin of 0.40 ns before its sign-off passed (run compact-6). Keep the
 step in a next block's flow, and give it a margin of its own.
 
+The step has a cost. On release 3.0 it found 0.200 ns, sized 3,082 cells and
+added 975 for 0.252 ns, and rerouted 9,958 nets; the repair stage after it
+then took the slack back to 0.188 ns for four slew violations, so the step
+gained about 0.05 ns at sign-off (0.190 ns in signoff-13) and still left the
+placement stage 0.348 ns over its margin. The rerouted nets also left the
+global route that the RC estimate read behind the final netlist, which is
+why the RC correlation now routes the final netlist again in a copy (design
+review R3-2). Release 4.0 therefore repairs setup before global route where
+it can: its hooks repair to a margin of 0.5 ns after the tree and after
+global route (``REPAIR_SETUP_MARGIN`` in ``flow/fast/config.mk``, run
+fast-2), and the sizing step after routing is left with less to do.
+
 A derivative's settings
 -----------------------
 

@@ -592,10 +592,11 @@ takes release 1.x's place in the chip's floorplan. Its antenna figures are
 its own, because they describe the block's wires at each pin: read them from
 ``views/3.0/evd.lef`` for the chip's antenna check. Its Liberty views are in
 ``views/3.0/``, one corner a session, and the chip must be timed again with
-them. The clock figures below come from run pw36, a partial run of sign-off's
-clocks, slack, electrical, routing and antenna checks on the layout of
-record (layout 11 of low-power-1, whose DEF and GDS equal signoff-13's
-build); signoff-13 gives the same mean ``clk`` latency of 3.408 ns. The
+them. The clock figures below come from run clocks-3, sign-off's clocks
+check alone on the layout of record, built again from the release commit in
+a clean clone, whose DEF and GDS equal the digests of ``releases/3.0.sha256``
+(``ring_clk`` included, against the partial run pw36 that gave them first);
+signoff-13 gives the same mean ``clk`` latency of 3.408 ns. The
 power totals, the unit table and the port activity come from signoff-13
 (``runs/signoff-13/``);
 release 1.3's clock figures come from sign-off's clocks check on release
