@@ -532,6 +532,50 @@ the gates' flop only at its first edge in simulation. The assertion now
 checks every edge after an edge of reset, and signoff-12 ran the testbench
 again. The figures of signoff-12 are in ``runs/signoff-12.rst``.
 
+Release 4.0 runs
+~~~~~~~~~~~~~~~~
+
+Release 4.0 keeps release 3.0's results bit for bit at 10 ns, so the locked
+testbench judges it unchanged, with its twelve runs and case files, through
+the sign-off command's bench, gatesim, coverage and mutants on
+``signoff/evd-fast.toml``. Release 4.0's design file runs ``clk`` at 10.0 ns
+in every run (``flow/fast/design_period.py``). Three checks of the project's
+own stand beside it, each with a faulty input that was seen to fail.
+
+* ``make fast-transactions`` records every result beat that the port accepts
+  and every ring register read on all twelve runs, for release 4.0's RTL and
+  release 3.0's, and compares them in value and order. It lists each run's
+  cycle offsets. All twelve runs were equal, with every offset 0, because the
+  main domain waits for the configuration copy over the ring after a reset,
+  which hides the later release (the offsets of ``cov`` handshakes are listed
+  and not judged). ``make fast-transactions-case`` applies
+  ``tests/checks/result_bit_flip.patch``, which inverts bit 0 of the first
+  beat of each result, and the comparison fails in 12 of 12 runs.
+* ``make fast-wrapper`` runs the SRAM wrapper's test on release 4.0's RTL.
+  It now asserts ``rst_n`` in the middle of a read burst and of a write
+  burst, at three offsets from the edge and for two to four edges, and sees
+  both ports clocked deselected by the second edge of the reset and kept
+  closed. The first edge of the reset still carries the request registered
+  before it, so the bursting port closes at the second edge.
+  ``make fast-wrapper-case`` runs three faulty wrappers: without the closing
+  edge, without the reset's edges, and with the requests held through the
+  reset (``request_held_in_reset.patch``), which only the new scenarios
+  catch; the wrapper's own assertions pass it.
+* The unit tests of the changed units ran on release 4.0's copy: the reset
+  synchronizer's and the crossings' tests and the top-level smoke test, which
+  reads the job sequencer's region reset.
+
+A weakness was found while the comparison was written. Three runs (frames,
+reset and limit_reset) read status registers while the engine is working, and
+their values depend on the cycle of the read. A release that moves results
+by a cycle would therefore fail those three runs of the comparison although
+its results are equal. A trial patch that released the reset and took each
+result a cycle later, written while the comparison was built and not kept,
+passed the locked testbench in 12 of 12 runs, had equal result beats in all
+twelve, and failed those three runs on their status reads. Release 4.0 moves nothing, so the comparison holds
+for it, but a later release that adds a stage must judge status reads taken
+during activity apart.
+
 Phase timing
 ~~~~~~~~~~~~
 

@@ -1122,6 +1122,55 @@ step did not recover it (``signoff/pending``). Release 3.0 is signed off with
 low-power version and adds the goal ``bench_capped_cycles_per_matrix`` and
 release 3.0's views.
 
+Release 4.0: the 100 MHz speed grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.0 is release 3.0's function at a 10.0 ns ``clk`` period, with the
+same results bit for bit and the same schedule, in release 1.0's outline,
+pins and abstract. The RTL is release 3.0's patched copy with one more
+patch, ``eco/fast.patch``, which make applies to a copy in ``build/fast/src``.
+The layout builds in ``build/fast`` with ``flow/fast/config.mk``, which reads
+release 3.0's settings and sets the constraints of ``constraints/fast`` and
+the repair margin again. Synthesis reads the same constraints
+(``SYNTH_CONSTRAINTS``). The port budgets stay at 5.0, 6.25, 6.0 and 16 ns,
+and ``ring_clk`` at 40 ns. The crossing bound is one ``clk`` period, 10.0 ns.
+
+Changes from the placed paths
+"""""""""""""""""""""""""""""
+
+Release 3.0's netlist at 10 ns, placed on release 1.0's floorplan, failed by
+1.30 ns before placement's repair and met by 0.46 ns after it, in every unit
+and in both recurrences (run fast-1). The chase's and the Householder loop's
+registers therefore stay where they are, no faster arithmetic was needed,
+and no pipeline stage is added anywhere: every result beat and every ring
+register read keeps its value and its cycle.
+
+The one RTL change is the main reset's release. The synchronizer's two
+stages stay together in ``u_reset``, and each of 14 regions, one for each
+unit on the main clock (configuration and status crossings, receiver, queue,
+sequencer, reciprocal square root, Householder engine, phase unit, QR core,
+rotation pipeline, sorter, estimator, vector store and sender), takes the
+second stage into a flop of its own (``u_NAME_reset`` of ``reset_release``),
+with the ``test_mode`` bypass after it. The path from the second stage to
+each region's flop is an ordinary one-cycle path, and each region's clears
+are fed from a flop placed among them, so no recovery path crosses the die.
+Every region enters and leaves reset on the same edge, one cycle later than
+in release 3.0.
+
+Layout
+""""""
+
+The floorplan, macro places, fences, feed-through stage places, pins, met5
+and met4 straps and placement settings are release 1.0's, because no placed
+path or congestion figure named them (run fast-1). The clock tree is release
+3.0's, with its gated memory clocks and hooks; the skew bound of 0.3 ns and
+0.2 ns gave the same tree (run fast-2), so release 3.0's setting stays.
+Release 4.0's hooks repair setup to a margin of 0.5 ns after the tree and
+after global route, so that the wires of detailed routing do not take the
+slack that placement found (run fast-2). The sizing step after routing, the
+spares of release 1.2's plan, the repair stage, fill and GDS follow as in
+release 3.0.
+
 Spare cells
 ^^^^^^^^^^^
 
