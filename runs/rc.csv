@@ -67,3 +67,7 @@ signoff-13-low-power,met1,1.097,0.1724,0.1659,0.1578,0.8929,1.7632,58.4,50.0
 signoff-13-low-power,met2,0.706,0.1362,0.1501,0.1512,0.8929,2.9535,58.4,50.0
 signoff-13-low-power,met3,0.877,0.2150,0.1712,0.1786,0.1567,0.2384,58.4,50.0
 signoff-13-low-power,met4,0.479,0.1481,0.1728,0.1663,0.1567,0.2288,58.4,50.0
+rc-3,met1,1.113,0.1724,0.1659,0.1553,0.8929,1.7662,55.0,100.0
+rc-3,met2,0.724,0.1362,0.1501,0.1540,0.8929,2.9753,55.0,100.0
+rc-3,met3,0.895,0.2150,0.1712,0.1789,0.1567,0.2369,55.0,100.0
+rc-3,met4,0.492,0.1481,0.1728,0.1663,0.1567,0.2298,55.0,100.0

@@ -38,3 +38,4 @@ signoff-10,c28ce47 (clean make signoff: five layouts built, releases 1.0 to 1.3 
 power-1,be138b8 (release 1.3's layout; sign-off's power check alone),signoff power (evd-metal),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 power-2,e74aa50 (release 3.0's layout 9 of low-power-1; power clocks slack electrical routing antenna),signoff partial (evd-low-power),0.418,0.000,0.090,not recorded,0,n/a,n/a
 low-power-1,a43289a to f169478 (release 3.0's layouts 1 to 11 and 31 clock-tree trials),cts to signoff partial,0.190 (layout 11),0.000,0.062,"1,676 tracks on 1,441 edges over the adjusted capacity (layout 11)",0,n/a,n/a
+rc-3,d7113c8 (release 3.0's layout of record rebuilt; estimate on the final netlist routed again),rc correlation,n/a,n/a,n/a,"1,700 tracks (the copy's global route)",n/a,n/a,n/a
