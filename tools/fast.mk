@@ -25,5 +25,6 @@ endef
 # Check a placed database of release 4.0
 define check_floorplan_fast
 CHECK_DATABASE=$(1) CHECK_SYNTH_RESULTS=$(2) CHECK_CONFIG="flow/config.mk flow/low_power/config.mk $(FAST_CONFIG)" \
+  CHECK_START_UTILIZATION=$(FAST_START_UTILIZATION) \
   $(PNR_TOOL) -no_splash -exit flow/check_floorplan.tcl
 endef
