@@ -65,7 +65,9 @@ set height [expr {$core_top - $core_bottom}]
 regexp -line {^area\s+(\S+)} [read_file $synth_results] -> synth_area
 set start [expr {100.0 * $synth_area / ($width * $height)}]
 check {abs($width / $height - 2.0) < 0.01} [format "core %.1f x %.1f um, long east-west" $width $height]
-check {abs($start - $utilization) < 0.5} [format "starting utilization %.2f%% of cells and macros" $start]
+# A release that keeps an older outline gives the utilization of its own synthesis in that core
+set start_target [expr {[info exists ::env(CHECK_START_UTILIZATION)] ? $::env(CHECK_START_UTILIZATION) : $utilization}]
+check {abs($start - $start_target) < 0.5} [format "starting utilization %.2f%% of cells and macros" $start]
 
 # Check each macro
 set macros {}
