@@ -743,7 +743,7 @@ def main():
     parser.add_argument("--no-report", action="store_true", help="skip the comparison with the report")
     parser.add_argument("--macro-mw", type=float, default=10.0, help="assumed power of each macro")
     parser.add_argument("--ports", action="store_true", help="also tabulate the activity of the macro ports")
-    parser.add_argument("--period", type=float, default=12.5, help="clk period in ns")
+    parser.add_argument("--period", type=float, help="clk period in ns, by default the run's period_ns figure")
     parser.add_argument("--largest", type=int, default=10, help="single contributors to list of each kind")
     args = parser.parse_args()
 
@@ -887,6 +887,14 @@ def main():
         activity_path = os.path.join(args.run, "activity", "activity.tcl")
         note(f"reading activity {activity_path}")
         activity = read_activity(activity_path)
+        if args.period is None:
+            period_path = args.report or os.path.join(args.run, "report.json")
+            if not os.path.isfile(period_path):
+                fail(f"report {period_path} not found for the clk period; give --period")
+            with open(period_path) as source:
+                args.period = json.load(source).get("figures", {}).get("period_ns")
+            if not args.period:
+                fail(f"{period_path} has no figure period_ns; give --period")
         cycles_per_second = 1e9 / args.period
         if "clk" not in activity:
             fail(f"{activity_path} has no activity for the clk port")
