@@ -798,3 +798,158 @@ a macro to 0.20 to 0.84 mW, by the macro's activity.
 In release 1.3 every clock pin took an edge in every cycle. The selects are
 the same in both releases; the clock edges of release 3.0 are the selected
 cycles, one closing edge after each burst, and the edges of reset.
+
+Release 4.0
+-----------
+
+Release 4.0 is release 3.0's function at 100 MHz: ``clk`` at 10.0 ns,
+``ring_clk`` at 40 ns, in release 1.0's outline. Its abstract
+``views/4.0/evd.lef`` has release 1.0's size, pins and obstructions, pin for
+pin (``make fast-abstract``), so it takes release 1.x's place in the chip's
+floorplan, with antenna figures of its own wires. Retime the chip with the
+Liberty views in ``views/4.0/``, one corner a session, and balance its tree
+to the latencies below. The port budgets are the requirements' figures in
+nanoseconds, unchanged: 5.0 ns for ``cov_``, 6.25 ns for ``res_``, 6.0 ns
+on each side of the feed-through and 16 ns for ``ring_``, counted from the
+mean clock arrival, and the block meets them at 10 ns with the setup slack
+below. The main domain enters and leaves reset one ``clk`` cycle later
+than in release 3.0 (interface, Resets). The figures come from signoff-14.
+
+Clocks of release 4.0
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table:: Mean clock insertion delay, release 4.0 beside release 3.0
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 4.0 (ns)
+     - Release 3.0 (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 3.393
+     - 3.408
+   * - ``clk``
+     - tt_025C_1v80
+     - 1.870
+     - 1.887
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.243
+     - 1.258
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 1.817
+     - 1.710
+   * - ``ring_clk``
+     - tt_025C_1v80
+     - 0.995
+     - 0.942
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 0.661
+     - 0.633
+
+The mean ``clk`` latency at ss_100C_1v60 is 3.393 ns, -0.015 ns from
+release 3.0's; ``ring_clk`` reaches its registers +0.107 ns from release 3.0's.
+The spread of the ``clk`` tree at the slow corner is 0.417 ns and
+the port registers lie within 0.188 ns of the mean. The 100 MHz
+part builds its own chip tree, so no latency bound applies: balance it to
+these figures. Setup slack is +0.392 ns at ss_100C_1v60 and
+hold slack +0.070 ns at ff_n40C_1v95 in ``func``.
+
+Power of release 4.0
+~~~~~~~~~~~~~~~~~~~~
+
+The block draws 137.06 mW on the workload at tt_025C_1v80 with ``clk`` at
+10 ns, against release 3.0's 123.92 mW at 12.5 ns; its macros 85.09 mW, of
+which 80 mW is the requirements' assumed 10 mW a macro. No power goal
+applies to release 4.0. Size the chip's supply for it.
+
+.. list-table:: Power by unit at tt_025C_1v80 (mW), release 4.0 (signoff-14) and release 3.0 (signoff-13)
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Registers
+     - Logic
+     - Macros
+     - Total, 4.0
+     - Total, 3.0
+   * - Householder engine
+     - 3.500
+     - 8.739
+     - 7.861
+     - 
+     - 20.100
+     - 15.675
+   * - Feed-through
+     - 0.221
+     - 1.541
+     - 7.539
+     - 
+     - 9.301
+     - 7.490
+   * - Vector store
+     - 0.374
+     - 0.435
+     - 0.955
+     - 4.040
+     - 5.804
+     - 4.707
+   * - Rotation pipeline
+     - 0.378
+     - 0.808
+     - 2.471
+     - 
+     - 3.657
+     - 2.329
+   * - QR core
+     - 0.540
+     - 1.287
+     - 0.938
+     - 
+     - 2.765
+     - 2.132
+   * - Matrix queue
+     - 0.422
+     - 0.376
+     - 0.350
+     - 1.050
+     - 2.197
+     - 1.578
+   * - Other units
+     - 0.911
+     - 4.163
+     - 0.980
+     - 
+     - 6.054
+     - 4.942
+   * - Shared clock tree
+     - 7.185
+     - 
+     - 
+     - 
+     - 7.185
+     - 5.070
+   * - Assumed macro power
+     - 
+     - 
+     - 
+     - 80.000
+     - 80.000
+     - 80.000
+   * - Total
+     - 13.529
+     - 17.349
+     - 21.095
+     - 85.089
+     - 137.062
+     - 123.922
+
+The memory ports' activity is release 3.0's to within 0.001 edges a cycle,
+because the schedule is unchanged (``runs/signoff-14/macro_ports.rst``). Against release 3.0 the
+registers' power rose by 24% and the logic's by 35%, where the clock
+alone gives 25%; the logic also holds the cells that repair upsized for
+10 ns. The 14 reset-release flops draw 0.004 mW each.
+

@@ -71,3 +71,7 @@ rc-3,met1,1.113,0.1724,0.1659,0.1553,0.8929,1.7662,55.0,100.0
 rc-3,met2,0.724,0.1362,0.1501,0.1540,0.8929,2.9753,55.0,100.0
 rc-3,met3,0.895,0.2150,0.1712,0.1789,0.1567,0.2369,55.0,100.0
 rc-3,met4,0.492,0.1481,0.1728,0.1663,0.1567,0.2298,55.0,100.0
+signoff-14-fast,met1,1.001,0.1724,0.1659,0.1613,0.8929,1.7546,53.5,100.0
+signoff-14-fast,met2,0.656,0.1362,0.1501,0.1565,0.8929,3.0226,53.5,100.0
+signoff-14-fast,met3,1.039,0.2150,0.1712,0.1803,0.1567,0.2682,53.5,100.0
+signoff-14-fast,met4,0.619,0.1481,0.1728,0.1594,0.1567,0.2674,53.5,100.0

@@ -39,3 +39,7 @@ power-1,be138b8 (release 1.3's layout; sign-off's power check alone),signoff pow
 power-2,e74aa50 (release 3.0's layout 9 of low-power-1; power clocks slack electrical routing antenna),signoff partial (evd-low-power),0.418,0.000,0.090,not recorded,0,n/a,n/a
 low-power-1,a43289a to f169478 (release 3.0's layouts 1 to 11 and 31 clock-tree trials),cts to signoff partial,0.190 (layout 11),0.000,0.062,"1,676 tracks on 1,441 edges over the adjusted capacity (layout 11)",0,n/a,n/a
 rc-3,d7113c8 (release 3.0's layout of record rebuilt; estimate on the final netlist routed again),rc correlation,n/a,n/a,n/a,"1,700 tracks (the copy's global route)",n/a,n/a,n/a
+fast-1,a662b99 (release 3.0's RTL at 10 ns on release 1.0's floorplan; trial folder),place to grt,0.463 (placement); 0.231 (global route),0.000,0.152 (placement),n/a,n/a,n/a,n/a
+fast-2,80691e3 to f9fac13 (release 4.0's layouts 1 and A to C),place to route,0.392 (layout C at sign-off),0.000,0.070,"1,580 tracks (layout C)",0,n/a,n/a
+clocks-3,d7113c8 (release 3.0's layout of record rebuilt; sign-off's clocks check alone),signoff partial (evd-low-power),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+signoff-14,c9e4a97 (release 4.0; clean make signoff),signoff (evd-fast),0.392,0.000,0.070,"1,580 tracks",0,n/a,65258

@@ -100,3 +100,20 @@ evd-spares,setup_slack_ns,0.558868
 evd-spares,synth_cells,60505
 evd-spares,timed_endpoints,50688
 evd-spares,wire_length_um,4.18963e+06
+evd-fast,bench_capped_cycles_per_matrix,10818
+evd-fast,bench_cycles_per_matrix,8737
+evd-fast,bench_rotation_interval,8
+evd-fast,bench_sweep_gap,24
+evd-fast,cell_area_um2,900327
+evd-fast,core_area_um2,4.62597e+06
+evd-fast,die_area_um2,4.72339e+06
+evd-fast,excepted_endpoints,2898
+evd-fast,exceptions,10
+evd-fast,hold_slack_ns,0.069977
+evd-fast,max_delays_ns,10
+evd-fast,period_ns,10
+evd-fast,power_mw,137.062
+evd-fast,setup_slack_ns,0.392275
+evd-fast,synth_cells,65258
+evd-fast,timed_endpoints,51009
+evd-fast,wire_length_um,4.75475e+06

@@ -51,3 +51,7 @@ signoff-13-low-power,placement,0.538,0.000,0.190,0.000,0.348
 signoff-13-low-power,clock tree,0.327,0.000,0.190,0.000,0.137
 signoff-13-low-power,global route,0.181,0.000,0.190,0.000,-0.009
 signoff-13-low-power,detailed route,0.080,0.000,0.190,0.000,-0.110
+signoff-14-fast,placement,0.520,0.000,0.392,0.000,0.128
+signoff-14-fast,clock tree,0.617,0.000,0.392,0.000,0.225
+signoff-14-fast,global route,0.324,0.000,0.392,0.000,-0.068
+signoff-14-fast,detailed route,0.360,0.000,0.392,0.000,-0.032
