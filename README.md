@@ -5,7 +5,7 @@ Erzurum-EVD is the angle coprocessor of a 24 GHz traffic-radar SoC. It takes a
 reduces it to tridiagonal form with Householder reflectors, diagonalizes it
 with implicit-shift QR, and returns the eigenvalues in descending order, the
 eigenvectors and the model order (minimum description length) on a second
-64-bit port. It runs on an 80 MHz main clock in sky130hd with eight
+64-bit port. It runs on an 80 MHz main clock (100 MHz from release 4.0) in sky130hd with eight
 sky130_sram_1kbyte_1rw1r_32x256_8 macros, is configured over the chip's
 25 MHz register ring, and carries the Doppler FFT's 128-bit sample bus across
 the die through two register stages.
@@ -58,7 +58,7 @@ build (117 items; 7 of 7 cases). The stage margins pass without a miss.
 | Transactions against release 3.0 | every run equal | 12 of 12, every offset 0; fails on a flipped result bit (12 of 12) | - | - |
 | Power at tt_025C_1v80, workload (no goal for 4.0) | reported | 137.06 mW at 100 MHz, macros 85.09 mW | 123.92 mW at 80 MHz | 150.2 mW at 80 MHz |
 | Mean `clk` latency, ss_100C_1v60 (no bound for 4.0) | reported | 3.393 ns | 3.408 ns | 3.465 ns |
-| CI on a clean clone | about 20 minutes | CI15 at 15 cores (ci-15); 30 min 39 s at 8 cores (ci-8, b4ab950, one step failed then, fixed in f9bdbbf) | 28 min 54 s at 8 cores | 9 min 0 s |
+| CI on a clean clone | about 20 minutes | 13 min 31 s at 15 cores, passed (33f7b87, empty HOME); 30 min 39 s at 8 cores (b4ab950, fast-check-floorplan failed then, fixed in f9bdbbf) | 28 min 54 s at 8 cores | 9 min 0 s |
 
 Figures of release 4.0 come from signoff-14 (`runs/signoff-14.rst`) unless
 a row names another run. The power breakdown by unit and kind is in
