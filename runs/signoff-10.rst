@@ -30,7 +30,7 @@ Release 2.0
 .. code-block:: text
 
    N/A   frozen       the configuration freezes nothing
-   N/A   lock         there is no ../shared/lock, so nothing was compared
+   N/A   lock         (no locked files beside the clone, so nothing was compared)
    PASS  rebuilt      4 of 4 items passed, 8 s
    PASS  design       14 of 14 items passed, 8 s
    PASS  size         2 of 2 items passed, 28 s
