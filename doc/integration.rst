@@ -225,8 +225,11 @@ Resets
 
 ``rst_n`` resets the main domain and ``ring_rst_n`` the ring domain. Both are
 asynchronous active-low inputs. Each passes through a reset synchronizer of
-two flops without an asynchronous clear, so a domain enters and leaves reset
-on the second edge of its own clock after the pin changes. Keep each clock
+two flops without an asynchronous clear. The ring domain enters and leaves
+reset on the second edge of ``ring_clk`` after its pin changes. The main
+reset then passes a third flop in each region, so the main domain enters and
+leaves reset on the third edge of ``clk`` after ``rst_n`` changes (the second
+in releases 1.0 to 3.0). Keep each clock
 running while its reset is asserted, because the reset has no effect without
 it, and hold each reset low for at least three cycles of its own clock. In
 ``test_mode`` the synchronizers are bypassed and the pins drive the domains'
@@ -282,7 +285,8 @@ first frame to keep the bound.
 
 The bound is worked out as follows. The Householder reduction, the phase
 normalization, the sort and the model order take 6,839, 647 and 278 cycles
-with one lane, and the hand-overs between phases take 5 more, which the
+with one lane, and the hand-overs between phases take 5 more at every lane
+count, which the
 testbench measured in its workload run. At a limit L of 96 or more, the
 worst QR phase ends the last chase one rotation short of the limit and then
 chases the whole matrix once more, after 96 chases, which takes

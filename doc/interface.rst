@@ -170,7 +170,8 @@ Ports
      - Scan chain outputs, bit 8 on ``ring_clk``
 
 Both valid/ready ports transfer a beat in every cycle in which valid and ready
-are both 1. Valid must not depend on ready.
+are both 1. Valid must not depend on ready. A producer may lower ``cov_valid``
+before its beat is taken.
 
 Covariance stream
 -----------------
@@ -378,7 +379,8 @@ domain by a handshake after every write. A read returns the ring domain's
 value at once. The main domain applies a new copy at the next matrix start
 (see Requests that meet). Status registers are copies of main domain
 counters, refreshed every 20 ``ring_clk`` cycles, so a read can lag the event
-by up to 25 ``ring_clk`` cycles.
+by up to 25 ``ring_clk`` cycles. While ``rst_n`` holds the main domain, status
+reads return the last copy from before the reset.
 
 Rotation limit
 --------------
@@ -452,9 +454,12 @@ Each reset passes two synchronizer stages, so its domain enters reset on the
 second rising edge of the domain's clock after the pin falls and leaves it on
 the second after the pin rises. The clock must run while the reset is
 asserted. Hold a reset low for at least three cycles of its domain's clock.
-Until the domain enters reset, its ports work as usual.
+Until the domain enters reset, its ports work as usual. A transfer on the
+edge on which a domain enters reset is still made, and the domain is cleared
+just after that edge. On the edge on which it leaves reset the domain is
+still held, and the next edge is its first normal one.
 
-In release 4.0 the main reset passes a third stage in each region of the
+From release 4.0 on the main reset passes a third stage in each region of the
 main domain, so that domain enters reset on the third rising edge of ``clk``
 after ``rst_n`` falls and leaves it on the third after ``rst_n`` rises, one
 cycle later than in releases 1.0 to 3.0. At the ports this shows only in
@@ -516,8 +521,9 @@ either outcome.
        stand when the next transfer starts, and may never see a value that was
        overwritten in between.
    * - A configuration write while the engine works
-     - The main copy changes about four ``ring_clk`` cycles after word 1, or
-       one handshake later if a transfer is already under way. The engine
+     - The main copy changes within 2 ``ring_clk`` cycles plus 3 ``clk``
+       cycles after word 1, or within 7 ``ring_clk`` cycles plus 9 ``clk``
+       cycles if a transfer is already under way. The engine
        takes SNAPSHOTS, EIG_FLOOR and ROTATION_LIMIT from the copy when it starts a matrix and
        holds them for that matrix. A matrix that has started keeps the old
        values, and every matrix started after the copy arrives uses the new
@@ -564,8 +570,9 @@ either outcome.
        reset
      - ``res_valid`` falls although the beat was not taken. This is the only
        case in which it does.
-   * - A transfer in the two cycles between a reset pin falling and its domain
-       entering reset
+   * - A transfer in the cycles between a reset pin falling and its domain
+       entering reset (three ``clk`` cycles for ``rst_n``, two ``ring_clk``
+       cycles for ``ring_rst_n``)
      - It is carried out as usual, and what it delivered into the block is
        lost with the reset.
    * - ``rst_n`` while a configuration transfer is under way
@@ -576,7 +583,8 @@ either outcome.
    * - A status read soon after ``rst_n``
      - If the ring domain asked for a copy before the main domain left reset,
        the first copy after the reset still carries the counters from before
-       it. The cleared counters are certain from the second copy on.
+       it. The cleared counters are certain from the second copy on. After
+       power-up that first copy is undefined.
    * - A ring frame whose word 0 arrives in the last cycle of ``ring_rst_n``
      - The frame is lost, including its word 1 that arrives after the reset.
 

@@ -363,10 +363,10 @@ and the unit tests measure them on the RTL.
      - same
      - same
      - yes
-   * - QR, at the rotation cap
-     - 5,758
-     - 5,758
-     - 5,758
+   * - QR, at the reset rotation limit of 321
+     - 4,230
+     - 4,230
+     - 4,230
      - worst case
    * - Sorting and model order
      - 278
@@ -375,13 +375,19 @@ and the unit tests measure them on the RTL.
      - no
 
 About 300 cycles of the Householder phase do not scale with the lane count: the set-up of each reflector and the drain of the lanes before
-the next column can be read. The QR core stops a matrix after 512 rotations
-or 96 chases and flags it in the result header, so that the worst case stays
-bounded. With two lanes a matrix at the cap takes about 10,500 cycles, within
-the 12,000-cycle requirement. The block is built with one lane (see
-Implementation size), where a matrix at the cap takes about 13,500 cycles.
-Such a matrix is flagged, and random radar matrices take about 8,700 cycles
-a matrix sustained (testbench workload run).
+the next column can be read. The QR core stops a matrix when its rotations
+reach ROTATION_LIMIT or after 96 chases, and flags it in the result header, so
+that the worst case stays bounded. At the reset limit of 321 the worst QR
+phase takes 8 (321 + 14) + 16 x 96 + 14 = 4,230 cycles, and a matrix at the
+cap takes at most 11,999 cycles with one lane (integration notes, Rotation
+limit) and about 9,000 with two, within the 12,000-cycle requirement. The
+block is built with one lane (see Implementation size). Such a matrix is
+flagged, and random radar matrices take about 8,700 cycles a matrix
+sustained (testbench workload run).
+
+With the engine idle, a matrix's result header is offered 7 cycles after its
+phase cycles and the 5 hand-over cycles, counted from the cycle in which its
+last beat is taken.
 
 The chase loop issues a rotation every 8 cycles against the limit of 10, and
 the gap between the last rotation of one chase and the first of the next is

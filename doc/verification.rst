@@ -134,9 +134,9 @@ an event, it accepts the old value or the new one. While FRAME_ERRORS counts
 one dropped frame a cycle, the bench dates every copy it reads by the drops
 around it. Consecutive copies must then be 15 to 25 ``ring_clk`` cycles apart
 (the stated refresh of about 20), and no value read may be older than 30
-``ring_clk`` cycles. A configuration write is in use about four
-``ring_clk`` cycles after its second word, and the bench waits 30 before it
-starts a matrix.
+``ring_clk`` cycles. After a configuration write the bench waits 30
+``ring_clk`` cycles before it starts a matrix, longer than the bound that
+the Erzurum-EVD interface gives under Requests that meet.
 
 Runs
 ----

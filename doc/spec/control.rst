@@ -16,9 +16,13 @@ Clocks and resets
 ``clk`` and ``ring_clk`` enter the block without buffering or division. Each
 reset pin passes through its own ``reset_synchronizer``, two flops without an
 asynchronous clear, so that a domain enters and leaves reset on an edge of its
-own clock. The domain's reset follows the pin exactly two clock edges later in
-both directions. In ``test_mode`` the pin drives the domain's reset directly,
-so that scan test controls it.
+own clock. The ring domain's reset follows ``ring_rst_n`` exactly two
+``ring_clk`` edges later in both directions. The main synchronizer's second
+stage feeds a ``reset_release`` flop in each region of the main domain, so
+the main domain's reset follows ``rst_n`` exactly three ``clk`` edges later
+in both directions (two in releases 1.0 to 3.0, which have no third flop). In
+``test_mode`` the pin drives the domain's reset directly, so that scan test
+controls it.
 
 .. list-table:: ``reset_synchronizer`` ports
    :header-rows: 1
@@ -73,7 +77,7 @@ A frame that starts in the first cycle after the reset is handled normally,
 because the line is sampled during the reset too.
 
 The node raises ``config_send`` for one cycle after every write to CONTROL,
-SNAPSHOTS or EIG_FLOOR, whether or not the value changed, and after every
+SNAPSHOTS, EIG_FLOOR or ROTATION_LIMIT, whether or not the value changed, and after every
 status copy that shows the main domain without a configuration.
 
 .. list-table:: ``ring_node`` ports besides the ring
@@ -88,9 +92,10 @@ status copy that shows the main domain without a configuration.
      - in
      - Ring clock and synchronized ring reset
    * - ``configuration``
-     - 33
+     - 49
      - out
-     - EIG_FLOOR in bits 32:17, SNAPSHOTS in 16:1, ACCEPT in bit 0
+     - ROTATION_LIMIT in its stored form in bits 48:33, EIG_FLOOR in 32:17,
+       SNAPSHOTS in 16:1, ACCEPT in bit 0
    * - ``config_send``
      - 1
      - out
@@ -155,7 +160,7 @@ its slot, that is, after its last beat.
 Configuration crossing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-``config_sync`` moves the 33-bit configuration by a four-phase request and
+``config_sync`` moves the 49-bit configuration by a four-phase request and
 acknowledge handshake. The ring side holds the word in flops without a reset
 for the whole transfer, and the main side captures it into its copy, which
 ``rst_n`` sets to the reset values of the registers.
@@ -177,12 +182,14 @@ A transfer runs as follows:
 
 Writes that arrive during a transfer leave one transfer pending, which then
 carries the registers as they are when it starts. A write is in the main copy
-about four ``ring_clk`` cycles after its second word.
+within 2 ``ring_clk`` cycles plus 3 ``clk`` cycles after its second word, or
+within 7 ``ring_clk`` cycles plus 9 ``clk`` cycles if a transfer is already
+under way.
 
 The main domain applies a copy at a matrix start. The receiver reads ACCEPT
-from the copy when a frame opens, and the sequencer takes SNAPSHOTS and
-EIG_FLOOR from it when it takes a matrix from the queue and holds them for
-that matrix.
+from the copy when a frame opens, and the sequencer takes SNAPSHOTS,
+EIG_FLOOR and ROTATION_LIMIT from it when it takes a matrix from the queue and
+holds them for that matrix.
 
 Why each reset case is safe
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^

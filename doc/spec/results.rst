@@ -118,8 +118,9 @@ m 2^(j - 37), with m and j as ``model.rsqrt.rsqrt`` gives them.
      - 18, 2
      - 4 d[k], exact
 
-The reciprocal square root is within 3.1e-5 of the exact value, so abs(p[k]) and
-abs(D[k]) stay within 1.0005 of 1 and the saturation of p and D never acts. abs(e)
+The reciprocal square root is within 3.3e-5 of the exact value, so abs(p[k])
+is within 4.4e-5 of 1 after rounding, abs(D[k]), a product of up to 15 rounded
+phases, is within 8.2e-4 of 1, and the saturation of p and D never acts. abs(e)
 saturates at 131071 (32767.75) for an input whose parts are both near full
 scale, which the receiver's shift rules out for real matrices. On 300 random
 reduced matrices (``python3 -m model.phase 300``) abs(e) is within 0.23 of the
@@ -240,7 +241,7 @@ log2(x) is formed from the position of the leading one and a table of 32
 segments of log2(1 + f) with linear interpolation. The segment index is the 5
 bits below the leading one, the next 11 bits interpolate, and the table holds
 round(2^16 log2(1 + i/32)) and the difference to the next entry. The result has
-16 fraction bits and is within 2.0e-4 of log2(x) for every x below 2^21.
+16 fraction bits and is within 2.02e-4 of log2(x) for every x below 2^21.
 
 .. list-table:: Fixed-point widths, all with 16 fraction bits but the first two
    :header-rows: 1
