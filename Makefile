@@ -574,21 +574,24 @@ cases:
 	$(PYTHON) -m model.gen_cases
 
 # Continuous integration
+# Release 4.1 is the release delivered, so CI runs in a make with its settings, where its steps are release 4.0's
+# targets on build/accept. The testbench runs with coverage and mutants on its configuration alone, and the frozen
+# releases' bench runs are left to make signoff. Release 4.0 is built by the same flow files as release 4.1.
 # Run the steps CI_JOBS at a time, the sign-off run and the layout first. Each step's output but the layout's is printed
 # whole when the step ends, and a step whose prerequisite failed is listed as failed.
 CI_JOBS ?= 3
 COMPACT_CI_STEPS := compact-check-floorplan compact-check-floorplan-case compact-early
 LOW_POWER_CI_STEPS := low-power-check-floorplan low-power-check-floorplan-case low-power-early low-power-wrapper low-power-wrapper-case
-FAST_CI_STEPS := fast-check-floorplan fast-check-floorplan-case fast-early fast-wrapper fast-wrapper-case
-CI_STEPS := ci-bench eco-bench metal-bench bounds bounds-case stall-search-case $(CI_FLOW_STEPS) $(COMPACT_CI_STEPS) $(LOW_POWER_CI_STEPS) \
-  $(FAST_CI_STEPS) unit
+ACCEPT_CI_STEPS := accept-bench accept-check-floorplan accept-check-floorplan-case accept-early accept-prove-place \
+  accept-wrapper accept-wrapper-case accept-edge accept-edge-case
+CI_STEPS := $(ACCEPT_CI_STEPS) bounds bounds-case stall-search-case $(CI_FLOW_STEPS) $(COMPACT_CI_STEPS) $(LOW_POWER_CI_STEPS) unit
 CI_LOGS := build/ci
 ci:
 	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) at a time; sign-off on $(SIGNOFF_CORES) cores, layout on $(THREADS) threads," \
 	  "simulation checks on $(CHECK_THREADS), $(UNIT_JOBS) unit tests at a time"
 	@CI_START=$$(date +%s); export CI_START; \
-	$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place COMPACT_THREADS=$(THREADS) LOW_POWER_THREADS=$(THREADS) FAST_THREADS=$(THREADS) \
+	$(ACCEPT_MAKE) -j $(CI_JOBS) --output-sync=target --keep-going CHECK_STAGE=place COMPACT_THREADS=$(THREADS) LOW_POWER_THREADS=$(THREADS) FAST_THREADS=$(THREADS) \
 	  CHECK_DATABASE=$(RESULTS)/3_6_place_repair_timing.odb $(CI_STEPS:%=ci-step-%); \
 	status=$$?; echo "ci: results after $$(( $$(date +%s) - CI_START )) s"; \
 	for step in $(CI_STEPS); do \
@@ -1564,6 +1567,10 @@ FAST_THREADS := 7
 FAST_SPARE_GROUPS := 64
 FAST_SPARE_FOCUS_GROUPS := 24
 FAST_CONSTRAINTS := constraints/fast/func.sdc
+FAST_SIGNOFF ?= evd-fast
+FAST_VIEWS ?= views/4.0
+FAST_PICTURE ?= doc/layout_4_0.png
+FAST_REFERENCE_BUILD ?= $(LOW_POWER_BUILD)
 FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST_BUILD) SOURCES=$(FAST_SOURCE)/rtl/files.f SYNTH_CONSTRAINTS=$(FAST_CONSTRAINTS)
 FAST_FILES := flow/low_power/config.mk tools/low_power.mk flow/fast/config.mk flow/fast/flow.sdc tools/fast.mk \
   flow/fast/clock_tree.tcl flow/fast/global_route.tcl \
@@ -1577,7 +1584,7 @@ ifneq ($(BUILD),$(FAST_BUILD))
 .PHONY: fast-source fast-synth fast-floorplan fast-place fast-cts fast-grt fast-route \
   fast-tune fast-spares fast-repair fast-final fast-gds fast-picture fast-place-picture \
   fast-congestion fast-check-floorplan fast-check-floorplan-case fast-early fast-checks \
-  fast-prove fast-views fast-views-check fast-views-check-case fast-views-commit fast-bench \
+  fast-prove fast-prove-place fast-views fast-views-check fast-views-check-case fast-views-commit fast-bench \
   fast-wrapper fast-wrapper-case fast-transactions fast-transactions-case fast-power fast-power-case fast-stage-delays fast-abstract fast-abstract-case
 
 $(FAST_KEYS)/source.key: FORCE
@@ -1695,7 +1702,7 @@ $(FAST_RESULTS)/6_final.gds: $(FAST_RESULTS)/6_final.def $(STREAM_KEY)
 # Picture of release 4.0's layout
 fast-picture: $(FAST_RESULTS)/6_final.gds
 	klayout -zz -rd gds=$< -rd properties=$(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp \
-	  -rd image=doc/layout_4_0.png -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
+	  -rd image=$(FAST_PICTURE) -rd width=$(IMAGE_WIDTH) -r flow/layout_image.py
 
 # Picture of a placed DEF of release 4.0, with the registers coloured by unit: make fast-place-picture RUN=fast-1
 FAST_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
@@ -1734,7 +1741,7 @@ fast-check-floorplan-case: $(FAST_RESULTS)/3_6_place_repair_timing.odb
 
 # Early sign-off run on release 4.0's placed DEF
 fast-early: $(FAST_RESULTS)/3_6_place_repair_timing.odb
-	signoff run signoff/evd-fast.toml --early $(FAST_RESULTS)/3_6_place.def -j $(SIGNOFF_CORES) --out build/signoff/fast-early
+	signoff run signoff/$(FAST_SIGNOFF).toml --early $(FAST_RESULTS)/3_6_place.def -j $(SIGNOFF_CORES) --out build/signoff/$(FAST_SIGNOFF)-early
 
 # Project checks on release 4.0's netlist, with the spare flops listed apart
 fast-checks: $(FAST_RESULTS)/6_final.def
@@ -1748,6 +1755,14 @@ fast-prove: SYNTH_BUILD = $(FAST_BUILD)/synth
 fast-prove: $(FAST_RESULTS)/6_final.def
 	$(call layout_netlist,$(FAST_RESULTS)/6_final.odb,$(FAST_BUILD)/equiv_netlist.v)
 	$(call prove,$(FAST_BUILD)/equiv,$(FAST_SOURCE)/rtl/files.f,$(FAST_BUILD)/equiv_netlist.v)
+
+# Prove release 4.0's placed netlist equal to its own patched RTL
+fast-prove-place: export EQUIV_THREADS = $(THREADS)
+fast-prove-place: export EQUIV_BUDGET_S = 3000
+fast-prove-place: SYNTH_BUILD = $(FAST_BUILD)/synth
+fast-prove-place: $(FAST_RESULTS)/3_6_place_repair_timing.odb
+	$(call layout_netlist,$(FAST_RESULTS)/3_6_place_repair_timing.odb,$(FAST_BUILD)/equiv_place_netlist.v)
+	$(call prove,$(FAST_BUILD)/equiv_place,$(FAST_SOURCE)/rtl/files.f,$(FAST_BUILD)/equiv_place_netlist.v)
 
 # Hand-off views of release 4.0, their checks and the checks' faulty inputs
 fast-views fast-views-check fast-views-check-case: $(FAST_RESULTS)/6_final.def
@@ -1766,13 +1781,13 @@ fast-abstract-case:
 
 # Refresh the committed views of release 4.0, once its abstract is seen to equal release 1.0's pin for pin
 fast-views-commit: fast-abstract
-	mkdir -p views/4.0
-	cp $(FAST_BUILD)/views/out/evd.lef $(foreach corner,$(VIEWS_CORNERS),$(FAST_BUILD)/views/out/evd_$(corner).lib) views/4.0/
-	git status --short views/4.0
+	mkdir -p $(FAST_VIEWS)
+	cp $(FAST_BUILD)/views/out/evd.lef $(foreach corner,$(VIEWS_CORNERS),$(FAST_BUILD)/views/out/evd_$(corner).lib) $(FAST_VIEWS)/
+	git status --short $(FAST_VIEWS)
 
 # Testbench, coverage and mutants on release 4.0's configuration
 fast-bench: $(FAST_BUILD)/design.json
-	signoff run signoff/evd-fast.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/fast-bench
+	signoff run signoff/$(FAST_SIGNOFF).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/$(FAST_SIGNOFF)-bench
 
 # Unit test of the SRAM bank wrapper with its memory clock gates and resets in mid-burst, and the same test on its three
 # faulty inputs
@@ -1783,16 +1798,16 @@ fast-wrapper-case: $(FAST_BUILD)/design.json
 
 # Compare release 4.0's result beats and ring reads with release 3.0's on every run of the testbench, and show that a
 # flipped result bit fails
-fast-transactions: $(FAST_BUILD)/design.json $(LOW_POWER_BUILD)/design.json
-	$(PYTHON) tests/checks/transactions.py --reference $(LOW_POWER_SOURCE) --test $(FAST_SOURCE) --out $(FAST_BUILD)/transactions \
+fast-transactions: $(FAST_BUILD)/design.json $(FAST_REFERENCE_BUILD)/design.json
+	$(PYTHON) tests/checks/transactions.py --reference $(FAST_REFERENCE_BUILD)/src --test $(FAST_SOURCE) --out $(FAST_BUILD)/transactions \
 	  --jobs $(CHECK_THREADS) --build-threads 2
-fast-transactions-case: $(FAST_BUILD)/design.json $(LOW_POWER_BUILD)/design.json
-	$(PYTHON) tests/checks/transactions.py --reference $(LOW_POWER_SOURCE) --test $(FAST_SOURCE) --out $(FAST_BUILD)/transactions_case \
+fast-transactions-case: $(FAST_BUILD)/design.json $(FAST_REFERENCE_BUILD)/design.json
+	$(PYTHON) tests/checks/transactions.py --reference $(FAST_REFERENCE_BUILD)/src --test $(FAST_SOURCE) --out $(FAST_BUILD)/transactions_case \
 	  --fault tests/checks/result_bit_flip.patch --expect-mismatch --jobs $(CHECK_THREADS) --build-threads 2
 
 # Power by unit and kind, with the memory ports' activity, from a sign-off run's per-instance table:
 # make fast-power POWER_RUN=build/signoff/evd-fast POWER_RTL=build/fast/src/rtl POWER_OUT=build/fast/power
-FAST_POWER_RUN ?= build/signoff/evd-fast
+FAST_POWER_RUN ?= build/signoff/$(FAST_SIGNOFF)
 FAST_POWER_RTL ?= $(FAST_SOURCE)/rtl
 FAST_POWER_OUT ?= $(FAST_BUILD)/power
 fast-power:
@@ -1813,7 +1828,7 @@ fast-signoff: $(FAST_RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory fast-rc RUN=$(RUN)-fast || status=1; \
 	exit $$status
 fast-signoff-run:
-	signoff run signoff/evd-fast.toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS)
+	signoff run signoff/$(FAST_SIGNOFF).toml -j $(SIGNOFF_CORES) $(SIGNOFF_OPTIONS)
 fast-own-checks:
 	status=0; \
 	$(MAKE) --no-print-directory fast-views-check || status=1; \
@@ -1830,7 +1845,7 @@ fast-own-checks:
 	$(MAKE) --no-print-directory fast-prove || status=1; \
 	exit $$status
 fast-stage-margins:
-	$(MAKE) --no-print-directory stage-margins REPORTS=$(FAST_REPORTS) STAGE_SIGNOFF=build/signoff/evd-fast/report.json RUN=$(RUN)
+	$(MAKE) --no-print-directory stage-margins REPORTS=$(FAST_REPORTS) STAGE_SIGNOFF=build/signoff/$(FAST_SIGNOFF)/report.json RUN=$(RUN)
 # The diagnosis runs whether or not the correlation holds, since it explains a miss.
 fast-rc:
 	status=0; \
@@ -1842,3 +1857,55 @@ endif
 # Release 4.0
 signoff-4.0:
 	$(MAKE) --no-print-directory fast-signoff
+
+# Release 4.1
+# Release 4.0 with eco/accept.patch on top of its four patches, in build/accept/src, synthesized and laid out again with
+# release 4.0's settings in build/accept, and signed off on signoff/evd-accept.toml. Each target of release 4.0 runs
+# for release 4.1 as accept-NAME, for example make accept-gds, accept-bench or accept-signoff, in a make of its own
+# with release 4.1's settings. CI runs in such a make too, where accept-NAME is fast-NAME.
+ACCEPT_BUILD := build/accept
+ACCEPT_SOURCE := $(ACCEPT_BUILD)/src
+ACCEPT_RESULTS := $(ACCEPT_BUILD)/layout/results/sky130hd/evd/base
+ACCEPT_REPORTS := $(ACCEPT_BUILD)/layout/reports/sky130hd/evd/base
+ACCEPT_SETTINGS := FAST_BUILD=$(ACCEPT_BUILD) FAST_PATCH="eco/fast.patch eco/accept.patch" FAST_SIGNOFF=evd-accept \
+  FAST_VIEWS=views/4.1 FAST_PICTURE=doc/layout_4_1.png FAST_REFERENCE_BUILD=build/fast
+RELEASE_4.0_SETTINGS := FAST_BUILD=build/fast FAST_PATCH=eco/fast.patch FAST_SIGNOFF=evd-fast \
+  FAST_VIEWS=views/4.0 FAST_PICTURE=doc/layout_4_0.png FAST_REFERENCE_BUILD=$(LOW_POWER_BUILD)
+ACCEPT_MAKE = $(MAKE) --no-print-directory $(ACCEPT_SETTINGS)
+.PHONY: accept-edge accept-edge-case accept-cells signoff-4.1
+ifeq ($(FAST_BUILD),$(ACCEPT_BUILD))
+accept-%: fast-% ;
+ACCEPT_SOURCE_READY := $(ACCEPT_BUILD)/design.json
+else
+accept-%: FORCE
+	$(ACCEPT_MAKE) fast-$*
+ACCEPT_SOURCE_READY := accept-source
+
+# Compare release 4.1's result beats and ring reads with release 4.0's
+.PHONY: accept-transactions accept-transactions-case
+accept-transactions accept-transactions-case: FORCE
+	$(MAKE) --no-print-directory $(RELEASE_4.0_SETTINGS) fast-source
+	$(ACCEPT_MAKE) $(@:accept-%=fast-%)
+endif
+
+# Offer frame starts in each cycle around the arrival of a copy that clears ACCEPT, on release 4.1's RTL, and on
+# release 4.0's, which loses the frame whose first beat is taken in the cycle of the arrival
+accept-edge: $(ACCEPT_SOURCE_READY)
+	tests/accept/run.sh $(ACCEPT_SOURCE)/rtl $(ACCEPT_BUILD)/accept_edge
+accept-edge-case:
+	$(MAKE) --no-print-directory $(RELEASE_4.0_SETTINGS) fast-source
+	tests/accept/run.sh --case build/fast/src/rtl $(ACCEPT_BUILD)/accept_edge_case
+
+# Placed cells of release 4.1's layout of record, by kind
+accept-cells: $(ACCEPT_SOURCE_READY)
+	$(ACCEPT_MAKE) fast-final
+	$(PYTHON) flow/cell_count.py $(ACCEPT_RESULTS)/6_final.def
+
+# Sign release 4.1 off
+signoff-4.1:
+	status=0; \
+	$(MAKE) --no-print-directory accept-signoff || status=1; \
+	$(MAKE) --no-print-directory accept-edge || status=1; \
+	$(MAKE) --no-print-directory accept-edge-case || status=1; \
+	$(MAKE) --no-print-directory accept-cells || status=1; \
+	exit $$status

@@ -207,9 +207,9 @@ queue and produces no result.
 
 ``cov_ready`` is 0 while the main domain is in reset and until the
 configuration copy has arrived after it (see Resets). After that it falls
-when the queue has no free slot for a new frame, when CONTROL.ACCEPT is 0 at a
-frame start, and in cycles where the engine's write-back holds the queue's
-write ports. The order in which the receiver and the write-back use a port
+when the queue has no free slot for a new frame, when CONTROL.ACCEPT was 0 in
+the cycle before a frame start, and in cycles where the engine's write-back
+holds the queue's write ports. The order in which the receiver and the write-back use a port
 has no effect on results, because they never write the same slot.
 
 Result stream
@@ -536,10 +536,11 @@ either outcome.
        beat with ``cov_first``.
    * - A beat with ``cov_first`` taken in the ``clk`` cycle in which a copy
        with ACCEPT at 0 arrives
-     - ``cov_ready`` still shows the old ACCEPT in that cycle, so the beat is
-       taken and discarded without a count in FRAME_ERRORS. The later beats of
-       the frame wait until ACCEPT is 1 again and are then discarded until the
-       next ``cov_first``. The frame is lost.
+     - ``cov_ready`` in that cycle was raised by the ACCEPT of before, and the
+       receiver opens the frame by that same value, so the frame completes
+       normally. A frame start offered later waits until ACCEPT is 1 again.
+       In releases 1.0 to 4.0 the beat was discarded without a count in
+       FRAME_ERRORS, and the frame was lost.
    * - A beat with both ``cov_first`` and ``cov_last`` while a frame is open
      - The open frame and the one-beat frame are both dropped, and
        FRAME_ERRORS grows by 2.

@@ -53,11 +53,21 @@ sources. The Erzurum-EVD specification, Implementation, section
        same edge, one ``clk`` cycle later than in release 3.0. The top-level
        smoke test reads the job sequencer's region reset. The testbench,
        model and cases are unchanged.
+   * - ``accept.patch``
+     - 4.1
+     - The covariance receiver keeps the ACCEPT value from which it raised
+       ``cov_ready`` in a flop beside it (``ready_accept``) and opens a frame
+       on a taken ``cov_first`` beat by that value, so a frame start taken
+       in the cycle in which a copy with ACCEPT at 0 arrives opens its frame.
+       ``model.receiver`` states which ACCEPT value a beat carries. The
+       testbench and cases are unchanged, and the test of the change is
+       ``tests/accept``.
 
 Make applies release 1.1's patch alone to ``build/eco/src``, and release
 1.1's patch and then release 1.3's to ``build/metal/src``. Make applies
 those two and then release 3.0's to ``build/low_power/src``, and all three and
-then release 4.0's to ``build/fast/src``. Release 1.2
+then release 4.0's to ``build/fast/src``, and all four and then release
+4.1's to ``build/accept/src``. Release 1.2
 changes the layout alone (setup margin and spare cells), so it has no patch
 of its own and builds on release 1.1's patched copy.
 

@@ -186,10 +186,12 @@ within 2 ``ring_clk`` cycles plus 3 ``clk`` cycles after its second word, or
 within 7 ``ring_clk`` cycles plus 9 ``clk`` cycles if a transfer is already
 under way.
 
-The main domain applies a copy at a matrix start. The receiver reads ACCEPT
-from the copy when a frame opens, and the sequencer takes SNAPSHOTS,
-EIG_FLOOR and ROTATION_LIMIT from it when it takes a matrix from the queue and
-holds them for that matrix.
+The main domain applies a copy at a matrix start. The receiver opens a frame
+by the ACCEPT that the copy held in the cycle before the frame start is
+taken, which is the value that raised ``cov_ready`` (in releases 1.0 to 4.0,
+by the copy of the cycle in which it is taken). The sequencer takes
+SNAPSHOTS, EIG_FLOOR and ROTATION_LIMIT from the copy when it takes a matrix
+from the queue and holds them for that matrix.
 
 Why each reset case is safe
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
