@@ -278,8 +278,8 @@ ci-flow: $(CI_FLOW_STEPS)
 # the digests committed at its release, and runs the whole sign-off of the newest release alone: its sign-off run on
 # most of the cores beside the project's own checks, its RC correlation and its stage margins. make signoff-all signs
 # every release off instead. SIGNOFF_OPTIONS=--record renews runs/signoff.csv.
-NEWEST_RELEASE := 4.0
-OLDER_RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0
+NEWEST_RELEASE := 4.1
+OLDER_RELEASES := 1.0 1.1 1.2 1.3 2.0 3.0 4.0
 RELEASE_LAYOUT_1.0 = $(RESULTS)
 RELEASE_LAYOUT_1.1 = $(ECO_RESULTS)
 RELEASE_LAYOUT_1.2 = $(SPARES_RESULTS)
@@ -287,6 +287,7 @@ RELEASE_LAYOUT_1.3 = $(METAL_RESULTS)
 RELEASE_LAYOUT_2.0 = $(COMPACT_RESULTS)
 RELEASE_LAYOUT_3.0 = $(LOW_POWER_RESULTS)
 RELEASE_LAYOUT_4.0 = $(FAST_RESULTS)
+RELEASE_LAYOUT_4.1 = $(ACCEPT_RESULTS)
 SIGNOFF_MAIN_CORES ?= 11
 SIGNOFF_SIDE_CORES ?= 4
 .PHONY: signoff-all release-layouts release-digests release-digests-case release-digests-write
@@ -297,13 +298,14 @@ release-layouts: gds
 	$(MAKE) --no-print-directory compact-gds
 	$(MAKE) --no-print-directory low-power-gds
 	$(MAKE) --no-print-directory fast-gds
+	$(MAKE) --no-print-directory accept-gds
 
 signoff: release-layouts
 	status=0; \
 	$(MAKE) --no-print-directory release-digests || status=1; \
 	$(MAKE) --no-print-directory release-digests-case || status=1; \
 	$(MAKE) --no-print-directory signoff-$(NEWEST_RELEASE) SIGNOFF_CORES=$(SIGNOFF_MAIN_CORES) THREADS=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) --no-print-directory fast-stage-margins RUN=$(RUN)-fast || status=1; \
+	$(MAKE) --no-print-directory accept-stage-margins RUN=$(RUN)-accept || status=1; \
 	exit $$status
 
 # Check the older releases' layouts against their committed digests
@@ -332,7 +334,7 @@ release-digests-write:
 # output is in build/streams and is printed when all have ended.
 SIGNOFF_STREAM_CORES ?= 7
 SIGNOFF_STREAMS_AT_ONCE ?= 2
-SIGNOFF_STREAMS := signoff-4.0 signoff-3.0 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
+SIGNOFF_STREAMS := signoff-4.1 signoff-4.0 signoff-3.0 signoff-2.0 signoff-1.3 signoff-1.2 signoff-1.1 signoff-1.0
 STREAM_LOGS := build/streams
 .PHONY: $(SIGNOFF_STREAMS)
 signoff-all: release-layouts
@@ -355,6 +357,7 @@ signoff-all: release-layouts
 	$(MAKE) --no-print-directory compact-stage-margins RUN=$(RUN)-compact || status=1; \
 	$(MAKE) --no-print-directory low-power-stage-margins RUN=$(RUN)-low-power || status=1; \
 	$(MAKE) --no-print-directory fast-stage-margins RUN=$(RUN)-fast || status=1; \
+	$(MAKE) --no-print-directory accept-stage-margins RUN=$(RUN)-accept || status=1; \
 	exit $$status
 
 # Release 1.0
