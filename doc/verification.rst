@@ -576,6 +576,37 @@ twelve, and failed those three runs on their status reads. Release 4.0 moves not
 for it, but a later release that adds a stage must judge status reads taken
 during activity apart.
 
+Release 4.1 runs
+~~~~~~~~~~~~~~~~
+
+Release 4.1 changes what the receiver does with a frame start taken in the
+cycle in which a copy with ACCEPT at 0 arrives, which no run of the locked
+testbench offers, so the locked testbench judges it unchanged on
+``signoff/evd-accept.toml``, as it judged release 4.0. The locked receiver
+unit test clears ACCEPT two cycles before it offers the paused frame's first
+beat, and passes on both receivers.
+
+* ``make accept-edge`` runs ``tests/accept`` on release 4.1's RTL: the
+  receiver and the matrix queue, with ``configured`` and ``accept`` driven
+  as flops of the main domain. For each offset from 4 cycles before to 4
+  after the edge on which ACCEPT falls, it offers a good frame, holds
+  ACCEPT at 0 for 20 cycles, sets it again and sends the whole frame. Every
+  frame whose first beat was taken must complete in the queue with its own
+  data or count a frame error. ``make accept-edge-case`` runs the same test
+  on release 4.0's RTL, where it must fail with a lost frame, and it does at
+  offset +0 alone: the beat taken in the cycle after the edge disappears, and
+  the other 127 wait and are discarded, with no frame error.
+* ``make accept-transactions`` compares release 4.1's result beats and ring
+  reads with release 4.0's on every run of the locked testbench, and
+  ``make accept-transactions-case`` flips a result bit.
+
+The edge test covers one case of each kind only: one time with ACCEPT at 0,
+no gaps between beats, no write-back holding the queue's banks, one slot in
+use, good frames only, and the rising edge of ACCEPT only with a frame start
+already waiting. It drives the main domain's copy directly, so the
+configuration crossing is not in it. It reads internal names of the receiver
+and the queue, so a rename stops its build.
+
 Phase timing
 ~~~~~~~~~~~~
 

@@ -1171,6 +1171,26 @@ slack that placement found (run fast-2). The sizing step after routing, the
 spares of release 1.2's plan, the repair stage, fill and GDS follow as in
 release 3.0.
 
+Release 4.1: frame starts at an ACCEPT change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 4.1 is release 4.0 with one more patch, ``eco/accept.patch``, which
+make applies to a copy in ``build/accept/src``. The covariance receiver
+raises ``cov_ready`` from a flop set from the previous cycle's ACCEPT, and it
+now keeps that ACCEPT value in a second flop (``ready_accept``) and opens a
+frame on a taken ``cov_first`` beat by it. A frame start taken in the cycle
+in which a copy with ACCEPT at 0 arrives therefore opens its frame, which
+completes (Erzurum-EVD interface, Requests that meet). No other input of the
+ready flop is read again a cycle later to decide what a taken beat does,
+because a free slot stays free until the receiver itself opens it, and the
+queue's assertion ``open_takes_free_slot`` checks that.
+
+The change adds one flop and one gate input, so release 4.1 is synthesized
+and laid out again in ``build/accept`` with release 4.0's settings and
+scripts unchanged (``flow/fast/config.mk``), rather than changed by ECO in
+release 4.0's routed database. Outline, pins, straps, macro places and the
+abstract are release 1.0's, as in release 4.0.
+
 Spare cells
 ^^^^^^^^^^^
 
