@@ -43,3 +43,5 @@ fast-1,a662b99 (release 3.0's RTL at 10 ns on release 1.0's floorplan; trial fol
 fast-2,80691e3 to f9fac13 (release 4.0's layouts 1 and A to C),place to route,0.392 (layout C at sign-off),0.000,0.070,"1,580 tracks (layout C)",0,n/a,n/a
 clocks-3,d7113c8 (release 3.0's layout of record rebuilt; sign-off's clocks check alone),signoff partial (evd-low-power),n/a,n/a,n/a,n/a,n/a,n/a,n/a
 signoff-14,c9e4a97 (release 4.0; clean make signoff),signoff (evd-fast),0.392,0.000,0.070,"1,580 tracks",0,n/a,65258
+accept-1,59b334b (release 4.1's patch; layout with release 4.0's settings),route,0.575 (routed; sizing step changed nothing),0.000,0.054,"953 tracks",0,886050,92896
+accept-2,39cb94b (release 4.1 in the project folder; views not yet committed),signoff (evd-accept),0.575,0.000,0.054,"953 tracks",0,886050,65835

@@ -55,3 +55,7 @@ signoff-14-fast,placement,0.520,0.000,0.392,0.000,0.128
 signoff-14-fast,clock tree,0.617,0.000,0.392,0.000,0.225
 signoff-14-fast,global route,0.324,0.000,0.392,0.000,-0.068
 signoff-14-fast,detailed route,0.360,0.000,0.392,0.000,-0.032
+accept-2,placement,0.480,0.000,0.575,0.000,-0.095
+accept-2,clock tree,0.531,0.000,0.575,0.000,-0.044
+accept-2,global route,0.369,0.000,0.575,0.000,-0.206
+accept-2,detailed route,0.420,0.000,0.575,0.000,-0.155
