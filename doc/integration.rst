@@ -957,3 +957,61 @@ registers' power rose by 24% and the logic's by 35%, where the clock
 alone gives 25%; the logic also holds the cells that repair upsized for
 10 ns. The 14 reset-release flops draw 0.004 mW each.
 
+
+Release 4.1
+-----------
+
+Release 4.1 is release 4.0 with the receiver change of ``eco/accept.patch``:
+a frame start taken in the cycle in which a copy with ACCEPT at 0 arrives
+now gives its result (interface, Requests that meet). Ports, pins, budgets,
+resets and every latency at the ports are release 4.0's. It was laid out
+again, so its abstract ``views/4.1/evd.lef`` has release 1.0's size, pins and
+obstructions, pin for pin (``make accept-abstract``), with antenna figures
+of its own wires, and its Liberty views in ``views/4.1/`` replace release
+4.0's. Retime the chip with them, one corner a session, and balance its tree
+to the latencies below. The figures come from signoff-15.
+
+.. list-table:: Mean clock insertion delay, release 4.1 beside release 4.0
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Release 4.1 (ns)
+     - Release 4.0 (ns)
+   * - ``clk``
+     - ss_100C_1v60
+     - 3.636
+     - 3.393
+   * - ``clk``
+     - tt_025C_1v80
+     - 2.007
+     - 1.870
+   * - ``clk``
+     - ff_n40C_1v95
+     - 1.331
+     - 1.243
+   * - ``ring_clk``
+     - ss_100C_1v60
+     - 2.132
+     - 1.817
+   * - ``ring_clk``
+     - tt_025C_1v80
+     - 1.177
+     - 0.995
+   * - ``ring_clk``
+     - ff_n40C_1v95
+     - 0.790
+     - 0.661
+
+The ``clk`` tree is 0.24 ns longer at the slow corner than release 4.0's,
+built with the same settings, because the tree builder formed fewer and
+larger leaf clusters (run accept-2). The spread of the ``clk`` tree at the
+slow corner is 0.421 ns and the port registers lie within 0.218 ns of the
+mean. Setup slack is +0.575 ns at ss_100C_1v60 and hold slack +0.054 ns at
+ff_n40C_1v95 in ``func``.
+
+The block draws 136.04 mW on the workload at tt_025C_1v80 with ``clk`` at
+10 ns, its macros 85.09 mW, of which 80 mW is the requirements' assumed
+10 mW a macro. The breakdown by unit and kind is in
+``runs/signoff-15/power_breakdown.rst``, and the memory ports' activity in
+``runs/signoff-15/macro_ports.rst``.

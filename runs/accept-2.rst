@@ -53,7 +53,30 @@ every stage gaining slack to sign-off.
 The RC correlation of nets failed as in release 4.0 (53.9% of the nets
 within 10% against 90%, 100 of 100 paths within 5%), so ``make
 accept-signoff`` exited 2. Its rows in ``runs/rc.csv`` and
-``runs/stage_margins.csv`` are this run's. The clock tree of release 4.1 is
-0.24 ns longer at the slow corner than release 4.0's, with the same settings
-(the tree step reported 3.147 to 3.356 ns before routing), so the chip must
-be timed with release 4.1's views. Its cause was not analysed in this run.
+``runs/stage_margins.csv`` are this run's.
+
+The clock tree of release 4.1 is 0.24 ns longer at the slow corner than
+release 4.0's, with the same settings. The tree step's logs of both layouts
+(release 4.0's from signoff-15's build) show why: the tree builder's sink
+clustering, which follows the placement, formed 698 leaf clusters for
+``clk`` where release 4.0 had 952, so each leaf buffer drives more registers.
+
+.. list-table:: The ``clk`` tree after the tree step, ss_100C_1v60
+   :header-rows: 1
+
+   * - Figure
+     - Release 4.1
+     - Release 4.0
+   * - Clock buffers, leaf buffers
+     - 921, 698
+     - 1,175, 952
+   * - Latency, first to last register
+     - 3.147 to 3.356 ns
+     - 2.949 to 3.122 ns
+   * - Largest slew at a register
+     - 195.1 ps
+     - 165.9 ps
+
+The longer tree costs no setup or hold margin at sign-off, and no latency
+bound applies to the 100 MHz part, so the settings stay release 4.0's and
+the chip is timed with release 4.1's views.

@@ -79,3 +79,7 @@ accept-2-fast,met1,0.933,0.1724,0.1659,0.1549,0.8929,1.7719,53.9,100.0
 accept-2-fast,met2,0.633,0.1362,0.1501,0.1559,0.8929,3.3480,53.9,100.0
 accept-2-fast,met3,1.012,0.2150,0.1712,0.1865,0.1567,0.2142,53.9,100.0
 accept-2-fast,met4,0.605,0.1481,0.1728,0.1664,0.1567,0.2613,53.9,100.0
+signoff-15-fast,met1,0.933,0.1724,0.1659,0.1549,0.8929,1.7719,53.9,100.0
+signoff-15-fast,met2,0.633,0.1362,0.1501,0.1559,0.8929,3.3480,53.9,100.0
+signoff-15-fast,met3,1.012,0.2150,0.1712,0.1865,0.1567,0.2142,53.9,100.0
+signoff-15-fast,met4,0.605,0.1481,0.1728,0.1664,0.1567,0.2613,53.9,100.0

@@ -15,6 +15,23 @@ evd,setup_slack_ns,0.568151
 evd,synth_cells,60474
 evd,timed_endpoints,50368
 evd,wire_length_um,4.14557e+06
+evd-accept,bench_capped_cycles_per_matrix,10818
+evd-accept,bench_cycles_per_matrix,8737
+evd-accept,bench_rotation_interval,8
+evd-accept,bench_sweep_gap,24
+evd-accept,cell_area_um2,886050
+evd-accept,core_area_um2,4.62597e+06
+evd-accept,die_area_um2,4.72339e+06
+evd-accept,excepted_endpoints,2900
+evd-accept,exceptions,10
+evd-accept,hold_slack_ns,0.054283
+evd-accept,max_delays_ns,10
+evd-accept,period_ns,10
+evd-accept,power_mw,136.042
+evd-accept,setup_slack_ns,0.575119
+evd-accept,synth_cells,65835
+evd-accept,timed_endpoints,51015
+evd-accept,wire_length_um,4.57341e+06
 evd-compact,bench_capped_cycles_per_matrix,10818
 evd-compact,bench_cycles_per_matrix,8737
 evd-compact,bench_rotation_interval,8
@@ -49,6 +66,23 @@ evd-eco,setup_slack_ns,0.181467
 evd-eco,synth_cells,60505
 evd-eco,timed_endpoints,50688
 evd-eco,wire_length_um,4.1815e+06
+evd-fast,bench_capped_cycles_per_matrix,10818
+evd-fast,bench_cycles_per_matrix,8737
+evd-fast,bench_rotation_interval,8
+evd-fast,bench_sweep_gap,24
+evd-fast,cell_area_um2,900327
+evd-fast,core_area_um2,4.62597e+06
+evd-fast,die_area_um2,4.72339e+06
+evd-fast,excepted_endpoints,2898
+evd-fast,exceptions,10
+evd-fast,hold_slack_ns,0.069977
+evd-fast,max_delays_ns,10
+evd-fast,period_ns,10
+evd-fast,power_mw,137.062
+evd-fast,setup_slack_ns,0.392275
+evd-fast,synth_cells,65258
+evd-fast,timed_endpoints,51009
+evd-fast,wire_length_um,4.75475e+06
 evd-low-power,bench_capped_cycles_per_matrix,10818
 evd-low-power,bench_cycles_per_matrix,8737
 evd-low-power,bench_rotation_interval,8
@@ -100,20 +134,3 @@ evd-spares,setup_slack_ns,0.558868
 evd-spares,synth_cells,60505
 evd-spares,timed_endpoints,50688
 evd-spares,wire_length_um,4.18963e+06
-evd-fast,bench_capped_cycles_per_matrix,10818
-evd-fast,bench_cycles_per_matrix,8737
-evd-fast,bench_rotation_interval,8
-evd-fast,bench_sweep_gap,24
-evd-fast,cell_area_um2,900327
-evd-fast,core_area_um2,4.62597e+06
-evd-fast,die_area_um2,4.72339e+06
-evd-fast,excepted_endpoints,2898
-evd-fast,exceptions,10
-evd-fast,hold_slack_ns,0.069977
-evd-fast,max_delays_ns,10
-evd-fast,period_ns,10
-evd-fast,power_mw,137.062
-evd-fast,setup_slack_ns,0.392275
-evd-fast,synth_cells,65258
-evd-fast,timed_endpoints,51009
-evd-fast,wire_length_um,4.75475e+06

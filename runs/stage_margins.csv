@@ -59,3 +59,7 @@ accept-2,placement,0.480,0.000,0.575,0.000,-0.095
 accept-2,clock tree,0.531,0.000,0.575,0.000,-0.044
 accept-2,global route,0.369,0.000,0.575,0.000,-0.206
 accept-2,detailed route,0.420,0.000,0.575,0.000,-0.155
+signoff-15-accept,placement,0.480,0.000,0.575,0.000,-0.095
+signoff-15-accept,clock tree,0.531,0.000,0.575,0.000,-0.044
+signoff-15-accept,global route,0.369,0.000,0.575,0.000,-0.206
+signoff-15-accept,detailed route,0.420,0.000,0.575,0.000,-0.155
