@@ -45,3 +45,4 @@ clocks-3,d7113c8 (release 3.0's layout of record rebuilt; sign-off's clocks chec
 signoff-14,c9e4a97 (release 4.0; clean make signoff),signoff (evd-fast),0.392,0.000,0.070,"1,580 tracks",0,n/a,65258
 accept-1,59b334b (release 4.1's patch; layout with release 4.0's settings),route,0.575 (routed; sizing step changed nothing),0.000,0.054,"953 tracks",0,886050,92896
 accept-2,39cb94b (release 4.1 in the project folder; views not yet committed),signoff (evd-accept),0.575,0.000,0.054,"953 tracks",0,886050,65835
+signoff-15,b8aa688 (release 4.1; clean make signoff),signoff (evd-accept),0.575,0.000,0.054,"953 tracks",0,886050,65835
