@@ -262,8 +262,9 @@ At every landing, CI runs the testbench of the release delivered (release
 4.1, with the twelve runs of release 1.3's patched testbench) through the
 sign-off command together with its coverage and mutant checks, and every
 unit test under ``tb/unit/`` (``make unit``). The nine runs above on release
-1.0's RTL run in ``make signoff-all``. The unit tests run three at a time by default
-(``UNIT_JOBS``), and each one writes its log to ``build/unit/logs/``.
+1.0's RTL run in ``make bench`` and ``make signoff-all``. The unit tests run
+three at a time by default (``UNIT_JOBS``), and each one writes its log to
+``build/unit/logs/``.
 
 Release 1.1 runs
 ~~~~~~~~~~~~~~~~
