@@ -58,7 +58,7 @@ of nets stays open.
 | Transactions against release 4.0 | every run equal | 12 of 12 runs equal; fails on a flipped result bit (12 of 12) | - | - |
 | Power at tt_025C_1v80, workload (no goal for 4.x) | reported | 136.04 mW at 100 MHz, macros 85.09 mW | 137.06 mW, macros 85.09 mW | 123.92 mW at 80 MHz |
 | Mean `clk` latency, ss_100C_1v60 (no bound for 4.x) | reported | 3.636 ns | 3.393 ns | 3.408 ns |
-| CI on a clean clone | about 20 minutes | 8 min 59 s at 15 cores, passed (b8aa688, empty HOME) | 13 min 31 s at 15 cores | 28 min 54 s at 8 cores |
+| CI on a clean clone | about 20 minutes | 7 min 5 s at 15 cores and 15 min 20 s at 8 cores, both passed (a1ba17f, empty HOME) | 13 min 31 s at 15 cores | 28 min 54 s at 8 cores |
 
 Figures of release 4.1 come from signoff-15 (`runs/signoff-15.rst`) unless
 a row names another run. The cell row gives the sign-off command's own count
